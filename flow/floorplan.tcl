@@ -1,0 +1,43 @@
+# Floorplan
+source flow/libraries.tcl
+source flow/checks.tcl
+source flow/settings.tcl
+read_db $::env(IN_DB)
+
+# Check the functional constraints on the synthesized netlist
+read_constraints constraints/pdec_func.sdc
+check_constraints
+
+# Measure the synthesized area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "floorplan: standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# Size a 3:1 core for 50% starting utilization
+set row_height 0.270
+set site_width 0.054
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Leave four rows of margin for the pins and the grid edge
+set die [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+set core [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
+source $platform/openRoad/make_tracks.tcl
+
+write_db $::env(OUT_DB)
+puts "floorplan: wrote $::env(OUT_DB)"

@@ -1,0 +1,189 @@
+# Register sites
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set lanes_per_group [expr {$::env(LANES) / 4}]
+
+# Index the flops by register bit
+# Names are compared without the escapes that the database puts before brackets.
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+set patterns {
+  operand_a  {^u_core\.g_group\[(\d)\]\.u_group\.operand_a_reg\[(\d+)\]$}
+  operand_b  {^u_core\.g_group\[(\d)\]\.u_group\.operand_b_reg\[(\d+)\]$}
+  output     {^u_core\.g_group\[(\d)\]\.u_group\.output_reg\[(\d+)\]$}
+  metric     {^u_core\.u_path_ctrl\.metric_reg\[(\d+)\]$}
+  psum       {^u_core\.u_psum\.g_column\[(\d)\]\.psum_reg\[(\d+)\]$}
+}
+set scripted {\.(operand_a_reg|operand_b_reg|output_reg|metric_reg|psum_reg)\[}
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  if {![regexp $scripted $name]} continue
+  set matched 0
+  foreach {kind pattern} $patterns {
+    if {[regexp $pattern $name -> first second]} {
+      if {$kind eq "metric"} {
+        set second [expr {$first % 12}]
+        set first [expr {$first / 12}]
+      }
+      set flop($kind,$first,$second) $inst
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    error "sites: $name looks like a scripted register but matches no site rule"
+  }
+}
+
+# Count the partial-sum slices of each column as the RTL lays them out
+# A stage s has ceil(2^s / LPG) chunks of min(2^s, LPG) bits, and chunk m belongs to column m mod 4.
+proc column_slices {column lanes_per_group} {
+  set slices 0
+  for {set stage 0} {$stage < 9} {incr stage} {
+    set size [expr {1 << $stage}]
+    set chunks [expr {($size + $lanes_per_group - 1) / $lanes_per_group}]
+    set bits [expr {min($size, $lanes_per_group)}]
+    for {set chunk 0} {$chunk < $chunks} {incr chunk} {
+      if {$chunk % 4 == $column} {
+        incr slices $bits
+      }
+    }
+  }
+  return $slices
+}
+
+# Stop on any expected register bit that the netlist lacks
+set expected 0
+set missing {}
+for {set q 0} {$q < 4} {incr q} {
+  set counts [list operand_a 64 operand_b 64 output [expr {8 * $lanes_per_group}] \
+    psum [expr {4 * [column_slices $q $lanes_per_group]}]]
+  foreach {kind bits} $counts {
+    for {set bit 0} {$bit < $bits} {incr bit} {
+      incr expected
+      if {![info exists flop($kind,$q,$bit)]} {
+        lappend missing "$kind $q $bit"
+      }
+    }
+  }
+  for {set bit 0} {$bit < 12} {incr bit} {
+    incr expected
+    if {![info exists flop(metric,$q,$bit)]} {
+      lappend missing "metric $q $bit"
+    }
+  }
+}
+if {[llength $missing]} {
+  error "sites: [llength $missing] register bits are missing from the netlist, first [lrange $missing 0 4]"
+}
+if {[array size flop] != $expected} {
+  error "sites: [array size flop] scripted flops for $expected sites"
+}
+puts "sites: $expected register bits found"
+
+# Find the macros of each bank pair
+foreach inst [$block getInsts] {
+  if {[regexp {g_bank\[(\d+)\]} [plain [$inst getName]] -> index]} {
+    set bank($index) $inst
+  }
+}
+
+# Map each row by its lower edge
+# A flop goes into the row that holds the y it is given, and is packed next to what is already there.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_base [[$block getCoreArea] yMin]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows([$box yMin]) [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    lappend used($y) [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Place a flop as near to (x, y) as the rows allow
+# The flop is packed next to what its row already holds, moving in the given direction. A full row
+# passes it to the nearest rows above and below.
+proc place_flop {inst x y direction} {
+  global rows used row_height site_width row_base
+  set width [[$inst getMaster] getWidth]
+  set base [expr {$row_base + ($y - $row_base) / $row_height * $row_height}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+    set row_y [expr {$base + $step * $row_height}]
+    if {![info exists rows($row_y)]} continue
+    foreach span $rows($row_y) {
+      lassign $span row_x0 row_x1 orient
+      if {$x < $row_x0 || $x > $row_x1} continue
+      set site_x [expr {$row_x0 + ($x - $row_x0) / $site_width * $site_width}]
+      while {$site_x >= $row_x0 && $site_x + $width <= $row_x1} {
+        set free 1
+        foreach taken [expr {[info exists used($row_y)] ? $used($row_y) : {}}] {
+          if {$site_x < [lindex $taken 1] && [lindex $taken 0] < $site_x + $width} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setOrient $orient
+          $inst setLocation $site_x $row_y
+          $inst setPlacementStatus FIRM
+          lappend used($row_y) [list $site_x [expr {$site_x + $width}]]
+          return
+        }
+        incr site_x [expr {$direction * $site_width}]
+      }
+    }
+  }
+  error "sites: no free site for [$inst getName] near ($x, $y)"
+}
+
+# Find the y of a macro pin
+proc pin_y {inst pin} {
+  set box [[$inst findITerm $pin] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+for {set q 0} {$q < 4} {incr q} {
+  set even $bank([expr {2 * $q}])
+  set odd $bank([expr {2 * $q + 1}])
+  set west [[$even getBBox] xMax]
+  set east [[$odd getBBox] xMin]
+  set width [expr {$east - $west}]
+
+  # Operands beside the read-data pins of the bank they are read from
+  for {set bit 0} {$bit < 64} {incr bit} {
+    place_flop $flop(operand_a,$q,$bit) $west [pin_y $even "rdata_out\[$bit\]"] 1
+    place_flop $flop(operand_b,$q,$bit) [expr {$east - [[$flop(operand_b,$q,$bit) getMaster] getWidth]}] \
+      [pin_y $odd "rdata_out\[$bit\]"] -1
+  }
+
+  # Outputs beside the write-data pins of both banks
+  for {set bit 0} {$bit < 8 * $lanes_per_group} {incr bit} {
+    place_flop $flop(output,$q,$bit) [expr {$west + $width * 62 / 100}] [pin_y $odd "wdata_in\[$bit\]"] 1
+  }
+
+  # Partial-sum slices in slice order over the full core height, four copies side by side
+  set slices [column_slices $q $lanes_per_group]
+  set core [$block getCoreArea]
+  set pitch [expr {double([$core dy]) / $slices}]
+  for {set slice 0} {$slice < $slices} {incr slice} {
+    set y [expr {[$core yMin] + int(($slice + 0.5) * $pitch)}]
+    for {set copy 0} {$copy < 4} {incr copy} {
+      place_flop $flop(psum,$q,[expr {4 * $slice + $copy}]) [expr {$west + $width * 36 / 100}] $y 1
+    }
+  }
+
+  # Path metric of slot q above the bank pair
+  set above [expr {max([[$even getBBox] yMax], [[$odd getBBox] yMax]) + 2 * $row_height}]
+  for {set bit 0} {$bit < 12} {incr bit} {
+    place_flop $flop(metric,$q,$bit) [expr {$west + $width / 4}] $above 1
+  }
+  puts "sites: column $q placed, $slices partial-sum slices"
+}
+
+write_db $::env(OUT_DB)
+puts "sites: wrote $::env(OUT_DB)"

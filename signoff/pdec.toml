@@ -1,0 +1,87 @@
+# Kirk-PDEC sign-off configuration
+
+include = "signoff/pdec.limits.toml"
+design = "design.json"
+
+[vars]
+layout = "build/flow/final"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "$layout.odb"
+gds = "$layout.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdec_shift.sdc"]
+
+# SRAM macros with the project's behavioural models
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
+
+# Resets
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester drives both resets in step with the shift clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset input enters only its own two-flop reset synchronizer, which synchronizes assertion and release"
+
+# Register handshake
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric.request_reg"]
+reason = "four-phase request level from the fabric, synchronized in the decoder domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge_reg"]
+reason = "four-phase acknowledge level from the decoder, synchronized in the fabric domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric.request_index", "u_fabric.request_write", "u_fabric.request_data"]
+reason = "request data is loaded with the rising request and held until the acknowledge has fallen, and the decoder reads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.acknowledge_data"]
+reason = "read data is loaded before the acknowledge rises and held until the request falls, and the fabric loads it only on the synchronized acknowledge"
+
+# Reset status bits
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.u_sync.stage_2", "u_fabric_reset_sync.u_sync.stage_2"]
+reason = "each domain's reset state, a level held for the minimum reset length, synchronized into the other domain"
