@@ -21,7 +21,7 @@ RTL := $(wildcard rtl/*.sv)
 SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/settings.tcl flow/checks.tcl flow/libraries.tcl
 
-.PHONY: all synth floorplan place early lockdesign check-floorplan constraints ci clean
+.PHONY: all synth floorplan place early lockdesign bench check-floorplan constraints ci clean
 
 all: place
 
@@ -87,9 +87,12 @@ lockdesign:
 	$(SIGNOFF) --only lock,design --out $(BUILD)/lockdesign
 
 check-floorplan: $(BUILD)/placed.odb
-	openroad -exit -no_init -no_splash -python scripts/check_floorplan.py $<
+	PLACED_DB=$< SYNTH_DB=$(BUILD)/1_synth.odb openroad -exit -no_splash -python scripts/check_floorplan.py
 
-ci: lockdesign place constraints check-floorplan early
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/bench
+
+ci: bench place constraints check-floorplan early
 
 clean:
 	rm -rf $(BUILD)

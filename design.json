@@ -8,7 +8,18 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "pdec_tb",
+    "files": ["tb/pdec_tb_pkg.sv", "tb/pdec_tb_streams.sv", "tb/pdec_tb_ahb_master.sv", "tb/pdec_tb_ahb_checker.sv",
+              "tb/pdec_tb_axis_checker.sv", "tb/pdec_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 21,
+    "plusargs": ["+test=sc_sweep", "+test=list", "+test=workload", "+test=latency", "+test=corner", "+test=malformed",
+                 "+test=backpressure", "+test=ahb", "+test=ladder", "+test=reset_decoder", "+test=reset_fabric",
+                 "+test=reset_both"],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": "model/pdec_model.py",
   "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fakeram7_256x32"],

@@ -43,9 +43,6 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
-# Give M8 and M9 the extraction rules' resistance, which the platform leaves out
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 check_supplies
 
 write_db $::env(OUT_DB)

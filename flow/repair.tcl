@@ -16,6 +16,10 @@ detailed_placement
 check_placement -verbose
 check_macros
 
+# Connect the supplies of the new buffers
+global_connect
+check_supplies
+
 # Report the slow corner
 estimate_parasitics -placement
 set reports $::env(REPORTS)

@@ -93,6 +93,7 @@ foreach inst [$block getInsts] {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_base [[$block getCoreArea] yMin]
+set keep_out 2000
 foreach row [$block getRows] {
   set box [$row getBBox]
   lappend rows([$box yMin]) [list [$box xMin] [$box xMax] [$row getOrient]]
@@ -109,7 +110,7 @@ foreach inst [$block getInsts] {
 # The flop is packed next to what its row already holds, moving in the given direction. A full row
 # passes it to the nearest rows above and below.
 proc place_flop {inst x y direction} {
-  global rows used row_height site_width row_base
+  global rows used row_height site_width row_base keep_out
   set width [[$inst getMaster] getWidth]
   set base [expr {$row_base + ($y - $row_base) / $row_height * $row_height}]
   foreach step {0 1 -1 2 -2 3 -3 4 -4} {
@@ -117,8 +118,10 @@ proc place_flop {inst x y direction} {
     if {![info exists rows($row_y)]} continue
     foreach span $rows($row_y) {
       lassign $span row_x0 row_x1 orient
-      if {$x < $row_x0 || $x > $row_x1} continue
-      set site_x [expr {$row_x0 + ($x - $row_x0) / $site_width * $site_width}]
+      # Start inside the row where the wanted x falls in the keep-out beside a macro
+      set start [expr {min(max($x, $row_x0), $row_x1 - $width)}]
+      if {abs($start - $x) > $keep_out} continue
+      set site_x [expr {$row_x0 + ($start - $row_x0) / $site_width * $site_width}]
       while {$site_x >= $row_x0 && $site_x + $width <= $row_x1} {
         set free 1
         foreach taken [expr {[info exists used($row_y)] ? $used($row_y) : {}}] {

@@ -11,17 +11,26 @@ foreach lib $::env(LIB_FILES) {
 
 # Read the RTL
 puts "synth: reading [llength $::env(VERILOG_FILES)] files, LANES=$::env(LANES)"
-read_slang -D SYNTHESIS --top $top -G LANES=$::env(LANES) {*}$::env(SYNTH_SLANG_ARGS) {*}$::env(VERILOG_FILES)
+read_slang -D SYNTHESIS --keep-hierarchy --top $top -G LANES=$::env(LANES) {*}$::env(SYNTH_SLANG_ARGS) {*}$::env(VERILOG_FILES)
 hierarchy -check -top $top
 
-# Elaborate and flatten
+# Elaborate module by module
 # The stock ABC pass inside synth is skipped here, and full adders are left to ABC, because the
 # platform's adder cells (FAx1, HAxp5) make slow carry chains at this clock.
-synth -top $top -flatten -noabc
-opt -purge
+synth -top $top -noabc
 
-# Name each flop after its register bit
-# Split the register buses first, so that the register-site script finds every bit by name.
+# Name each flop after its register bit, inside its own module
+# Flattening first would let a register take the name of a port that it drives, such as a bank's
+# write data, and the register-site script finds registers by their own names.
+splitnets
+yosys rename -wire -move-to-cell t:\$_*DFF*
+
+# Report the generic cells of each module before flattening
+tee -q -o $::env(REPORTS_DIR)/synth_modules.txt stat
+
+# Flatten and name the flops that drive module ports
+flatten
+opt -purge
 splitnets
 yosys rename -wire -move-to-cell t:\$_*DFF*
 opt_clean -purge

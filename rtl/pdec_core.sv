@@ -31,19 +31,19 @@ module pdec_core #(
   output logic           core_busy
 );
 
-  localparam int LPG = LANES / 4;
+  localparam int GROUP_LANES = LANES / 4;
 
   // Pass control
-  logic            pass_start;
-  logic [1:0]      pass_mode;
-  logic [3:0]      pass_n;
-  logic [7:0]      pass_k;
-  logic [15:0]     pass_rnti;
-  logic            pass_half;
-  logic            pass_end;
-  logic            result_valid;
-  logic            result_pass;
-  logic [139:0]    result_payload;
+  logic         pass_start;
+  logic [1:0]   pass_mode;
+  logic [3:0]   pass_n;
+  logic [7:0]   pass_k;
+  logic [15:0]  pass_rnti;
+  logic         pass_half;
+  logic         pass_end;
+  logic         result_valid;
+  logic         result_pass;
+  logic [139:0] result_payload;
 
   // Path control
   logic            leaf_ready;
@@ -59,60 +59,60 @@ module pdec_core #(
   logic [3:0]      surv_active;
 
   // Banks
-  logic            bank_read_enable;
-  logic [5:0]      bank_read_addr;
-  logic [7:0]      bank_write_enable;
-  logic [5:0]      bank_write_addr;
-  logic            bank_write_offset;
+  logic             bank_read_enable;
+  logic [5:0]       bank_read_addr;
+  logic [7:0]       bank_write_enable;
+  logic [5:0]       bank_write_addr;
+  logic             bank_write_offset;
   logic [7:0][63:0] bank_read_data;
   logic [3:0][63:0] bank_even_data;
   logic [3:0][63:0] bank_odd_data;
 
   // Crossbar and pointers
-  logic [3:0]      pointer_stage;
-  logic [3:0][1:0] pointer;
-  logic            bank_source;
-  logic            channel_source;
-  logic [3:0][1:0] group_column;
-  logic [3:0][7:0][7:0] operand_a_next;
-  logic [3:0][7:0][7:0] operand_b_next;
-  logic [3:0][LPG-1:0][7:0] stage_word_a;
-  logic [3:0][LPG-1:0][7:0] stage_word_b;
+  logic [3:0]                       pointer_stage;
+  logic [3:0][1:0]                  pointer;
+  logic                             bank_source;
+  logic                             channel_source;
+  logic [3:0][1:0]                  group_column;
+  logic [3:0][7:0][7:0]             operand_a_next;
+  logic [3:0][7:0][7:0]             operand_b_next;
+  logic [3:0][GROUP_LANES-1:0][7:0] stage_word_a;
+  logic [3:0][GROUP_LANES-1:0][7:0] stage_word_b;
 
   // Lane group controls
-  logic [3:0]      load_a;
-  logic [3:0]      load_b;
-  logic [2:0]      cross_stage;
-  logic [1:0]      cross_chunk;
-  logic [3:0]      compute;
-  logic            local_select;
-  logic            operand_offset;
-  logic [2:0]      local_stage;
-  logic [1:0]      local_chunk;
-  logic            g_select;
-  logic            stage_write;
-  logic [2:0]      write_stage;
-  logic [2:0]      write_chunk;
-  logic            leaf_write;
-  logic            own_write;
-  logic [3:0]      own_stage;
-  logic [3:0][LPG-1:0][7:0] output_word;
-  logic [3:0][7:0] group_leaf_llr;
+  logic [3:0]                       load_a;
+  logic [3:0]                       load_b;
+  logic [2:0]                       cross_stage;
+  logic [1:0]                       cross_chunk;
+  logic                             pick_local;
+  logic                             pick_offset;
+  logic [2:0]                       pick_stage;
+  logic [1:0]                       pick_chunk;
+  logic [3:0]                       compute;
+  logic                             g_select;
+  logic                             stage_write;
+  logic [2:0]                       write_stage;
+  logic [2:0]                       write_chunk;
+  logic                             leaf_write;
+  logic                             own_write;
+  logic [3:0]                       own_stage;
+  logic [3:0][GROUP_LANES-1:0][7:0] output_word;
+  logic [3:0][7:0]                  group_leaf_llr;
 
   // Partial sums
-  logic [3:0]      psum_read_stage;
-  logic [3:0]      psum_read_word;
-  logic [3:0][1:0] psum_column;
-  logic [3:0][1:0] psum_copy;
-  logic            psum_update;
-  logic [8:0]      psum_leaf;
-  logic [3:0][1:0] psum_decision;
-  logic [3:0][1:0] psum_source;
-  logic [3:0][LPG-1:0] beta;
+  logic [3:0]                  psum_pick_stage;
+  logic [3:0]                  psum_pick_word;
+  logic [3:0][1:0]             psum_column;
+  logic [3:0][1:0]             psum_copy;
+  logic                        psum_update;
+  logic [8:0]                  psum_leaf;
+  logic [3:0][1:0]             psum_decision;
+  logic [3:0][1:0]             psum_source;
+  logic [3:0][GROUP_LANES-1:0] beta;
 
   // Leaf pair
-  logic [1:0]      pair_frozen;
-  logic [1:0]      pair_decision;
+  logic [1:0] pair_frozen;
+  logic [1:0] pair_decision;
 
   pdec_ladder u_ladder (
     .clk            (clk),
@@ -150,7 +150,7 @@ module pdec_core #(
   );
 
   pdec_scheduler #(
-    .LPG (LPG)
+    .GROUP_LANES (GROUP_LANES)
   ) u_scheduler (
     .clk               (clk),
     .rst               (rst),
@@ -185,11 +185,11 @@ module pdec_core #(
     .load_b            (load_b),
     .cross_stage       (cross_stage),
     .cross_chunk       (cross_chunk),
+    .pick_local        (pick_local),
+    .pick_offset       (pick_offset),
+    .pick_stage        (pick_stage),
+    .pick_chunk        (pick_chunk),
     .compute           (compute),
-    .local_select      (local_select),
-    .operand_offset    (operand_offset),
-    .local_stage       (local_stage),
-    .local_chunk       (local_chunk),
     .g_select          (g_select),
     .stage_write       (stage_write),
     .write_stage       (write_stage),
@@ -197,8 +197,8 @@ module pdec_core #(
     .leaf_write        (leaf_write),
     .own_write         (own_write),
     .own_stage         (own_stage),
-    .psum_read_stage   (psum_read_stage),
-    .psum_read_word    (psum_read_word),
+    .psum_pick_stage   (psum_pick_stage),
+    .psum_pick_word    (psum_pick_word),
     .psum_column       (psum_column),
     .psum_copy         (psum_copy),
     .psum_update       (psum_update),
@@ -227,8 +227,8 @@ module pdec_core #(
     logic [63:0] write_data;
     logic [63:0] write_mask;
 
-    assign write_data = {(64 / (LPG * 8)){output_word[i / 2]}};
-    assign write_mask = (LPG == 8) ? {64{1'b1}} : (bank_write_offset ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
+    assign write_data = {(64 / (GROUP_LANES * 8)){output_word[i / 2]}};
+    assign write_mask = (GROUP_LANES == 8) ? {64{1'b1}} : (bank_write_offset ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
 
     pdec_bank_ram u_bank (
       .clk          (clk),
@@ -249,7 +249,7 @@ module pdec_core #(
   end
 
   pdec_crossbar #(
-    .LPG (LPG)
+    .GROUP_LANES (GROUP_LANES)
   ) u_crossbar (
     .bank_even_data (bank_even_data),
     .bank_odd_data  (bank_odd_data),
@@ -266,7 +266,7 @@ module pdec_core #(
   // Lane groups, one per column
   for (genvar q = 0; q < 4; q++) begin : g_group
     pdec_lane_group #(
-      .LPG (LPG)
+      .GROUP_LANES (GROUP_LANES)
     ) u_group (
       .clk            (clk),
       .rst            (rst),
@@ -279,11 +279,11 @@ module pdec_core #(
       .cross_chunk    (cross_chunk),
       .stage_word_a   (stage_word_a[q]),
       .stage_word_b   (stage_word_b[q]),
+      .pick_local     (pick_local),
+      .pick_offset    (pick_offset),
+      .pick_stage     (pick_stage),
+      .pick_chunk     (pick_chunk),
       .compute        (compute[q]),
-      .local_select   (local_select),
-      .operand_offset (operand_offset),
-      .local_stage    (local_stage),
-      .local_chunk    (local_chunk),
       .g_select       (g_select),
       .beta           (beta[q]),
       .stage_write    (stage_write),
@@ -296,7 +296,7 @@ module pdec_core #(
   end
 
   pdec_psum #(
-    .LPG (LPG)
+    .GROUP_LANES (GROUP_LANES)
   ) u_psum (
     .clk          (clk),
     .rst          (rst),
@@ -305,8 +305,8 @@ module pdec_core #(
     .leaf         (psum_leaf),
     .decision     (psum_decision),
     .source       (psum_source),
-    .read_stage   (psum_read_stage),
-    .read_word    (psum_read_word),
+    .pick_stage   (psum_pick_stage),
+    .pick_word    (psum_pick_word),
     .group_column (psum_column),
     .group_copy   (psum_copy),
     .beta         (beta)

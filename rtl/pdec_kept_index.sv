@@ -23,31 +23,39 @@ module pdec_kept_index (
   localparam logic [23:0] CRC_POLY = 24'hB2B117;
 
   // Interleaving pattern of TS 38.212, Table 5.3.1.1-1
-  localparam logic [7:0] PATTERN [TABLE_SIZE] = '{
-    0, 2, 4, 7, 9, 14, 19, 20, 24, 25, 26, 28, 31, 34, 42, 45, 49, 50, 51, 53, 54, 56, 58, 59, 61, 62, 65, 66,
-    67, 69, 70, 71, 72, 76, 77, 81, 82, 83, 87, 88, 89, 91, 93, 95, 98, 101, 104, 106, 108, 110, 111, 113, 115,
-    118, 119, 120, 122, 123, 126, 127, 129, 132, 134, 138, 139, 140, 1, 3, 5, 8, 10, 15, 21, 27, 29, 32, 35, 43,
-    46, 52, 55, 57, 60, 63, 68, 73, 78, 84, 90, 92, 94, 96, 99, 102, 105, 107, 109, 112, 114, 116, 121, 124, 128,
-    130, 133, 135, 141, 6, 11, 16, 22, 30, 33, 36, 44, 47, 64, 74, 79, 85, 97, 100, 103, 117, 125, 131, 136, 142,
-    12, 17, 23, 37, 48, 75, 80, 86, 137, 143, 13, 18, 38, 144, 39, 145, 40, 146, 41, 147, 148, 149, 150, 151, 152,
-    153, 154, 155, 156, 157, 158, 159, 160, 161, 162, 163
+  // The range is ascending so that entry m sits at [8m +: 8] in table order.
+  localparam logic [0:TABLE_SIZE*8-1] PATTERN = {
+    8'd0, 8'd2, 8'd4, 8'd7, 8'd9, 8'd14, 8'd19, 8'd20, 8'd24, 8'd25, 8'd26, 8'd28,
+    8'd31, 8'd34, 8'd42, 8'd45, 8'd49, 8'd50, 8'd51, 8'd53, 8'd54, 8'd56, 8'd58, 8'd59,
+    8'd61, 8'd62, 8'd65, 8'd66, 8'd67, 8'd69, 8'd70, 8'd71, 8'd72, 8'd76, 8'd77, 8'd81,
+    8'd82, 8'd83, 8'd87, 8'd88, 8'd89, 8'd91, 8'd93, 8'd95, 8'd98, 8'd101, 8'd104, 8'd106,
+    8'd108, 8'd110, 8'd111, 8'd113, 8'd115, 8'd118, 8'd119, 8'd120, 8'd122, 8'd123, 8'd126, 8'd127,
+    8'd129, 8'd132, 8'd134, 8'd138, 8'd139, 8'd140, 8'd1, 8'd3, 8'd5, 8'd8, 8'd10, 8'd15,
+    8'd21, 8'd27, 8'd29, 8'd32, 8'd35, 8'd43, 8'd46, 8'd52, 8'd55, 8'd57, 8'd60, 8'd63,
+    8'd68, 8'd73, 8'd78, 8'd84, 8'd90, 8'd92, 8'd94, 8'd96, 8'd99, 8'd102, 8'd105, 8'd107,
+    8'd109, 8'd112, 8'd114, 8'd116, 8'd121, 8'd124, 8'd128, 8'd130, 8'd133, 8'd135, 8'd141, 8'd6,
+    8'd11, 8'd16, 8'd22, 8'd30, 8'd33, 8'd36, 8'd44, 8'd47, 8'd64, 8'd74, 8'd79, 8'd85,
+    8'd97, 8'd100, 8'd103, 8'd117, 8'd125, 8'd131, 8'd136, 8'd142, 8'd12, 8'd17, 8'd23, 8'd37,
+    8'd48, 8'd75, 8'd80, 8'd86, 8'd137, 8'd143, 8'd13, 8'd18, 8'd38, 8'd144, 8'd39, 8'd145,
+    8'd40, 8'd146, 8'd41, 8'd147, 8'd148, 8'd149, 8'd150, 8'd151, 8'd152, 8'd153, 8'd154, 8'd155,
+    8'd156, 8'd157, 8'd158, 8'd159, 8'd160, 8'd161, 8'd162, 8'd163
   };
 
   // Build the column table x^(163 - P(m)) mod g(x)
-  function automatic logic [TABLE_SIZE-1:0][23:0] column_table();
-    logic [TABLE_SIZE-1:0][23:0] power;
+  function automatic logic [TABLE_SIZE*24-1:0] column_table();
+    logic [TABLE_SIZE*24-1:0] power;
     logic [23:0] value;
     value = 24'd1;
     for (int e = 0; e < TABLE_SIZE; e++) begin
-      power[e] = value;
+      power[24*e +: 24] = value;
       value = {value[22:0], 1'b0} ^ (value[23] ? CRC_POLY : 24'd0);
     end
     for (int m = 0; m < TABLE_SIZE; m++) begin
-      column_table[m] = power[163 - int'(PATTERN[m])];
+      column_table[24*m +: 24] = power[24*(163 - PATTERN[8*m +: 8]) +: 24];
     end
   endfunction
 
-  localparam logic [TABLE_SIZE-1:0][23:0] COLUMN = column_table();
+  localparam logic [TABLE_SIZE*24-1:0] COLUMN = column_table();
 
   logic [TABLE_SIZE-1:0] kept_left;
   logic [TABLE_SIZE-1:0] kept_start;
@@ -93,7 +101,7 @@ module pdec_kept_index (
   always_comb begin
     for (int m = 0; m < TABLE_SIZE; m++) begin
       int threshold;
-      threshold = 164 - int'(PATTERN[m]);
+      threshold = 164 - {24'd0, PATTERN[8*m +: 8]};
       kept_start[m] = high_above[threshold / 16] | high_equal[threshold / 16] & low_at_least[threshold % 16];
     end
   end
@@ -106,8 +114,10 @@ module pdec_kept_index (
       group_any[g] = |left_wide[g*GROUP +: GROUP];
     end
     group_below = group_any << 1;
-    for (int step = 1; step < GROUPS; step = step * 2) begin
-      group_below = group_below | (group_below << step);
+    for (int level = 0; level < 8; level++) begin
+      if ((1 << level) < GROUPS) begin
+        group_below = group_below | (group_below << (1 << level));
+      end
     end
     group_first = group_any & ~group_below;
   end
@@ -118,8 +128,10 @@ module pdec_kept_index (
       logic [GROUP-1:0] inner_below;
       bits = left_wide[g*GROUP +: GROUP];
       inner_below = bits << 1;
-      for (int step = 1; step < GROUP; step = step * 2) begin
-        inner_below = inner_below | (inner_below << step);
+      for (int level = 0; level < 8; level++) begin
+        if ((1 << level) < GROUP) begin
+          inner_below = inner_below | (inner_below << (1 << level));
+        end
       end
       inner_lowest[g*GROUP +: GROUP] = bits & ~inner_below;
     end
@@ -135,8 +147,7 @@ module pdec_kept_index (
 
   assign producer_idle = unread == 8'd0 & ~pick_valid;
 
-  // Push only while the queue had room before this cycle's pops, to keep pops off the walk's enable
-  assign push = pick_valid & ~filled[DEPTH-1];
+  assign push = pick_valid & (~filled[DEPTH-1] | pop != 2'd0);
   assign pick_load = unread != 8'd0 & (~pick_valid | push);
 
   // Walk the kept positions one per cycle
@@ -177,9 +188,9 @@ module pdec_kept_index (
     picked_payload = 1'b0;
     for (int m = 0; m < TABLE_SIZE; m++) begin
       picked[m] = pick_group[m / GROUP] & pick_bit[m % GROUP];
-      picked_column = picked_column | (picked[m] ? COLUMN[m] : 24'd0);
-      picked_position = picked_position | (picked[m] ? PATTERN[m] : 8'd0);
-      picked_payload = picked_payload | picked[m] & PATTERN[m] < 8'd140;
+      picked_column = picked_column | (picked[m] ? COLUMN[24*m +: 24] : 24'd0);
+      picked_position = picked_position | (picked[m] ? PATTERN[8*m +: 8] : 8'd0);
+      picked_payload = picked_payload | picked[m] & PATTERN[8*m +: 8] < 8'd140;
     end
   end
 

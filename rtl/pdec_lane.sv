@@ -8,39 +8,49 @@ module pdec_lane (
   output logic [7:0] result
 );
 
+  logic [7:0] negated_a;
+  logic [7:0] negated_b;
   logic [6:0] magnitude_a;
   logic [6:0] magnitude_b;
-  logic [6:0] magnitude_min;
-  logic       sign_f;
+  logic       a_smaller;
   logic [7:0] result_f;
   logic [8:0] sum;
   logic [8:0] difference;
-  logic [8:0] raw_g;
-  logic [7:0] result_g;
+  logic [7:0] saturated_sum;
+  logic [7:0] saturated_difference;
 
-  // Form f from sign and minimum magnitude
-  assign magnitude_a = operand_a[7] ? 7'(-operand_a) : operand_a[6:0];
-  assign magnitude_b = operand_b[7] ? 7'(-operand_b) : operand_b[6:0];
-  assign magnitude_min = (magnitude_a < magnitude_b) ? magnitude_a : magnitude_b;
-  assign sign_f = operand_a[7] ^ operand_b[7];
-  assign result_f = sign_f ? -{1'b0, magnitude_min} : {1'b0, magnitude_min};
-
-  // Form both g candidates, then pick by the partial sum
-  assign sum = {operand_b[7], operand_b} + {operand_a[7], operand_a};
-  assign difference = {operand_b[7], operand_b} - {operand_a[7], operand_a};
-  assign raw_g = beta ? difference : sum;
-
-  // Saturate g to -127..127
-  always_comb begin
-    if (!raw_g[8] && raw_g[7]) begin
-      result_g = 8'sd127;
-    end else if (raw_g[8] && (!raw_g[7] || raw_g[6:0] == 7'd0)) begin
-      result_g = -8'sd127;
+  // Saturate a 9-bit g candidate to -127..127
+  function automatic logic [7:0] saturate(input logic [8:0] value);
+    if (!value[8] && value[7]) begin
+      saturate = 8'sd127;
+    end else if (value[8] && (!value[7] || value[6:0] == 7'd0)) begin
+      saturate = -8'sd127;
     end else begin
-      result_g = raw_g[7:0];
+      saturate = value[7:0];
+    end
+  endfunction
+
+  // Form f by passing the smaller operand with the other's sign applied
+  assign negated_a = -operand_a;
+  assign negated_b = -operand_b;
+  assign magnitude_a = operand_a[7] ? negated_a[6:0] : operand_a[6:0];
+  assign magnitude_b = operand_b[7] ? negated_b[6:0] : operand_b[6:0];
+  assign a_smaller = magnitude_a < magnitude_b;
+
+  always_comb begin
+    if (a_smaller) begin
+      result_f = operand_b[7] ? negated_a : operand_a;
+    end else begin
+      result_f = operand_a[7] ? negated_b : operand_b;
     end
   end
 
-  assign result = g_select ? result_g : result_f;
+  // Form both g candidates and pick by the late partial sum
+  assign sum = {operand_b[7], operand_b} + {operand_a[7], operand_a};
+  assign difference = {operand_b[7], operand_b} - {operand_a[7], operand_a};
+  assign saturated_sum = saturate(sum);
+  assign saturated_difference = saturate(difference);
+
+  assign result = g_select ? (beta ? saturated_difference : saturated_sum) : result_f;
 
 endmodule

@@ -1,51 +1,57 @@
 // Lane group
 
 module pdec_lane_group #(
-  parameter int LPG = 8
+  parameter int GROUP_LANES = 8
 ) (
-  input  logic                 clk,
-  input  logic                 rst,
-  input  logic                 scan_en,
-  input  logic                 load_a,
-  input  logic                 load_b,
-  input  logic [7:0][7:0]      operand_a_next,
-  input  logic [7:0][7:0]      operand_b_next,
-  input  logic [2:0]           cross_stage,
-  input  logic [1:0]           cross_chunk,
-  output logic [LPG-1:0][7:0]  stage_word_a,
-  output logic [LPG-1:0][7:0]  stage_word_b,
-  input  logic                 compute,
-  input  logic                 local_select,
-  input  logic                 operand_offset,
-  input  logic [2:0]           local_stage,
-  input  logic [1:0]           local_chunk,
-  input  logic                 g_select,
-  input  logic [LPG-1:0]       beta,
-  input  logic                 stage_write,
-  input  logic [2:0]           write_stage,
-  input  logic [2:0]           write_chunk,
-  input  logic                 leaf_write,
-  output logic [LPG-1:0][7:0]  output_word,
-  output logic [7:0]           leaf_llr
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+  input  logic                        load_a,
+  input  logic                        load_b,
+  input  logic [7:0][7:0]             operand_a_next,
+  input  logic [7:0][7:0]             operand_b_next,
+  input  logic [2:0]                  cross_stage,
+  input  logic [1:0]                  cross_chunk,
+  output logic [GROUP_LANES-1:0][7:0] stage_word_a,
+  output logic [GROUP_LANES-1:0][7:0] stage_word_b,
+  input  logic                        pick_local,
+  input  logic                        pick_offset,
+  input  logic [2:0]                  pick_stage,
+  input  logic [1:0]                  pick_chunk,
+  input  logic                        compute,
+  input  logic                        g_select,
+  input  logic [GROUP_LANES-1:0]      beta,
+  input  logic                        stage_write,
+  input  logic [2:0]                  write_stage,
+  input  logic [2:0]                  write_chunk,
+  input  logic                        leaf_write,
+  output logic [GROUP_LANES-1:0][7:0] output_word,
+  output logic [7:0]                  leaf_llr
 );
 
-  logic                operand_a_clk;
-  logic                operand_b_clk;
-  logic                output_clk;
-  logic                leaf_clk;
-  logic [7:0][7:0]     operand_a_reg;
-  logic [7:0][7:0]     operand_b_reg;
-  logic [LPG-1:0][7:0] output_reg;
-  logic [7:0]          leaf_reg;
-  logic [31:0][7:0]    stage5_reg;
-  logic [15:0][7:0]    stage4_reg;
-  logic [7:0][7:0]     stage3_reg;
-  logic [3:0][7:0]     stage2_reg;
-  logic [LPG-1:0][7:0] local_a;
-  logic [LPG-1:0][7:0] local_b;
-  logic [LPG-1:0][7:0] lane_a;
-  logic [LPG-1:0][7:0] lane_b;
-  logic [LPG-1:0][7:0] result;
+  // Stages 2 to 5 lie in one vector, stage s from LLR 2^s - 4
+  localparam int HALVES = 8 / GROUP_LANES;
+  localparam int PICK_STAGE5 = HALVES;
+  localparam int PICK_STAGE4 = PICK_STAGE5 + 16 / GROUP_LANES;
+  localparam int PICK_STAGE3 = PICK_STAGE4 + ((8 / GROUP_LANES > 1) ? 8 / GROUP_LANES : 1);
+  localparam int PICK_STAGE2 = PICK_STAGE3 + 1;
+  localparam int PICK_STAGE1 = PICK_STAGE2 + 1;
+  localparam int OPTIONS = PICK_STAGE1 + 1;
+
+  logic                        operand_a_clk;
+  logic                        operand_b_clk;
+  logic                        output_clk;
+  logic                        leaf_clk;
+  logic [7:0][7:0]             operand_a_reg;
+  logic [7:0][7:0]             operand_b_reg;
+  logic [GROUP_LANES-1:0][7:0] output_reg;
+  logic [7:0]                  leaf_reg;
+  logic [59:0][7:0]            stage_vector;
+  logic [OPTIONS-1:0]          operand_pick;
+  logic [OPTIONS-1:0]          pick_next;
+  logic [GROUP_LANES-1:0][7:0] lane_a;
+  logic [GROUP_LANES-1:0][7:0] lane_b;
+  logic [GROUP_LANES-1:0][7:0] result;
 
   // Gate each register bank on its own load
   pdec_clock_gate u_operand_a_gate (
@@ -76,72 +82,6 @@ module pdec_lane_group #(
     .gated_clk   (leaf_clk)
   );
 
-  // Read stage vectors for the crossing and for the lanes
-  always_comb begin
-    for (int k = 0; k < LPG; k++) begin
-      case (cross_stage)
-        3'd5: begin
-          stage_word_a[k] = stage5_reg[(32'(cross_chunk) * LPG + k) % 32];
-          stage_word_b[k] = stage5_reg[(32'(cross_chunk) * LPG + k + 16) % 32];
-        end
-        3'd4: begin
-          stage_word_a[k] = stage4_reg[(32'(cross_chunk) * LPG + k) % 16];
-          stage_word_b[k] = stage4_reg[(32'(cross_chunk) * LPG + k + 8) % 16];
-        end
-        3'd3: begin
-          stage_word_a[k] = stage3_reg[k % 8];
-          stage_word_b[k] = stage3_reg[(k + 4) % 8];
-        end
-        3'd2: begin
-          stage_word_a[k] = stage2_reg[k % 4];
-          stage_word_b[k] = stage2_reg[(k + 2) % 4];
-        end
-        default: begin
-          stage_word_a[k] = output_reg[0];
-          stage_word_b[k] = output_reg[1];
-        end
-      endcase
-      case (local_stage)
-        3'd5: begin
-          local_a[k] = stage5_reg[(32'(local_chunk) * LPG + k) % 32];
-          local_b[k] = stage5_reg[(32'(local_chunk) * LPG + k + 16) % 32];
-        end
-        3'd4: begin
-          local_a[k] = stage4_reg[(32'(local_chunk) * LPG + k) % 16];
-          local_b[k] = stage4_reg[(32'(local_chunk) * LPG + k + 8) % 16];
-        end
-        3'd3: begin
-          local_a[k] = stage3_reg[k % 8];
-          local_b[k] = stage3_reg[(k + 4) % 8];
-        end
-        3'd2: begin
-          local_a[k] = stage2_reg[k % 4];
-          local_b[k] = stage2_reg[(k + 2) % 4];
-        end
-        default: begin
-          local_a[k] = output_reg[0];
-          local_b[k] = output_reg[1];
-        end
-      endcase
-    end
-  end
-
-  for (genvar k = 0; k < LPG; k++) begin : g_lane
-
-    // Pick local or crossbar operands
-    assign lane_a[k] = local_select ? local_a[k] : operand_a_reg[(operand_offset ? LPG : 0) + k];
-    assign lane_b[k] = local_select ? local_b[k] : operand_b_reg[(operand_offset ? LPG : 0) + k];
-
-    pdec_lane u_lane (
-      .operand_a (lane_a[k]),
-      .operand_b (lane_b[k]),
-      .beta      (beta[k]),
-      .g_select  (g_select),
-      .result    (result[k])
-    );
-
-  end
-
   // Load operands from the crossbar
   always_ff @(posedge operand_a_clk) begin
     operand_a_reg <= operand_a_next;
@@ -160,60 +100,130 @@ module pdec_lane_group #(
     leaf_reg <= result[0];
   end
 
-  // Keep small stage vectors, one gated chunk at a time
-  for (genvar c = 0; c < 32 / LPG; c++) begin : g_stage5
-    logic chunk_clk;
-    pdec_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((compute & stage_write & write_stage == 3'd5 & write_chunk == 3'(c)) | rst),
-      .test_enable (scan_en),
-      .gated_clk   (chunk_clk)
-    );
-    always_ff @(posedge chunk_clk) begin
-      stage5_reg[c * LPG +: LPG] <= result;
-    end
-  end
-
-  for (genvar c = 0; c < 16 / LPG; c++) begin : g_stage4
-    logic chunk_clk;
-    pdec_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((compute & stage_write & write_stage == 3'd4 & write_chunk == 3'(c)) | rst),
-      .test_enable (scan_en),
-      .gated_clk   (chunk_clk)
-    );
-    always_ff @(posedge chunk_clk) begin
-      stage4_reg[c * LPG +: LPG] <= result;
-    end
-  end
-
-  for (genvar c = 0; c < 8 / LPG; c++) begin : g_stage3
-    logic chunk_clk;
-    pdec_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((compute & stage_write & write_stage == 3'd3 & write_chunk == 3'(c)) | rst),
-      .test_enable (scan_en),
-      .gated_clk   (chunk_clk)
-    );
-    always_ff @(posedge chunk_clk) begin
-      stage3_reg[c * LPG +: LPG] <= result;
-    end
-  end
-
-  logic stage2_clk;
-
-  pdec_clock_gate u_stage2_gate (
-    .clk         (clk),
-    .enable      ((compute & stage_write & write_stage == 3'd2) | rst),
-    .test_enable (scan_en),
-    .gated_clk   (stage2_clk)
-  );
-
-  always_ff @(posedge stage2_clk) begin
-    stage2_reg <= result[3:0];
-  end
-
   assign output_word = output_reg;
   assign leaf_llr = leaf_reg;
+
+  // Keep stage vectors 2 to 5, each chunk behind its own gate
+  for (genvar s = 2; s <= 5; s++) begin : g_stage
+
+    localparam int SIZE = 1 << s;
+    localparam int CHUNK = (SIZE < GROUP_LANES) ? SIZE : GROUP_LANES;
+
+    for (genvar c = 0; c < SIZE / CHUNK; c++) begin : g_chunk
+
+      logic                  chunk_clk;
+      logic [CHUNK-1:0][7:0] stage_reg;
+
+      pdec_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((compute & stage_write & write_stage == 3'(s) & write_chunk == 3'(c)) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (chunk_clk)
+      );
+
+      always_ff @(posedge chunk_clk) begin
+        stage_reg <= result[CHUNK-1:0];
+      end
+
+      assign stage_vector[SIZE - 4 + c * CHUNK +: CHUNK] = stage_reg;
+
+    end
+  end
+
+  // Put a stage chunk on the crossing for another group
+  always_comb begin
+    for (int k = 0; k < GROUP_LANES; k++) begin
+      case (cross_stage)
+        3'd5: begin
+          stage_word_a[k] = stage_vector[28 + (32'(cross_chunk) * GROUP_LANES + k) % 16];
+          stage_word_b[k] = stage_vector[44 + (32'(cross_chunk) * GROUP_LANES + k) % 16];
+        end
+        3'd4: begin
+          stage_word_a[k] = stage_vector[12 + (32'(cross_chunk) * GROUP_LANES + k) % 8];
+          stage_word_b[k] = stage_vector[20 + (32'(cross_chunk) * GROUP_LANES + k) % 8];
+        end
+        3'd3: begin
+          stage_word_a[k] = stage_vector[4 + k % 4];
+          stage_word_b[k] = stage_vector[8 + k % 4];
+        end
+        3'd2: begin
+          stage_word_a[k] = stage_vector[k % 2];
+          stage_word_b[k] = stage_vector[2 + k % 2];
+        end
+        default: begin
+          stage_word_a[k] = output_reg[0];
+          stage_word_b[k] = output_reg[1];
+        end
+      endcase
+    end
+  end
+
+  // Decode the operand source a cycle ahead
+  always_comb begin
+    pick_next = '0;
+    if (!pick_local) begin
+      pick_next[pick_offset ? HALVES - 1 : 0] = 1'b1;
+    end else begin
+      case (pick_stage)
+        3'd5: pick_next[PICK_STAGE5 + 32'(pick_chunk) % (16 / GROUP_LANES)] = 1'b1;
+        3'd4: pick_next[PICK_STAGE4 + 32'(pick_chunk) % (PICK_STAGE3 - PICK_STAGE4)] = 1'b1;
+        3'd3: pick_next[PICK_STAGE3] = 1'b1;
+        3'd2: pick_next[PICK_STAGE2] = 1'b1;
+        default: pick_next[PICK_STAGE1] = 1'b1;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_pick <= pick_next;
+  end
+
+  for (genvar k = 0; k < GROUP_LANES; k++) begin : g_lane
+
+    logic [7:0] picked_a;
+    logic [7:0] picked_b;
+
+    // Pick operands with the registered one-hot select
+    always_comb begin
+      picked_a = 8'd0;
+      picked_b = 8'd0;
+      for (int h = 0; h < HALVES; h++) begin
+        picked_a |= operand_pick[h] ? operand_a_reg[h * GROUP_LANES + k] : 8'd0;
+        picked_b |= operand_pick[h] ? operand_b_reg[h * GROUP_LANES + k] : 8'd0;
+      end
+      for (int c = 0; c < 16 / GROUP_LANES; c++) begin
+        picked_a |= operand_pick[PICK_STAGE5 + c] ? stage_vector[28 + c * GROUP_LANES + k] : 8'd0;
+        picked_b |= operand_pick[PICK_STAGE5 + c] ? stage_vector[44 + c * GROUP_LANES + k] : 8'd0;
+      end
+      for (int c = 0; c < PICK_STAGE3 - PICK_STAGE4; c++) begin
+        picked_a |= operand_pick[PICK_STAGE4 + c] ? stage_vector[12 + (c * GROUP_LANES + k) % 8] : 8'd0;
+        picked_b |= operand_pick[PICK_STAGE4 + c] ? stage_vector[20 + (c * GROUP_LANES + k) % 8] : 8'd0;
+      end
+      if (k < 4) begin
+        picked_a |= operand_pick[PICK_STAGE3] ? stage_vector[4 + k % 4] : 8'd0;
+        picked_b |= operand_pick[PICK_STAGE3] ? stage_vector[8 + k % 4] : 8'd0;
+      end
+      if (k < 2) begin
+        picked_a |= operand_pick[PICK_STAGE2] ? stage_vector[k % 2] : 8'd0;
+        picked_b |= operand_pick[PICK_STAGE2] ? stage_vector[2 + k % 2] : 8'd0;
+      end
+      if (k == 0) begin
+        picked_a |= operand_pick[PICK_STAGE1] ? output_reg[0] : 8'd0;
+        picked_b |= operand_pick[PICK_STAGE1] ? output_reg[1] : 8'd0;
+      end
+    end
+
+    assign lane_a[k] = picked_a;
+    assign lane_b[k] = picked_b;
+
+    pdec_lane u_lane (
+      .operand_a (lane_a[k]),
+      .operand_b (lane_b[k]),
+      .beta      (beta[k]),
+      .g_select  (g_select),
+      .result    (result[k])
+    );
+
+  end
 
 endmodule

@@ -102,7 +102,7 @@ module pdec_path_ctrl (
   assign first_info = sc_stage_valid[0] & sc_stage_info[0];
   assign second_info = sc_stage_valid[1] & sc_stage_info[1];
   assign reserved = {1'b0, first_info} + {1'b0, second_info};
-  assign pop = reserved + {1'b0, list_pop};
+  assign pop = reserved | {1'b0, list_pop};
 
   // Pop a list leaf's index the cycle after its survivors
   always_ff @(posedge clk) begin
@@ -135,7 +135,8 @@ module pdec_path_ctrl (
   assign second_payload = first_info ? next_payload : head_payload;
 
   // Hold leaves back only while fewer than two indices are free
-  assign leaf_ready = producer_idle | filled[reserved + 2'd1];
+  // The cycle after a pair never carries a leaf, so it does not lower leaf_ready.
+  assign leaf_ready = producer_idle | filled[reserved + 2'd1] | reserved[1];
 
   // Syndromes and the CRC check
   pdec_crc u_crc (

@@ -12,49 +12,33 @@ module pdec_pointers (
   output logic [3:0][1:0] pointer
 );
 
-  logic [3:0][8:1][1:0] pointer_reg;
-  logic [3:0][8:1][1:0] copied;
-  logic [3:0][1:0]      reader;
+  logic [3:0][15:0] pointer_reg;
 
-  // Copy the parents' pointers on a sort
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      copied[q] = surv_valid ? pointer_reg[surv_parent[q]] : pointer_reg[q];
-    end
-  end
+  for (genvar q = 0; q < 4; q++) begin : g_path
 
-  // Point a written stage at its own storage
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      for (int q = 0; q < 4; q++) begin
-        for (int s = 1; s <= 8; s++) begin
-          pointer_reg[q][s] <= 2'(q);
-        end
-      end
-    end else begin
-      for (int q = 0; q < 4; q++) begin
+    logic [15:0] copied;
+
+    // Follow the new parent in the sort cycle
+    assign copied = surv_valid ? pointer_reg[surv_parent[q]] : pointer_reg[q];
+
+    // Copy the parent's pointers, and point a written stage at its own storage
+    always_ff @(posedge clk) begin
+      if (rst || clear) begin
+        pointer_reg[q] <= {8{2'(q)}};
+      end else begin
         for (int s = 1; s <= 8; s++) begin
           if (own_write && own_stage == 4'(s)) begin
-            pointer_reg[q][s] <= 2'(q);
+            pointer_reg[q][2 * s - 2 +: 2] <= 2'(q);
           end else begin
-            pointer_reg[q][s] <= copied[q][s];
+            pointer_reg[q][2 * s - 2 +: 2] <= copied[2 * s - 2 +: 2];
           end
         end
       end
     end
-  end
 
-  // Read through the new parents in the sort cycle
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      reader[q] = surv_valid ? surv_parent[q] : 2'(q);
-      pointer[q] = 2'd0;
-      for (int s = 1; s <= 8; s++) begin
-        if (read_stage == 4'(s)) begin
-          pointer[q] = pointer_reg[reader[q]][s];
-        end
-      end
-    end
+    // Read one stage's pointer
+    assign pointer[q] = (read_stage >= 4'd1 && read_stage <= 4'd8) ? copied[2 * read_stage - 2 +: 2] : 2'd0;
+
   end
 
 endmodule

@@ -1,35 +1,35 @@
 // Partial-sum registers
 
 module pdec_psum #(
-  parameter int LPG = 8
+  parameter int GROUP_LANES = 8
 ) (
-  input  logic                     clk,
-  input  logic                     rst,
-  input  logic                     scan_en,
-  input  logic                     update,
-  input  logic [8:0]               leaf,
-  input  logic [3:0][1:0]          decision,
-  input  logic [3:0][1:0]          source,
-  input  logic [3:0]               read_stage,
-  input  logic [3:0]               read_word,
-  input  logic [3:0][1:0]          group_column,
-  input  logic [3:0][1:0]          group_copy,
-  output logic [3:0][LPG-1:0]      beta
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic                          update,
+  input  logic [8:0]                    leaf,
+  input  logic [3:0][1:0]               decision,
+  input  logic [3:0][1:0]               source,
+  input  logic [3:0]                    pick_stage,
+  input  logic [3:0]                    pick_word,
+  input  logic [3:0][1:0]               group_column,
+  input  logic [3:0][1:0]               group_copy,
+  output logic [3:0][GROUP_LANES-1:0]   beta
 );
 
   localparam int STAGES = 9;
 
-  logic [STAGES-1:0]                 left;
-  logic [STAGES-1:0]                 clear;
-  logic [3:0][3:0][LPG-1:0]          column_word;
+  logic [STAGES-1:0]            left;
+  logic [STAGES-1:0]            clear;
+  logic [15:0][GROUP_LANES-1:0] column_word;
 
   // Count the chunks and bits of a stage
   function automatic int chunk_count(input int stage);
-    return ((1 << stage) + LPG - 1) / LPG;
+    return ((1 << stage) + GROUP_LANES - 1) / GROUP_LANES;
   endfunction
 
   function automatic int chunk_bits(input int stage);
-    return ((1 << stage) < LPG) ? (1 << stage) : LPG;
+    return ((1 << stage) < GROUP_LANES) ? (1 << stage) : GROUP_LANES;
   endfunction
 
   // Place chunks in columns by chunk index
@@ -68,11 +68,11 @@ module pdec_psum #(
     localparam int SLICES = slice_index(r, STAGES, 0);
     localparam int CHUNKS = chunk_ordinal(r, STAGES, 0);
 
-    logic                    gated_clk;
-    logic [SLICES-1:0][3:0]  psum_reg;
-    logic [SLICES-1:0][3:0]  psum_next;
-    logic [CHUNKS-1:0][3:0][LPG-1:0] chunk_word;
-    logic [3:0][LPG-1:0]             read_word_bits;
+    logic                                    gated_clk;
+    logic [SLICES-1:0][3:0]                  psum_reg;
+    logic [SLICES-1:0][3:0]                  psum_next;
+    logic [CHUNKS-1:0][3:0][GROUP_LANES-1:0] chunk_word;
+    logic [3:0][GROUP_LANES-1:0]             read_word_bits;
 
     // Gate the column clock
     pdec_clock_gate u_clock_gate (
@@ -87,17 +87,24 @@ module pdec_psum #(
       for (genvar m = 0; m < chunk_count(s); m++) begin : g_chunk
         if (m % 4 == r) begin : g_here
 
+          localparam int ORDINAL = chunk_ordinal(r, s, m);
+          localparam int BITS = chunk_bits(s);
+          localparam int FIRST = slice_index(r, s, m);
+
           logic hit;
 
-          assign hit = read_stage == 4'(s) && read_word == 4'(m / 4);
+          // Decode the read a cycle ahead
+          always_ff @(posedge clk) begin
+            hit <= pick_stage == 4'(s) && pick_word == 4'(m / 4);
+          end
 
-          for (genvar k = 0; k < LPG; k++) begin : g_bit
+          for (genvar k = 0; k < GROUP_LANES; k++) begin : g_bit
 
-            localparam int J = m * LPG + k;
-            localparam int INDEX = slice_index(r, s, m) + k;
+            localparam int J = m * GROUP_LANES + k;
+            localparam int INDEX = FIRST + k;
             localparam logic [8:0] UPPER = 9'(J >> 1);
 
-            if (k < chunk_bits(s)) begin : g_used
+            if (k < BITS) begin : g_used
 
               logic touched;
 
@@ -106,13 +113,13 @@ module pdec_psum #(
               for (genvar q = 0; q < 4; q++) begin : g_copy
                 assign psum_next[INDEX][q] = (clear[s] ? 1'b0 : psum_reg[INDEX][source[q]])
                                              ^ (decision[q][J & 1] & touched);
-                assign chunk_word[chunk_ordinal(r, s, m)][q][k] = hit && psum_reg[INDEX][q];
+                assign chunk_word[ORDINAL][q][k] = hit && psum_reg[INDEX][q];
               end
 
             end else begin : g_unused
 
               for (genvar q = 0; q < 4; q++) begin : g_copy
-                assign chunk_word[chunk_ordinal(r, s, m)][q][k] = 1'b0;
+                assign chunk_word[ORDINAL][q][k] = 1'b0;
               end
 
             end
@@ -122,7 +129,7 @@ module pdec_psum #(
       end
     end
 
-    // Load every slice on a gated edge, since a reset edge leaves only data that the first leaf clears
+    // Load the whole column on every gated edge. A reset edge loads stale bits, which leaf 0 of a pass clears.
     always_ff @(posedge gated_clk) begin
       psum_reg <= psum_next;
     end
@@ -135,15 +142,13 @@ module pdec_psum #(
       end
     end
 
-    assign column_word[r] = read_word_bits;
+    assign column_word[4 * r +: 4] = read_word_bits;
 
   end
 
   // Hand each group its column and copy
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      beta[g] = column_word[group_column[g]][group_copy[g]];
-    end
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    assign beta[g] = column_word[{group_column[g], group_copy[g]}];
   end
 
 endmodule

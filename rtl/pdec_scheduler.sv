@@ -1,7 +1,7 @@
 // Pass scheduler
 
 module pdec_scheduler #(
-  parameter int LPG = 8
+  parameter int GROUP_LANES = 8
 ) (
   input  logic            clk,
   input  logic            rst,
@@ -36,11 +36,11 @@ module pdec_scheduler #(
   output logic [3:0]      load_b,
   output logic [2:0]      cross_stage,
   output logic [1:0]      cross_chunk,
+  output logic            pick_local,
+  output logic            pick_offset,
+  output logic [2:0]      pick_stage,
+  output logic [1:0]      pick_chunk,
   output logic [3:0]      compute,
-  output logic            local_select,
-  output logic            operand_offset,
-  output logic [2:0]      local_stage,
-  output logic [1:0]      local_chunk,
   output logic            g_select,
   output logic            stage_write,
   output logic [2:0]      write_stage,
@@ -48,8 +48,8 @@ module pdec_scheduler #(
   output logic            leaf_write,
   output logic            own_write,
   output logic [3:0]      own_stage,
-  output logic [3:0]      psum_read_stage,
-  output logic [3:0]      psum_read_word,
+  output logic [3:0]      psum_pick_stage,
+  output logic [3:0]      psum_pick_word,
   output logic [3:0][1:0] psum_column,
   output logic [3:0][1:0] psum_copy,
   output logic            psum_update,
@@ -60,8 +60,8 @@ module pdec_scheduler #(
   input  logic [1:0]      pair_decision
 );
 
-  localparam int LOG_LPG = $clog2(LPG);
-  localparam int LOG_CPW = 3 - LOG_LPG;
+  localparam int LOG_GROUP_LANES = (GROUP_LANES == 4) ? 2 : 3;
+  localparam int LOG_WORD_CHUNKS = 3 - LOG_GROUP_LANES;
 
   localparam logic [2:0] KIND_TOP = 3'd0;
   localparam logic [2:0] KIND_BANK = 3'd1;
@@ -69,66 +69,38 @@ module pdec_scheduler #(
   localparam logic [2:0] KIND_STAGE = 3'd3;
   localparam logic [2:0] KIND_LEAF = 3'd4;
 
-  // Word offset of a bank-held stage
-  function automatic logic [5:0] stage_base(input logic [3:0] stage);
+  // Find the first word of a bank-held stage
+  function automatic int stage_base(input logic [3:0] stage);
     case (stage)
-      4'd8: stage_base = 6'd0;
-      4'd7: stage_base = 6'd16;
-      default: stage_base = 6'd24;
+      4'd8: return 0;
+      4'd7: return 16;
+      default: return 24;
     endcase
   endfunction
 
-  // Lowest set bit of a leaf index
-  function automatic logic [3:0] trailing_zeros(input logic [9:0] value);
-    trailing_zeros = 4'd9;
-    for (int b = 8; b >= 0; b--) begin
-      if (value[b]) begin
-        trailing_zeros = 4'(b);
-      end
-    end
-  endfunction
-
-  // Pass settings
+  // Walker
   logic       running;
-  logic       started;
   logic       list_mode;
   logic [1:0] log_width;
   logic [3:0] stages;
   logic       half_reg;
-
-  // Walker
-  logic       drain;
-  logic [3:0] drain_count;
+  logic       issue;
+  logic [2:0] op_kind;
   logic [3:0] op_stage;
   logic       op_g;
-  logic [8:0] leaf_index;
   logic [6:0] beat;
-  logic [6:0] beat_last;
-  logic [2:0] wait_count;
+  logic [8:0] leaf_index;
+  logic       drain;
+  logic       top_issue;
 
-  logic [2:0] op_kind;
+  // Frozen bits
+  logic       prefetch;
+  logic [5:0] prefetch_word;
   logic       frozen_ready;
   logic [1:0] frozen_now;
-  logic       issue;
-  logic       op_last;
-  logic [9:0] leaf_after;
-  logic       pass_last;
-  logic [3:0] next_stage;
-  logic [6:0] next_beat_last;
-  logic [2:0] wait_after;
+  logic       consume;
 
-  // Frozen-bit buffer, one entry per word parity
-  logic [1:0][7:0] frozen_bits;
-  logic [1:0]      frozen_valid;
-  logic [1:0]      frozen_pending;
-  logic [5:0]      word_now;
-  logic            need_now;
-  logic            need_next;
-  logic            prefetch;
-  logic [5:0]      prefetch_word;
-  logic            consume;
-
-  // Pipeline registers, read, crossbar, execute and write stages
+  // Read stage
   logic       r_valid;
   logic [2:0] r_kind;
   logic [3:0] r_stage;
@@ -136,8 +108,8 @@ module pdec_scheduler #(
   logic [6:0] r_beat;
   logic [8:0] r_leaf;
   logic [1:0] r_frozen;
-  logic       r_prefetch;
-  logic       r_prefetch_parity;
+
+  // Crossbar stage
   logic       x_valid;
   logic [2:0] x_kind;
   logic [3:0] x_stage;
@@ -145,181 +117,81 @@ module pdec_scheduler #(
   logic [6:0] x_beat;
   logic [8:0] x_leaf;
   logic [1:0] x_frozen;
-  logic       x_prefetch;
-  logic       x_prefetch_parity;
+  logic [5:0] x_chunk_top;
+  logic [1:0] x_target;
+  logic [6:0] x_chunk_common;
+  logic [3:0] compute_next;
+
+  // Execute stage
   logic       e_valid;
   logic [2:0] e_kind;
   logic [3:0] e_stage;
-  logic       e_g;
   logic [6:0] e_beat;
   logic [8:0] e_leaf;
   logic [1:0] e_frozen;
+  logic [5:0] e_chunk_top;
   logic [8:0] sort_leaf;
 
-  logic [1:0] width_mask;
-  logic [5:0] x_chunk_top;
-  logic [1:0] x_target;
-  logic [5:0] e_chunk_top;
-  logic [1:0] e_target;
-  logic [6:0] e_chunk_common;
+  // Write stage
   logic [7:0] write_enable_next;
   logic [5:0] write_addr_next;
   logic       write_offset_next;
 
+  logic [1:0] width_mask;
+
   assign width_mask = 2'((1 << log_width) - 1);
 
-  // Classify the current operation
-  always_comb begin
-    if (op_stage == stages - 4'd1) begin
-      op_kind = KIND_TOP;
-    end else if (op_stage >= 4'd6) begin
-      op_kind = KIND_BANK;
-    end else if (op_stage == 4'd5) begin
-      op_kind = KIND_FILL;
-    end else if (op_stage != 4'd0) begin
-      op_kind = KIND_STAGE;
-    end else begin
-      op_kind = KIND_LEAF;
-    end
-  end
+  // Find the beats of the pass
+  pdec_walker #(
+    .GROUP_LANES (GROUP_LANES)
+  ) u_walker (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (start),
+    .mode         (mode),
+    .code_stages  (code_stages),
+    .leaf_ready   (leaf_ready),
+    .frozen_ready (frozen_ready),
+    .frozen_now   (frozen_now),
+    .running      (running),
+    .list_mode    (list_mode),
+    .log_width    (log_width),
+    .stages       (stages),
+    .issue        (issue),
+    .op_kind      (op_kind),
+    .op_stage     (op_stage),
+    .op_g         (op_g),
+    .beat         (beat),
+    .leaf_index   (leaf_index),
+    .drain        (drain),
+    .pass_end     (pass_end)
+  );
 
-  // Look up the frozen bits of the next leaf
-  assign word_now = leaf_index[8:3];
-  assign frozen_ready = frozen_valid[leaf_index[3]];
-  assign frozen_now[0] = frozen_bits[leaf_index[3]][leaf_index[2:0]];
-  assign frozen_now[1] = frozen_bits[leaf_index[3]][leaf_index[2:0] | 3'd1];
-
-  // Decide whether a beat goes out this cycle
-  assign issue = running && started && !drain && wait_count == 3'd0 && (op_kind != KIND_LEAF || frozen_ready);
-  assign op_last = beat == beat_last;
+  // Fetch frozen bits ahead of the leaves
+  assign top_issue = issue && op_kind == KIND_TOP;
   assign consume = issue && op_kind == KIND_LEAF && leaf_index[2:0] == (list_mode ? 3'd7 : 3'd6);
 
-  // Find the operation that follows this one
-  assign leaf_after = 10'(leaf_index) + (list_mode ? 10'd1 : 10'd2);
-  assign pass_last = op_stage == 4'd0 && leaf_after == 10'(1 << stages);
-  assign next_stage = (op_stage != 4'd0) ? op_stage - 4'd1 : trailing_zeros(leaf_after);
+  pdec_frozen_bits u_frozen_bits (
+    .clk            (clk),
+    .rst            (rst),
+    .start          (start),
+    .enable         (running && !drain),
+    .port_busy      (top_issue),
+    .stages         (stages),
+    .leaf_index     (leaf_index),
+    .consume        (consume),
+    .chan_read_data (chan_read_data),
+    .prefetch       (prefetch),
+    .prefetch_word  (prefetch_word),
+    .frozen_ready   (frozen_ready),
+    .frozen_now     (frozen_now)
+  );
 
-  always_comb begin
-    if (next_stage == stages - 4'd1) begin
-      next_beat_last = 7'((1 << (stages - 4'(LOG_LPG))) - 1);
-    end else if (next_stage >= 4'd6) begin
-      next_beat_last = 7'((1 << (next_stage - 4'(LOG_LPG) - 4'(log_width))) - 1);
-    end else if (next_stage == 4'd5) begin
-      next_beat_last = 7'(32 / LPG - 1);
-    end else if (32'(1 << next_stage) > LPG) begin
-      next_beat_last = 7'((1 << (next_stage - 4'(LOG_LPG))) - 1);
-    end else begin
-      next_beat_last = 7'd0;
-    end
-  end
-
-  // Wait for bank writes, or for the sorter after an information leaf
-  always_comb begin
-    if (op_stage >= 4'd6) begin
-      wait_after = 3'd3;
-    end else if (op_kind == KIND_LEAF && list_mode && !frozen_now[0]) begin
-      wait_after = 3'd5;
-    end else begin
-      wait_after = 3'd0;
-    end
-  end
-
-  // Step the walker
   always_ff @(posedge clk) begin
     if (rst) begin
-      running <= 1'b0;
-      started <= 1'b0;
-      drain <= 1'b0;
-      drain_count <= 4'd0;
-      list_mode <= 1'b0;
-      log_width <= 2'd2;
-      stages <= 4'd9;
       half_reg <= 1'b0;
-      op_stage <= 4'd0;
-      op_g <= 1'b0;
-      leaf_index <= 9'd0;
-      beat <= 7'd0;
-      beat_last <= 7'd0;
-      wait_count <= 3'd0;
     end else if (start) begin
-      running <= 1'b1;
-      started <= 1'b0;
-      drain <= 1'b0;
-      drain_count <= 4'd0;
-      list_mode <= mode != 2'd0;
-      log_width <= 2'd2 - mode;
-      stages <= code_stages;
       half_reg <= half;
-      op_stage <= code_stages - 4'd1;
-      op_g <= 1'b0;
-      leaf_index <= 9'd0;
-      beat <= 7'd0;
-      beat_last <= 7'((1 << (code_stages - 4'(LOG_LPG))) - 1);
-      wait_count <= 3'd0;
-    end else begin
-      if (running && leaf_ready) begin
-        started <= 1'b1;
-      end
-      if (wait_count != 3'd0) begin
-        wait_count <= wait_count - 3'd1;
-      end
-      if (issue && !op_last) begin
-        beat <= beat + 7'd1;
-      end
-      if (issue && op_last) begin
-        beat <= 7'd0;
-        if (pass_last) begin
-          drain <= 1'b1;
-          drain_count <= (list_mode && !frozen_now[0]) ? 4'd8 : 4'd4;
-        end else begin
-          op_stage <= next_stage;
-          op_g <= op_stage == 4'd0;
-          leaf_index <= (op_stage == 4'd0) ? leaf_after[8:0] : leaf_index;
-          beat_last <= next_beat_last;
-          wait_count <= wait_after;
-        end
-      end
-      if (drain) begin
-        if (drain_count == 4'd0) begin
-          running <= 1'b0;
-          drain <= 1'b0;
-        end else begin
-          drain_count <= drain_count - 4'd1;
-        end
-      end
-    end
-  end
-
-  assign pass_end = drain && drain_count == 4'd0;
-
-  // Prefetch frozen bits while the channel port is free
-  assign need_now = !frozen_valid[word_now[0]] && !frozen_pending[word_now[0]];
-  assign need_next = !frozen_valid[!word_now[0]] && !frozen_pending[!word_now[0]]
-                     && (7'(word_now) + 7'd1 < 7'(1 << (stages - 4'd3)));
-  assign prefetch = running && !drain && !(issue && op_kind == KIND_TOP) && (need_now || need_next);
-  assign prefetch_word = need_now ? word_now : word_now + 6'd1;
-
-  always_ff @(posedge clk) begin
-    if (rst || start) begin
-      frozen_valid <= 2'b00;
-      frozen_pending <= 2'b00;
-    end else begin
-      if (prefetch) begin
-        frozen_pending[prefetch_word[0]] <= 1'b1;
-      end
-      if (x_prefetch) begin
-        frozen_valid[x_prefetch_parity] <= 1'b1;
-        frozen_pending[x_prefetch_parity] <= 1'b0;
-      end
-      if (consume) begin
-        frozen_valid[leaf_index[3]] <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (x_prefetch) begin
-      frozen_bits[x_prefetch_parity] <= chan_read_data[55:48];
     end
   end
 
@@ -331,17 +203,17 @@ module pdec_scheduler #(
       bank_read_enable <= 1'b0;
       bank_read_addr <= 6'd0;
     end else begin
-      chan_read_enable <= (issue && op_kind == KIND_TOP) || prefetch;
-      if (issue && op_kind == KIND_TOP) begin
-        chan_read_addr <= {half_reg, 6'(beat >> (1 + LOG_CPW)) | (beat[0] ? 6'(1 << (stages - 4'd4)) : 6'd0)};
+      chan_read_enable <= top_issue || prefetch;
+      if (top_issue) begin
+        chan_read_addr <= {half_reg, 6'(beat >> (1 + LOG_WORD_CHUNKS)) | (beat[0] ? 6'(1 << (stages - 4'd4)) : 6'd0)};
       end else if (prefetch) begin
         chan_read_addr <= {half_reg, prefetch_word};
       end
       bank_read_enable <= issue && (op_kind == KIND_BANK || op_kind == KIND_FILL);
       if (op_kind == KIND_BANK) begin
-        bank_read_addr <= stage_base(op_stage + 4'd1) + 6'(beat >> LOG_CPW);
+        bank_read_addr <= 6'(stage_base(op_stage + 4'd1) + 32'(beat >> LOG_WORD_CHUNKS));
       end else begin
-        bank_read_addr <= stage_base(4'd6) + 6'((beat >> log_width) >> LOG_CPW);
+        bank_read_addr <= 6'(stage_base(4'd6) + 32'((beat >> log_width) >> LOG_WORD_CHUNKS));
       end
     end
   end
@@ -350,15 +222,11 @@ module pdec_scheduler #(
   always_ff @(posedge clk) begin
     if (rst || start) begin
       r_valid <= 1'b0;
-      r_prefetch <= 1'b0;
       x_valid <= 1'b0;
-      x_prefetch <= 1'b0;
       e_valid <= 1'b0;
     end else begin
       r_valid <= issue;
-      r_prefetch <= prefetch;
       x_valid <= r_valid;
-      x_prefetch <= r_prefetch;
       e_valid <= x_valid;
     end
   end
@@ -368,8 +236,6 @@ module pdec_scheduler #(
     r_stage <= op_stage;
     r_g <= op_g;
     r_beat <= beat;
-    r_prefetch_parity <= prefetch_word[0];
-    x_prefetch_parity <= r_prefetch_parity;
     r_leaf <= leaf_index;
     r_frozen <= frozen_now;
     x_kind <= r_kind;
@@ -380,13 +246,12 @@ module pdec_scheduler #(
     x_frozen <= r_frozen;
     e_kind <= x_kind;
     e_stage <= x_stage;
-    e_g <= x_g;
     e_beat <= x_beat;
     e_leaf <= x_leaf;
     e_frozen <= x_frozen;
   end
 
-  // Crossbar stage: operand loads and column selects
+  // Load operands from channel words, bank words or stage registers
   assign x_chunk_top = 6'(x_beat >> 1);
   assign x_target = (x_stage >= 4'd6) ? x_chunk_top[1:0] & width_mask : 2'd0;
   assign pointer_stage = x_stage + 4'd1;
@@ -395,14 +260,19 @@ module pdec_scheduler #(
   assign cross_stage = 3'(x_stage + 4'd1);
   assign cross_chunk = x_beat[1:0];
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      logic [1:0] path;
-      logic [1:0] member;
-      logic [1:0] home;
-      path = 2'(g >> log_width);
-      member = 2'(g) & width_mask;
-      home = 2'(pointer[path] << log_width);
+  for (genvar g = 0; g < 4; g++) begin : g_load
+
+    localparam logic [1:0] GROUP = 2'(g);
+
+    logic [1:0] path;
+    logic [1:0] member;
+    logic [1:0] home;
+
+    assign path = GROUP >> log_width;
+    assign member = GROUP & width_mask;
+    assign home = 2'(pointer[path] << log_width);
+
+    always_comb begin
       load_a[g] = 1'b0;
       load_b[g] = 1'b0;
       group_column[g] = home;
@@ -427,63 +297,74 @@ module pdec_scheduler #(
         end
       endcase
     end
+
+    // Decide a cycle ahead which groups execute
+    always_comb begin
+      case (x_kind)
+        KIND_TOP: compute_next[g] = x_valid && x_beat[0] && member == x_target;
+        KIND_BANK: compute_next[g] = x_valid;
+        KIND_LEAF: compute_next[g] = x_valid && list_mode && member == 2'd0;
+        default: compute_next[g] = x_valid && member == 2'd0;
+      endcase
+    end
+
   end
 
-  // Execute stage: lane controls and partial-sum reads
-  assign e_chunk_top = 6'(e_beat >> 1);
-  assign e_target = (e_stage >= 4'd6) ? e_chunk_top[1:0] & width_mask : 2'd0;
-  assign local_select = !e_g && (e_kind == KIND_STAGE || e_kind == KIND_LEAF);
-  assign local_stage = 3'(e_stage + 4'd1);
-  assign local_chunk = e_beat[1:0];
-  assign g_select = e_g;
-  assign stage_write = (e_kind == KIND_TOP && e_stage == 4'd5) || e_kind == KIND_FILL
-                       || (e_kind == KIND_STAGE && e_stage >= 4'd2);
-  assign write_stage = 3'(e_stage);
-  assign write_chunk = (e_kind == KIND_TOP) ? 3'(e_chunk_top) : 3'(e_beat);
-  assign leaf_write = e_kind == KIND_LEAF;
-  assign own_write = e_valid && e_kind != KIND_LEAF;
-  assign own_stage = e_stage;
-  assign psum_read_stage = e_stage;
+  // Pick operand sources and partial-sum chunks for the next cycle
+  assign pick_local = !x_g && (x_kind == KIND_STAGE || x_kind == KIND_LEAF);
+  assign pick_stage = 3'(x_stage + 4'd1);
+  assign pick_chunk = x_beat[1:0];
+  assign psum_pick_stage = x_stage;
 
   always_comb begin
-    case (e_kind)
+    case (x_kind)
       KIND_TOP: begin
-        e_chunk_common = 7'(e_chunk_top);
-        operand_offset = LOG_CPW != 0 && e_chunk_top[0];
+        x_chunk_common = 7'(x_chunk_top);
+        pick_offset = LOG_WORD_CHUNKS != 0 && x_chunk_top[0];
       end
       KIND_BANK: begin
-        e_chunk_common = 7'(e_beat << log_width);
-        operand_offset = LOG_CPW != 0 && e_beat[0];
+        x_chunk_common = 7'(x_beat << log_width);
+        pick_offset = LOG_WORD_CHUNKS != 0 && x_beat[0];
       end
       KIND_FILL: begin
-        e_chunk_common = e_beat;
-        operand_offset = LOG_CPW != 0 && ((e_beat >> log_width) & 7'd1) != 7'd0;
+        x_chunk_common = x_beat;
+        pick_offset = LOG_WORD_CHUNKS != 0 && ((x_beat >> log_width) & 7'd1) != 7'd0;
       end
       default: begin
-        e_chunk_common = e_beat;
-        operand_offset = 1'b0;
+        x_chunk_common = x_beat;
+        pick_offset = 1'b0;
       end
     endcase
   end
 
-  assign psum_read_word = 4'(e_chunk_common >> 2);
+  assign psum_pick_word = 4'(x_chunk_common >> 2);
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      logic [1:0] member;
-      member = 2'(g) & width_mask;
-      psum_copy[g] = 2'(g >> log_width);
-      psum_column[g] = (e_kind == KIND_BANK) ? e_chunk_common[1:0] | member : e_chunk_common[1:0];
-      case (e_kind)
-        KIND_TOP: compute[g] = e_valid && e_beat[0] && member == e_target;
-        KIND_BANK: compute[g] = e_valid;
-        KIND_LEAF: compute[g] = e_valid && list_mode && member == 2'd0;
-        default: compute[g] = e_valid && member == 2'd0;
-      endcase
+  // Register the execute controls
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      compute <= 4'd0;
+      own_write <= 1'b0;
+    end else begin
+      compute <= compute_next;
+      own_write <= x_valid && x_kind != KIND_LEAF;
     end
   end
 
-  // Decide leaves and update partial sums
+  always_ff @(posedge clk) begin
+    g_select <= x_g;
+    stage_write <= (x_kind == KIND_TOP && x_stage == 4'd5) || x_kind == KIND_FILL
+                   || (x_kind == KIND_STAGE && x_stage >= 4'd2);
+    write_stage <= 3'(x_stage);
+    write_chunk <= (x_kind == KIND_TOP) ? 3'(x_chunk_top) : 3'(x_beat);
+    leaf_write <= x_kind == KIND_LEAF;
+    own_stage <= x_stage;
+    for (int g = 0; g < 4; g++) begin
+      psum_copy[g] <= 2'(g >> log_width);
+      psum_column[g] <= (x_kind == KIND_BANK) ? x_chunk_common[1:0] | (2'(g) & width_mask) : x_chunk_common[1:0];
+    end
+  end
+
+  // Update partial sums from leaf pairs, frozen list leaves and sorts
   assign pair_frozen = e_frozen;
 
   always_comb begin
@@ -502,14 +383,13 @@ module pdec_scheduler #(
       end
     end else if (e_valid && e_kind == KIND_LEAF && !list_mode) begin
       psum_update = 1'b1;
-      for (int q = 0; q < 4; q++) begin
-        psum_decision[q] = {pair_decision[1], pair_decision[0] ^ pair_decision[1]};
-      end
+      psum_decision[0] = {pair_decision[1], pair_decision[0] ^ pair_decision[1]};
     end else if (e_valid && e_kind == KIND_LEAF && e_frozen[0]) begin
       psum_update = 1'b1;
     end
   end
 
+  // Hand leaves to path control from flops
   always_ff @(posedge clk) begin
     if (rst || start) begin
       sc_valid <= 2'b00;
@@ -529,7 +409,9 @@ module pdec_scheduler #(
     end
   end
 
-  // Write stage: bank writes of the execute results
+  // Write bank words, each computing group into its own pair
+  assign e_chunk_top = 6'(e_beat >> 1);
+
   always_comb begin
     logic [3:0] half_log;
     logic [6:0] chunk;
@@ -537,20 +419,18 @@ module pdec_scheduler #(
     logic [6:0] column_chunk;
     logic       upper;
     write_enable_next = 8'd0;
-    write_addr_next = 6'd0;
-    write_offset_next = 1'b0;
     if (e_kind == KIND_TOP) begin
-      half_log = e_stage - 4'd1 - 4'(LOG_LPG);
+      half_log = e_stage - 4'd1 - 4'(LOG_GROUP_LANES);
       chunk = 7'(e_chunk_top);
     end else begin
-      half_log = e_stage - 4'd1 - 4'(LOG_LPG) - 4'(log_width);
+      half_log = e_stage - 4'd1 - 4'(LOG_GROUP_LANES) - 4'(log_width);
       chunk = e_beat;
     end
     upper = ((chunk >> half_log) & 7'd1) != 7'd0;
     half_chunk = chunk & 7'((1 << half_log) - 1);
     column_chunk = (e_kind == KIND_TOP) ? half_chunk >> log_width : half_chunk;
-    write_addr_next = stage_base(e_stage) + 6'(column_chunk >> LOG_CPW);
-    write_offset_next = LOG_CPW != 0 && column_chunk[0];
+    write_addr_next = 6'(stage_base(e_stage) + 32'(column_chunk >> LOG_WORD_CHUNKS));
+    write_offset_next = LOG_WORD_CHUNKS != 0 && column_chunk[0];
     for (int g = 0; g < 4; g++) begin
       if (e_stage >= 4'd6 && compute[g] && (e_kind == KIND_TOP || e_kind == KIND_BANK)) begin
         write_enable_next[2 * g + (upper ? 1 : 0)] = 1'b1;

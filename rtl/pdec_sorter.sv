@@ -22,6 +22,8 @@ module pdec_sorter (
 
   logic            leaf_stage_valid;
   logic            leaf_stage_frozen;
+  logic [3:0][6:0] leaf_magnitude;
+  logic [3:0]      leaf_sign;
   logic [3:0][6:0] magnitude_reg;
   logic [3:0]      decision_reg;
   logic [7:0][11:0] child_metric_next;
@@ -31,7 +33,7 @@ module pdec_sorter (
   logic            compare_stage_valid;
   logic [27:0]     first_wins;
   logic [27:0]     first_wins_reg;
-  logic [7:0][7:0] beats;
+  logic [63:0]     beats;
   logic [7:0][2:0] rank;
   logic [3:0][2:0] selected_child;
   logic [3:0]      selected_valid;
@@ -40,6 +42,15 @@ module pdec_sorter (
   logic            surv_valid_reg;
 
   // Cycle 1: register leaf magnitudes and hard decisions
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [7:0] llr;
+      llr = leaf_llr[p];
+      leaf_magnitude[p] = llr[7] ? 7'(-llr) : llr[6:0];
+      leaf_sign[p] = llr[7];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | pass_start) begin
       leaf_stage_valid <= 1'b0;
@@ -52,10 +63,8 @@ module pdec_sorter (
 
   always_ff @(posedge clk) begin
     if (leaf_valid) begin
-      for (int p = 0; p < 4; p++) begin
-        magnitude_reg[p] <= leaf_llr[p][7] ? 7'(-leaf_llr[p]) : leaf_llr[p][6:0];
-        decision_reg[p] <= leaf_llr[p][7];
-      end
+      magnitude_reg <= leaf_magnitude;
+      decision_reg <= leaf_sign;
     end
   end
 
@@ -102,9 +111,11 @@ module pdec_sorter (
     int i;
     i = 0;
     for (int a = 0; a < 8; a++) begin
-      for (int b = a + 1; b < 8; b++) begin
-        first_wins[i] = child_valid_reg[a] & (~child_valid_reg[b] | child_metric_reg[a] <= child_metric_reg[b]);
-        i++;
+      for (int b = 0; b < 8; b++) begin
+        if (a < b) begin
+          first_wins[i] = child_valid_reg[a] & (~child_valid_reg[b] | child_metric_reg[a] <= child_metric_reg[b]);
+          i++;
+        end
       end
     end
   end
@@ -129,10 +140,12 @@ module pdec_sorter (
     i = 0;
     beats = '0;
     for (int a = 0; a < 8; a++) begin
-      for (int b = a + 1; b < 8; b++) begin
-        beats[a][b] = first_wins_reg[i];
-        beats[b][a] = ~first_wins_reg[i];
-        i++;
+      for (int b = 0; b < 8; b++) begin
+        if (a < b) begin
+          beats[8*a + b] = first_wins_reg[i];
+          beats[8*b + a] = ~first_wins_reg[i];
+          i++;
+        end
       end
     end
   end
@@ -141,7 +154,7 @@ module pdec_sorter (
     for (int c = 0; c < 8; c++) begin
       rank[c] = '0;
       for (int d = 0; d < 8; d++) begin
-        rank[c] = rank[c] + {2'd0, beats[d][c]};
+        rank[c] = rank[c] + {2'd0, beats[8*d + c]};
       end
     end
   end
@@ -182,9 +195,11 @@ module pdec_sorter (
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      surv_parent[q] = surv_child_reg[q][2:1];
-      surv_bit[q] = surv_child_reg[q][0];
-      surv_metric[q] = child_metric_reg[surv_child_reg[q]];
+      logic [2:0] child;
+      child = surv_child_reg[q];
+      surv_parent[q] = child[2:1];
+      surv_bit[q] = child[0];
+      surv_metric[q] = child_metric_reg[child];
     end
   end
 

@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${1:-build/check/reset_x}
+rtl_dir=${RTL_DIR:-rtl}
 mkdir -p "$out"
 
 # Elaborate the RTL to plain Verilog
@@ -20,9 +21,12 @@ read_liberty -lib $lib_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 read_liberty -lib $lib_dir/lib/NLDM/fakeregfile_64x64.lib
 read_liberty -lib $lib_dir/lib/NLDM/fakeregfile_128x64.lib
 read_liberty -lib $lib_dir/lib/NLDM/fakeram7_256x32.lib
-read_slang $(ls rtl/*.sv | tr '\n' ' ')
+read_slang $(ls "$rtl_dir"/*.sv | tr '\n' ' ')
 hierarchy -check -top pdec
 proc
+bwmuxmap
+bmuxmap
+demuxmap
 opt_clean
 write_verilog -noattr $out/pdec_elaborated.v
 YOSYS

@@ -150,9 +150,12 @@ module pdec_tb;
   task automatic end_run();
     if (u_streams.latency_count > 0)
       $display("FIGURE first_pass_latency_cycles %0d", u_streams.worst_latency);
-    $display("%s: %0d results checked, %0d dropped by resets, %0d AHB accesses (%0d ERROR), %0d errors",
+    $display("%s: %0d results checked, %0d dropped by resets, %0d AHB accesses, %0d ERROR (%0d required), %0d errors",
              test_name, u_streams.results_checked, u_streams.results_dropped, u_ahb_checker.accesses,
-             u_ahb_checker.error_responses, error_count());
+             u_ahb_checker.error_responses, u_ahb_checker.forced_errors, error_count());
+    if (u_streams.decoder_resets > 1)
+      $display("%s: %0d decoder resets, %0d beats offered while the ports were closed, none taken", test_name,
+               u_streams.decoder_resets, u_axis_checker.refused_beats);
     if (error_count() == 0)
       $display("BENCH PASS");
     else
@@ -162,7 +165,7 @@ module pdec_tb;
 
   // Clocks
 
-  // Keep every fabric clock edge on an odd picosecond, so that it never meets a decoder clock edge.
+  // Keep every rising fabric clock edge on an odd picosecond, so that it never meets a decoder clock edge.
   function automatic real fabric_phase();
     return (2 * $urandom_range(1200, 0) + 1) * 0.001;
   endfunction
@@ -219,7 +222,7 @@ module pdec_tb;
     return u_ahb.make(1, TRANS_NONSEQ, write, SIZE_WORD, address, data);
   endfunction
 
-  function automatic bit ladder_write(transfer_t request);
+  function automatic bit valid_ladder_write(transfer_t request);
     return request.to_dut && request.trans[1] && request.write
            && !static_error(request.write, request.size, request.address);
   endfunction
@@ -257,13 +260,12 @@ module pdec_tb;
   endfunction
 
   function automatic void note_ladder_write(transfer_t request);
-    if (ladder_write(request) && request.address == ADDRESS_LADDER)
+    if (valid_ladder_write(request))
       u_streams.ladder_write_begin(request.write_data[1:0]);
   endfunction
 
   function automatic void settle_ladder_write(transfer_t result, int resets_before);
-    if (ladder_write(result) && result.address == ADDRESS_LADDER && !result.error
-        && u_streams.decoder_resets == resets_before)
+    if (valid_ladder_write(result) && !result.error && u_streams.decoder_resets == resets_before)
       u_streams.ladder_known(result.write_data[1:0]);
   endfunction
 
@@ -286,8 +288,7 @@ module pdec_tb;
 
   task automatic expect_response(transfer_t result, bit error, string what);
     if (result.error != error)
-      report_error($sformatf("%s ended %s, expected %s", what, result.error ? "ERROR" : "OKAY",
-                             error ? "ERROR" : "OKAY"));
+      report_error($sformatf("%s ended %s, expected %s", what, response_name(result.error), response_name(error)));
   endtask
 
   task automatic set_ladder(logic [1:0] value);
@@ -939,7 +940,7 @@ module pdec_tb;
       fabric_offset = round < 4 ? 2.0 : 2.0 + $urandom_range(60000) * 0.001 - 30.0;
       leave_reset_ladder();
       wait_results(2);
-      progress(round < 4 ? "both resets together" : "both resets overlapping");
+      progress(round < 4 ? string'("both resets together") : string'("both resets overlapping"));
       reset_trial(ACCESS_NONE, 1, decoder_offset, round < 2 ? MINIMUM_RESET : reset_length(),
                   1, fabric_offset, round < 2 ? MINIMUM_RESET : reset_length());
     end

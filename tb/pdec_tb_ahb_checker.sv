@@ -67,7 +67,7 @@ module pdec_tb_ahb_checker
   endfunction
 
   function automatic string access_name();
-    return $sformatf("%s of %s (hsize %0d, haddr %02h)", write ? "write" : "read", register_name(address), size,
+    return $sformatf("%s of %s (hsize %0d, haddr %02h)", direction_name(write), register_name(address), size,
                      address);
   endfunction
 

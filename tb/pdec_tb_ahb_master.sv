@@ -70,7 +70,7 @@ module pdec_tb_ahb_master
           errors++;
           stuck = 1;
           $display("ERROR: [%0.1f ns] AHB %s of %s still waiting after %0d cycles", $realtime,
-                   data_phase.write ? "write" : "read", register_name(data_phase.address), WAIT_LIMIT);
+                   direction_name(data_phase.write), register_name(data_phase.address), WAIT_LIMIT);
         end
       end
     end

@@ -82,11 +82,23 @@ package pdec_tb_pkg;
     endcase
   endfunction
 
+  function automatic string response_name(bit error);
+    if (error)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
+  function automatic string direction_name(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
   function automatic string describe_header(logic [63:0] header);
     if (header_error(header))
       return $sformatf("tag %04h error", header[15:0]);
     return $sformatf("tag %04h A %0d %s %s", header[15:0], header_length(header), list_name(header_list(header)),
-                     header_pass(header) ? "pass" : "fail");
+                     header_pass(header) ? string'("pass") : string'("fail"));
   endfunction
 
   // register classes

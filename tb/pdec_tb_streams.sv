@@ -30,6 +30,7 @@ module pdec_tb_streams
     logic [COUNTERS-1:0][31:0] tally;
     int outstanding;
     logic [3:0] ladders;
+    int resets;
   } snapshot_t;
 
   logic [127:0] case_memory [CASE_WORDS];
@@ -235,6 +236,7 @@ module pdec_tb_streams
     snapshot.tally = tally;
     snapshot.outstanding = outstanding;
     snapshot.ladders = ladder_possible;
+    snapshot.resets = decoder_resets;
     history.push_back(snapshot);
     if (history.size() > 1024)
       void'(history.pop_front());
@@ -249,14 +251,16 @@ module pdec_tb_streams
     return first;
   endfunction
 
-  // Bound a counter between its lowest tally and its highest tally plus the results still in flight.
+  // Bound a counter between its lowest tally and its highest tally plus the results still in flight. A read
+  // that ends OKAY was served before any decoder reset inside the access, so the bounds stop there.
   function automatic void counter_bounds(int index, realtime start_time, realtime end_time,
                                          output longint low, output longint high);
     int first;
     first = snapshot_at(start_time);
     low = history[first].tally[index];
     high = low + history[first].outstanding;
-    for (int i = first; i < history.size() && history[i].time_stamp <= end_time; i++) begin
+    for (int i = first; i < history.size() && history[i].time_stamp <= end_time
+                        && history[i].resets == history[first].resets; i++) begin
       if (history[i].tally[index] < low)
         low = history[i].tally[index];
       if (history[i].tally[index] + history[i].outstanding > high)
@@ -269,7 +273,8 @@ module pdec_tb_streams
     logic [3:0] allowed;
     first = snapshot_at(start_time);
     allowed = '0;
-    for (int i = first; i < history.size() && history[i].time_stamp <= end_time; i++)
+    for (int i = first; i < history.size() && history[i].time_stamp <= end_time
+                        && history[i].resets == history[first].resets; i++)
       allowed |= history[i].ladders;
     return allowed;
   endfunction

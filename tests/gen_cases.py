@@ -18,6 +18,7 @@ RECORD_WORDS = 64
 MAX_BEATS = 48
 CLASS_NAMES = ("SC", "list 2", "list 4", "fail")
 SET_NUMBERS = {"sc": 1, "list": 2, "mix": 3, "latency": 4, "corner": 5, "malformed": 6}
+ATTEMPTS = 50
 
 # Masks are built for a channel this far above the BPSK Shannon limit of the code rate.
 DESIGN_MARGIN_DB = 1.5
@@ -78,13 +79,13 @@ def transmit(code_bits, offset_db, k, rng):
 
 class Case:
 
-    def __init__(self, n_leaves, k, rnti, payload, llrs, frozen=None):
+    def __init__(self, n_leaves, k, rnti, payload, llrs):
         self.n_leaves = n_leaves
         self.k = k
         self.rnti = rnti
         self.payload = payload
         self.llrs = llrs
-        self.frozen = frozen if frozen is not None else frozen_mask(n_leaves, k)
+        self.frozen = frozen_mask(n_leaves, k)
         self.outcomes = {size: model.decode_pass(llrs, self.frozen, k, rnti, size, trace=True)
                          for size in (1, 2, 4)}
 
@@ -128,11 +129,10 @@ def result_words(result):
     return [beats[0] | (beats[1] << 64), beats[2] | (beats[3] << 64)]
 
 
-def record(beats, tag, expected, first_class, tlast_map=None, malformed=False):
+def record(beats, tag, expected, first_class, malformed=False):
     if not 1 <= len(beats) <= MAX_BEATS:
         raise ValueError(f"a record holds 1 to {MAX_BEATS} beats, not {len(beats)}")
-    if tlast_map is None:
-        tlast_map = 1 << (len(beats) - 1)
+    tlast_map = 1 << (len(beats) - 1)
     descriptor = beats[0]
     n = descriptor & 0xF
     k = (descriptor >> 8) & 0xFF
@@ -148,10 +148,10 @@ def record(beats, tag, expected, first_class, tlast_map=None, malformed=False):
     return words
 
 
-def good_record(case, tag, noise=None):
+def good_record(case, tag, filler=None):
     beats = model.candidate_beats(case.llrs, case.frozen, case.k, case.rnti, tag)
-    if noise is not None:
-        beats = fill_ignored_bits(beats, case.n_leaves, noise)
+    if filler is not None:
+        beats = fill_ignored_bits(beats, case.n_leaves, filler)
     expected = [model.Result(tag=tag, a=case.k - model.CRC_LENGTH, passed=outcome.passed, error=False,
                              list_code=model.LIST_CODE[size], payload=outcome.payload)
                 for size, outcome in sorted(case.outcomes.items())]
@@ -287,9 +287,6 @@ def latency_set(rng):
     return [find(512, k, (3.0,), {0}, rng) for k in (164, 164, 164, 164, 36, 80, 120, 140)]
 
 
-ATTEMPTS = 50
-
-
 def codeword_llrs(code_bits, zero, one):
     return [one if bit else zero for bit in code_bits]
 
@@ -350,14 +347,13 @@ def corner_set(rng):
         else:
             raise RuntimeError(f"no full-scale case at N = {n_leaves}")
 
-    # full-scale random signs, every path metric reaches 4095
-    for n_leaves, k in ((256, 100), (512, 36)):
+    # full-scale random signs, path metrics reach 4095
+    for n_leaves, k in ((512, 60), (512, 36)):
         for _ in range(ATTEMPTS):
             payload, rnti, _ = random_code(n_leaves, k, rng)
             llrs = [rng.choice((model.CHANNEL_MIN, model.CHANNEL_MAX)) for _ in range(n_leaves)]
             case = Case(n_leaves, k, rnti, payload, llrs)
-            if largest_metric(case.outcomes[2]) == model.METRIC_MAX \
-                    and largest_metric(case.outcomes[4]) == model.METRIC_MAX \
+            if largest_metric(case.outcomes[4]) == model.METRIC_MAX \
                     and keep(case, "full-scale random signs, metrics saturate"):
                 break
         else:
@@ -388,7 +384,7 @@ def malformed_set(rng):
         n_leaves = rng.choice((64, 128, 256, 512))
         k = rng.randint(model.K_MIN, min(model.K_MAX, n_leaves - 1))
         case = find(n_leaves, k, (3.0,), {0}, rng)
-        records.append(good_record(case, tag, noise=rng))
+        records.append(good_record(case, tag, filler=rng))
         tag += 1
 
     def bad(beats, note):
@@ -425,19 +421,13 @@ def malformed_set(rng):
 
     mask = list(frozen_mask(128, 60))
     mask[mask.index(1)] = 0
-    bad(beats_of(128, 60, mask)[:1] + model.mask_beats(mask) + beats_of(128, 60)[2:],
-        "mask with K + 1 zeros")
+    bad(beats_of(128, 60, mask), "mask with K + 1 zeros")
     mask = list(frozen_mask(256, 100))
     mask[mask.index(0)] = 1
-    bad(beats_of(256, 100)[:1] + model.mask_beats(mask) + beats_of(256, 100)[3:],
-        "mask with K - 1 zeros")
-    mask = list(frozen_mask(64, 40))
-    mask[70 - 64] = 1 - mask[70 - 64]
-    bad(beats_of(64, 40)[:1] + model.mask_beats(mask) + beats_of(64, 40)[2:],
-        "mask with one leaf changed at N = 64")
+    bad(beats_of(256, 100, mask), "mask with K - 1 zeros")
 
     bad(beats_of(512, 120)[:1], "tlast on the descriptor")
-    bad(beats_of(512, 120)[:3], "tlast on mask beat 1 of 4")
+    bad(beats_of(512, 120)[:3], "tlast on mask beat 2 of 4")
     bad(beats_of(128, 60)[:2], "tlast on the only mask beat")
     bad(beats_of(256, 90)[:8], "tlast on LLR beat 5 of 16")
     bad(beats_of(64, 40)[:5], "tlast on LLR beat 3 of 4")

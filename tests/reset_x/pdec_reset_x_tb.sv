@@ -44,7 +44,7 @@ module pdec_reset_x_tb;
   task automatic expect_known(input string name, input logic [127:0] value, input int width);
     for (int i = 0; i < width; i++) begin
       if (value[i] !== 1'b0 && value[i] !== 1'b1) begin
-        $display("RESET-X: %s bit %0d is %b at %0t ns", name, i, value[i], $time);
+        $display("RESET-X: %s bit %0d is %b at %t", name, i, value[i], $realtime);
         errors++;
         break;
       end
@@ -61,13 +61,14 @@ module pdec_reset_x_tb;
     expect_known("ahb_hrdata", ahb_hrdata, 32);
     expect_known("scan_out", scan_out, CHAINS);
     if (in_reset && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
-      $display("RESET-X: stream port open during reset at %0t ns", $time);
+      $display("RESET-X: stream port open during reset at %t", $realtime);
       errors++;
     end
   endtask
 
   initial begin
     // Hold both resets for the minimum length
+    $timeformat(-9, 1, " ns", 10);
     $display("reset-x: both resets low for 32 ns");
     #32;
     check_outputs(1'b1);

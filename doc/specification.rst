@@ -1,0 +1,453 @@
+==============================
+Kirk-PDEC design specification
+==============================
+
+Design
+======
+
+Kirk-PDEC is the polar decoder for the downlink control channel of the handset modem. It takes one candidate
+at a time from the demapper, decodes it by successive cancellation (SC) and checks the NR downlink CRC. If the
+check fails, the same candidate is decoded again as a list decoder of size 2 and then 4, as far as the rerun
+ladder allows, and decoding stops at the first pass that meets the check. One result per candidate goes to the
+control-channel processor. The block is one flat ASAP7 level (top module ``pdec``) with a 1.0 GHz decoder
+clock and a 400 MHz fabric clock for its registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - Ingress
+     - Beat parser and checks, channel-buffer writes, descriptor queue
+   * - Channel buffer
+     - One 128x64 two-port macro in two halves, so one candidate loads while the other decodes
+   * - Lane array
+     - LANES min-sum f/g elements in four lane groups (LANES = 32, or 16)
+   * - Tree banks
+     - Eight 64x64 two-port macros in four pairs, the bank crossbar and the lazy-copy stage pointers
+   * - Partial sums
+     - Four paths of N - 1 bits in registers, with their copy multiplexers
+   * - Path control
+     - Path metrics, the 8-to-4 sorter, per-path CRC syndromes with their column table, the survivor list, and
+       the history macro (256x32 single port) with its traceback
+   * - Rerun scheduler
+     - Pass sequencing and tree traversal
+   * - Egress
+     - Result formatter with room for two results
+   * - Fabric interface
+     - AHB-Lite slave, decoder-domain registers and counters, and the crossings between the clocks
+
+At list size L the lane groups and bank pairs are shared out among the L paths. In SC mode one path owns all
+four. A path writes only its own bank pair and reads its parent's stages through its pointers, so survivors
+never copy LLRs. Partial sums and CRC state are copied from the parent when a sort completes.
+
+Function
+========
+
+This section defines the result bit for bit. The RTL must match the reference model ``model/pdec_model.py``,
+which follows these rules.
+
+Code
+----
+
+A candidate is a polar mother code of N = 2^n bits, n from 6 to 9, with K information bits (36 to 164, K < N).
+The last 24 of the K bits are CRC bits, so the payload has A = K - 24 bits. The code word is x = u G_N, where
+G_N is the n-th Kronecker power of F = [[1, 0], [1, 1]] in natural order, without bit reversal. Leaf i of the
+decoding tree is u_i. Leaves marked frozen in the candidate's mask carry 0, and the other K leaves carry the
+interleaved information bits in increasing leaf order. Rate matching is undone by the demapper, which delivers
+N channel LLRs and the mask.
+
+A node at stage s holds 2^s LLRs, L[0] to L[2^s - 1]. Its operations pair a = L[i] with b = L[i + 2^(s-1)] for
+i < 2^(s-1). The root is at stage n and holds the channel LLRs. A node decodes its left child, which holds the
+first 2^(s-1) leaves below it, before its right child.
+
+Arithmetic
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Rule
+   * - Channel LLR
+     - 6-bit two's complement (-32 to 31), sign-extended to 8 bits. A positive LLR favours bit 0.
+   * - Internal LLR
+     - 8-bit two's complement, always within -127 to 127 (never -128)
+   * - Hard decision
+     - hd(x) = 1 if x < 0, else 0, so hd(0) = 0
+   * - f(a, b)
+     - Magnitude min(abs a, abs b), negative if exactly one of a and b is negative. The result is 0 when the
+       smaller magnitude is 0.
+   * - g(a, b, beta)
+     - b + a if the partial sum beta is 0, b - a if it is 1, saturated to -127 to 127
+   * - Partial sums
+     - A node of 2^s bits forms beta[i] = left[i] xor right[i] and beta[i + 2^(s-1)] = right[i] from the
+       partial sums of its left and right children.
+   * - Path metric
+     - 12-bit unsigned, starting at 0. At every leaf, frozen leaves included, abs(y) is added when the decision
+       differs from hd(y) for the path's leaf LLR y, and the sum saturates at 4095.
+
+The left child of a node receives f over its node's LLR pairs, and the right child receives g with the left
+child's partial sums.
+
+SC pass
+-------
+
+A frozen leaf is decided 0 and an information leaf is decided hd(y). The path metric is not used. The pass
+meets the check when the CRC syndrome of the single path equals the target given under CRC check below.
+
+List pass
+---------
+
+A list pass of size L (2 or 4) starts with one active path in slot 0 with metric 0, and the other slots
+inactive. All paths walk the tree in lockstep.
+
+At a frozen leaf every active slot keeps its slot, decides 0, and updates its metric.
+
+At an information leaf every active slot p forms two children, (p, 0) and (p, 1), with child index
+c = 2p + u for decision u and the child's metric after the penalty. The sorter keeps the L children with the
+smallest key (metric, c), compared lexicographically. Equal metrics therefore go to the lower parent slot and
+then to decision 0. The kept child of rank r (rank 0 has the smallest key) continues in slot r, with its
+parent's partial sums, pointers and CRC syndrome. When fewer than L children exist, the slots beyond them stay
+inactive. So at list 4 the first information leaf fills slots 0 and 1, and the second fills all four.
+
+Note that SC is not a list of size 1. With both children of a path at 4095, a list pass keeps decision 0,
+whereas SC decides hd(y).
+
+Final choice and ladder
+-----------------------
+
+At the end of a list pass the reported path is the active slot with the lowest metric among those whose CRC
+check passes, ties going to the lower slot. If none passes, the reported path is the active slot with the
+lowest metric, ties to the lower slot, and the pass flag is clear. The payload is read from the reported path
+by traceback.
+
+The ladder value (register LADDER) is latched when the candidate's descriptor is accepted. SC runs first. If
+it fails and bit 0 is set, list 2 runs. If the candidate has still not passed and bit 1 is set, list 4 runs.
+The result reports the last pass that ran.
+
+CRC and interleaver
+-------------------
+
+The CRC is CRC24C of TS 38.212, 5.1, with generator
+
+    g(x) = x^24 + x^23 + x^21 + x^20 + x^17 + x^15 + x^13 + x^12 + x^8 + x^4 + x^2 + x + 1.
+
+On the encoder side, as in TS 38.212, 7.3.2, the parity bits p_0 to p_23 are computed over 24 ones followed by
+the payload a_0 to a_(A-1). The K bits are c_j = a_j for j < A and c_(A+t) = p_t. The RNTI is then added to
+the last 16 bits, c_(K-16+t) = c_(K-16+t) xor r_t, where r_0 is the most significant bit of the RNTI. The
+input interleaver of TS 38.212, 5.3.1.1, with Kmax = 164 gives c'_k = c_Pi(k). Pi is formed from the pattern
+P(m) in the table below by keeping, in order, the entries that are at least 164 - K and subtracting 164 - K
+from each. The k-th information leaf carries c'_k.
+
+.. table:: Interleaver pattern P(m) of TS 38.212, Table 5.3.1.1-1
+
+   ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   m     +0    +1    +2    +3    +4    +5    +6    +7    +8    +9    +10   +11
+   ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   0     0     2     4     7     9     14    19    20    24    25    26    28
+   12    31    34    42    45    49    50    51    53    54    56    58    59
+   24    61    62    65    66    67    69    70    71    72    76    77    81
+   36    82    83    87    88    89    91    93    95    98    101   104   106
+   48    108   110   111   113   115   118   119   120   122   123   126   127
+   60    129   132   134   138   139   140   1     3     5     8     10    15
+   72    21    27    29    32    35    43    46    52    55    57    60    63
+   84    68    73    78    84    90    92    94    96    99    102   105   107
+   96    109   112   114   116   121   124   128   130   133   135   141   6
+   108   11    16    22    30    33    36    44    47    64    74    79    85
+   120   97    100   103   117   125   131   136   142   12    17    23    37
+   132   48    75    80    86    137   143   13    18    38    144   39    145
+   144   40    146   41    147   148   149   150   151   152   153   154   155
+   156   156   157   158   159   160   161   162   163
+   ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+CRC check
+---------
+
+The decoder checks the CRC in interleaved order, so it never needs the de-interleaved bits during a pass. A
+polynomial is handled as a 24-bit value whose bit t is the coefficient of x^t. Let m_k be the position in the
+pattern of the k-th kept entry, so that Pi(k) = P(m_k) - (164 - K). Each path keeps a syndrome S, which starts
+at 0 and, whenever the path decides 1 at its k-th information leaf, is XORed with the column
+
+    col(m_k) = x^(163 - P(m_k)) mod g(x).
+
+The column depends on the table position alone and not on K, so the 164 columns form one constant table of
+164 by 24 bits. The leading ones and the RNTI are folded into the target. The pass meets the check when
+
+    S = ones(K) xor R, with ones(K) = (x^K + x^(K+1) + ... + x^(K+23)) mod g(x),
+
+where R holds the 16 RNTI bits at x^15 to x^0, with the most significant bit at x^15.
+
+The decided bit of the k-th information leaf is payload bit j = P(m_k) - (164 - K) when j < A, and a CRC bit
+otherwise. Payload bit i is a_i, so the result leaves in payload order.
+
+Reference model and test cases
+------------------------------
+
+``model/pdec_model.py`` is plain Python. ``decode_pass(llrs, frozen, k, rnti, list_size, trace=False)`` runs one
+pass and returns its pass flag, payload, reported slot, final metrics and syndromes.
+``decode_candidate(beats, tlast_map, ladder)`` parses one candidate's beats and returns its result, and
+``result_beats(result)`` gives the egress beats. With ``trace=True`` a pass also returns one record per leaf,
+which you can print for a case with ``model/pdec_trace.py``.
+
+.. list-table:: Leaf record
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Contents
+   * - ``leaf``
+     - Leaf index
+   * - ``frozen``
+     - Frozen flag of the leaf
+   * - ``llr``
+     - Leaf LLR of each slot, indexed by the slot before the leaf
+   * - ``metric``
+     - Metric of each slot after the leaf (list passes only)
+   * - ``decision``
+     - Decision of each slot at the leaf
+   * - ``parent``
+     - Slot, before the leaf, that each slot continues
+   * - ``active``
+     - Active slots after the leaf, bit q for slot q
+   * - ``syndrome``
+     - CRC syndrome of each slot after the leaf
+
+Inactive slots hold ``None``. ``model/pdec_encoder.py`` is an encoder that follows TS 38.212 directly (CRC by
+long division, interleaver, polar transform), and ``tests/test_model.py`` checks the model against it.
+
+``tests/gen_cases.py`` writes the testbench's case files under ``tests/cases/``. It builds its frozen masks from
+Bhattacharyya parameters at a design point 1.5 dB above the BPSK Shannon limit of the code rate, sends random
+payloads as BPSK over AWGN, and quantizes the received values to 6-bit LLRs in steps of one sixth of the noise
+standard deviation, saturated at -32 and 31. Every file holds records of 64 words of 128 bits, one word per line,
+and ends with a record whose beat count is 0.
+
+.. list-table:: Case record
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Words
+     - Contents
+   * - 0 to 47
+     - Beats to send, in order, unused words zero
+   * - 48
+     - Bits 7:0 beat count, bit 8 malformed, 19:16 n, 31:24 K, 47:32 RNTI, 63:48 tag, 127:64 ``tlast`` map (bit b
+       for beat b)
+   * - 49, 50
+     - Result of an SC pass alone. Word 49 holds the header in bits 63:0 and payload beat 0 in bits 127:64, and
+       word 50 holds payload beats 1 and 2.
+   * - 51, 52
+     - Result of a list-2 pass alone, laid out in the same way
+   * - 53, 54
+     - Result of a list-4 pass alone
+   * - 55
+     - Bits 1:0 first pass that meets the check (0 SC, 1 list 2, 2 list 4, 3 none). A malformed record holds 3
+       and the error header in all three results.
+   * - 56 to 63
+     - Zero
+
+.. list-table:: Case sets
+   :header-rows: 1
+   :widths: 18 82
+
+   * - File
+     - Candidates
+   * - ``sc.hex``
+     - 22 at N = 64 to 512 and K from 36 to 164, 18 of them passing SC
+   * - ``list.hex``
+     - 20 whose first pass is at list 2 (8) or list 4 (8), or none (4), at every N
+   * - ``mix.hex``
+     - 90 at N = 512 with K from 36 to 164, of which 81 pass SC, and 3 each pass first at list 2, pass first at
+       list 4, or fail
+   * - ``latency.hex``
+     - 8 at N = 512 that pass SC, four of them with K = 164
+   * - ``corner.hex``
+     - 16 with zero LLRs, equal magnitudes, full-scale LLRs, saturated g and metrics at 4095, each with ties in
+       the list-2 and list-4 sorts
+   * - ``malformed.hex``
+     - 19 malformed candidates, one for each fault, each followed by a good candidate whose ignored bits are
+       random
+
+Interfaces
+==========
+
+.. include:: interface.rst
+   :start-after: .. The specification includes this document from the line below.
+
+Clock-domain crossings
+======================
+
+``clk`` and ``hclk`` are asynchronous. Every signal that crosses between them goes through a two-flop
+synchronizer wrapper (``pdec_sync``) or is held data that a synchronized level qualifies. Each crossing path is
+bounded by a maximum delay of 1.0 ns, one decoder period, and hold is not checked across the clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Signal
+     - From
+     - To
+     - Kind
+   * - ``rst_n``
+     - port
+     - ``clk``
+     - Reset synchronizer (``pdec_reset_sync``)
+   * - ``hresetn``
+     - port
+     - ``hclk``
+     - Reset synchronizer
+   * - Decoder reset state
+     - ``clk``
+     - ``hclk``
+     - Status bit, two flops
+   * - Fabric reset state
+     - ``hclk``
+     - ``clk``
+     - Status bit, two flops
+   * - Request
+     - ``hclk``
+     - ``clk``
+     - Handshake level, two flops
+   * - Register index, write flag, write data
+     - ``hclk``
+     - ``clk``
+     - Held data, qualified by the synchronized request
+   * - Acknowledge
+     - ``clk``
+     - ``hclk``
+     - Handshake level, two flops
+   * - Read data
+     - ``clk``
+     - ``hclk``
+     - Held data, qualified by the synchronized acknowledge
+
+A two-flop synchronizer passes a level change within three cycles of its destination clock, one for an edge
+that misses it and two for the stages.
+
+Register handshake
+------------------
+
+Every LADDER write and every read of a decoder-domain register passes through one four-phase level handshake:
+
+1. The fabric side takes the access in its address phase and holds the bus in wait states.
+2. When its synchronized acknowledge is low, it loads the held register index, write flag and write data, and
+   raises the request.
+3. The decoder side sees the request through its synchronizer. It performs the write, or loads the held read
+   data, and raises the acknowledge in the same edge.
+4. The fabric side sees the acknowledge, ends the access with OKAY (returning the held read data for a read),
+   and lowers the request.
+5. The decoder side sees the request low and lowers the acknowledge. The fabric side starts no new request
+   until it sees the acknowledge low.
+
+The held data registers of both sides are not reset. Each is loaded only when a transfer starts, at step 2 or
+3, and stays unchanged until the handshake has returned to idle, so a sample by the other side always sees
+settled bits. The decoder side serves a request only after it has seen the request low since its own reset,
+and never while it sees the fabric domain in reset. A request that the fabric side has already ended with
+ERROR is therefore never served late, and a request left high by a reset is never taken for a new one.
+
+Each domain's synchronized reset state is carried into the other domain as a status bit. The fabric side uses
+the decoder's to end a pending access with ERROR, and to refuse new decoder-domain accesses with ERROR, while
+the decoder domain is in reset. The decoder side uses the fabric's to stop serving requests.
+
+Reset structure
+===============
+
+Each reset input passes through a two-flop synchronizer in its own domain, for assertion as well as release.
+Every other flop resets synchronously from the synchronizer's output or has no reset, because ASAP7 has no scan
+flop with an asynchronous reset. Your clocks must therefore run while a reset is asserted. In test mode
+(``test_mode`` high) the reset synchronizers are bypassed. The synchronized reset is ORed into the enable of
+every clock gate, so gated flops see the edges that reset them.
+
+From the first edge at which a domain's synchronized reset is asserted, its ports accept nothing. The memories,
+the held data registers of the handshake and the data paths that every use overwrites first are not reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Clears the decoder domain. The ingress expects a descriptor, both channel-buffer halves are free, the
+       decoding stops, the egress is emptied, LADDER returns to 0x3 and the counters to zero. The decoder side
+       of the handshake drops its acknowledge.
+   * - ``hresetn``
+     - Clears the fabric domain. The AHB response state machine ends a pending access with ERROR and drops the
+       request. Decoding, LADDER and the counters are not affected.
+
+AHB response during the fabric reset
+------------------------------------
+
+The response state machine is cleared by the synchronized fabric reset, with one exception. An access that is
+pending, or whose address phase arrives, while that reset is asserted is converted into the two-cycle ERROR.
+In each reset cycle the machine loads its first ERROR phase from the pending flag or a new access, clears the
+pending flag and the request, and lets the second ERROR phase follow the first. The bus therefore never sees a
+data phase dropped, and every flop of the machine is known within three ``hclk`` cycles of the synchronized
+reset. The same machine gives ERROR priority over an acknowledge that arrives in the same cycle.
+
+Minimum reset length
+--------------------
+
+A reset must last until every flop of its domain is reset and both sides of the handshake are idle. The tables
+below add the worst case of each step, taking 0.5 ns for the path from the reset port to its synchronizer, 1.0
+ns for each crossing path, and three destination cycles for each synchronizer.
+
+.. list-table:: Decoder reset alone
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - ``rst_n`` reaches its synchronizer, which asserts the decoder reset
+     - 0.5 + 3 x 1.0 ns
+   * - The reset state reaches the fabric side
+     - 1.0 + 3 x 2.5 ns
+   * - The fabric side ends a pending access with ERROR and drops the request
+     - 2.5 ns
+   * - The request's fall reaches the decoder side
+     - 1.0 + 3 x 1.0 ns
+   * - Total
+     - 18.5 ns
+
+The gated flops of the decoder domain are reset one cycle after the synchronized reset, 4.5 ns after
+``rst_n`` falls, and the fabric side's last possible sample of the held read data falls within the second
+step.
+
+.. list-table:: Fabric reset alone
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - ``hresetn`` reaches its synchronizer, which asserts the fabric reset
+     - 0.5 + 3 x 2.5 ns
+   * - The fabric side drops the request and starts ERROR for a pending access
+     - 2.5 ns
+   * - The request's fall reaches the decoder side
+     - 1.0 + 3 x 1.0 ns
+   * - The decoder side drops the acknowledge
+     - 1.0 ns
+   * - The acknowledge's fall reaches the fabric side
+     - 1.0 + 3 x 2.5 ns
+   * - Total
+     - 24.0 ns
+
+The fabric reset state reaches the decoder side 4.0 ns after the fabric reset asserts, which stops the
+decoder from serving a request well inside this chain. The decoder side's last possible sample of the held
+request data falls within the third step.
+
+The longer chain, 24 ns, is rounded up to 32 ns with 8 ns of margin, and the same minimum applies to both
+resets. That is 32 ``clk`` cycles and 12.8 ``hclk`` cycles. When both resets are asserted together, each
+domain's own chain is shorter than above. From a random start state every flop that has a reset is known
+within 16 ns, and the held data registers, which have none, are loaded before any use.
+
+Resets and the neighbours
+-------------------------
+
+A decoder reset in the middle of a packet drops the partial candidate in the ingress and the partial result
+in the egress. The demapper and the processor must therefore restart their own stream ports at a packet
+boundary whenever ``rst_n`` is asserted. The demapper resumes with a descriptor, and the processor discards a
+result that it had received only in part. Both streams are then in frame again when the reset ends.
