@@ -38,7 +38,8 @@ $(BUILD)/1_synth.odb: $(RTL) flow/synth.tcl flow/config.mk
 # run_stage NAME, SCRIPT: reads the first prerequisite and writes the target
 define run_stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	IN_DB=$< OUT_DB=$@ REPORTS=$(BUILD)/reports $(OPENROAD) $(2) -log $(BUILD)/logs/$(1).log
+	IN_DB=$< OUT_DB=$@ REPORTS=$(BUILD)/reports /usr/bin/time -f "$(1): %e s, %M kB" \
+		$(OPENROAD) $(2) -log $(BUILD)/logs/$(1).log
 endef
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb flow/floorplan.tcl $(COMMON) $(SDC)

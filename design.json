@@ -10,7 +10,7 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "pdec_tb",
-    "files": ["tb/pdec_tb_pkg.sv", "tb/pdec_tb_streams.sv", "tb/pdec_tb_ahb_master.sv", "tb/pdec_tb_ahb_checker.sv",
+    "files": ["tb/pdec_tb_pkg.sv", "tb/pdec_tb_model.sv", "tb/pdec_tb_streams.sv", "tb/pdec_tb_ahb_master.sv", "tb/pdec_tb_ahb_checker.sv",
               "tb/pdec_tb_axis_checker.sv", "tb/pdec_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],

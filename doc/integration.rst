@@ -41,7 +41,7 @@ Clocks
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - ``s_axis_*``, ``m_axis_*``, ``scan_in[15:1]``, ``scan_out[15:1]``
+     - ``s_axis_*``, ``m_axis_*``, ``scan_in[19:1]``, ``scan_out[19:1]``
    * - ``hclk``
      - 2.5 ns
      - 10 ns
@@ -99,7 +99,7 @@ Test
      - 1
      - Reset synchronizers bypassed, so the tester drives both resets directly
 
-Scan is full, with 16 chains. Chain 0 holds the fabric-domain flops and chains 1 to 15 the decoder-domain
+Scan is full, with 20 chains. Chain 0 holds the fabric-domain flops and chains 1 to 19 the decoder-domain
 flops. No chain mixes the two clocks, and none ends on the first stage of a synchronizer. Clock gates take
 ``scan_en`` as their test enable.
 

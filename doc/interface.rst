@@ -104,7 +104,7 @@ Ports
      - Scan shift enable and test mode, both low in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16
+     - 20
      -
      - Scan chains, each on one clock
 

@@ -451,3 +451,152 @@ A decoder reset in the middle of a packet drops the partial candidate in the ing
 in the egress. The demapper and the processor must therefore restart their own stream ports at a packet
 boundary whenever ``rst_n`` is asserted. The demapper resumes with a descriptor, and the processor discards a
 result that it had received only in part. Both streams are then in frame again when the reset ends.
+
+Decoder schedule
+================
+
+Pipeline
+--------
+
+Every beat of a tree operation passes five pipeline stages in consecutive cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Issue
+     - The scheduler picks the operation, its beat and its addresses.
+   * - Read
+     - The bank or channel-buffer address is at the macro pins.
+   * - Crossbar
+     - Read data (or another group's stage-register word) crosses to the operand registers.
+   * - Execute
+     - The lanes compute f or g into the output registers and the stage registers.
+   * - Write
+     - The output registers are written to the bank pair of the group.
+
+An f that reads the stage written by the operation before it takes its operands straight from the
+group's own stage registers in the execute stage, so a chain of dependent steps costs one cycle each.
+A word written in the write stage can be read one cycle later at the earliest, so an operation whose
+result goes to the banks is followed by three idle issue cycles before the next operation reads it.
+
+Operation costs
+---------------
+
+W is the number of lane groups per path (4 in SC mode, 2 at list 2, 1 at list 4). Costs are issue
+cycles at LANES = 32 (8 lanes per group).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Operands from
+     - Beats
+     - Idle cycles after
+   * - Top stage (f or g to stage n-1)
+     - channel buffer, a and b words alternately
+     - N/8
+     - 3 when stage n-1 is held in the banks
+   * - To stage s of 6 or more
+     - banks, own pair of each group
+     - 2^s / (8 W)
+     - 3
+   * - To stage 5
+     - banks, one pair per beat through the crossbar
+     - 4
+     - 0
+   * - To stages 4 to 1
+     - stage registers of the path's first group
+     - 2 for stage 4, else 1
+     - 0
+   * - SC leaf pair
+     - stage 1 in the output registers
+     - 1
+     - 0
+   * - List leaf
+     - stage 1
+     - 1
+     - 5 after an information leaf (sort loop)
+
+Stage vectors of 32 LLRs and fewer are held in each group's stage registers: 32 + 16 + 8 + 4 LLRs,
+480 flops per group and 1,920 in total. The stage-1 pair stays in the output registers.
+
+SC pass
+-------
+
+A node of 32 leaves runs inside lane group 0 in 2 x 2 + 4 + 8 + 16 operation cycles and 16 leaf
+pairs, 48 cycles. Each larger node adds its two operations (f, then g after the left child):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node size
+     - Cycles
+   * - 32
+     - 48
+   * - 64
+     - 2 x 4 + 2 x 48 = 104
+   * - 128
+     - 2 x (2 + 3) + 2 x 104 = 218
+   * - 256
+     - 2 x (4 + 3) + 2 x 218 = 450
+   * - 512
+     - 2 x (64 + 3) + 2 x 450 = 1,034
+
+At N = 512 the latency from the accepted last LLR beat to the last result beat is 1,052 cycles,
+against 1,300 allowed. The testbench's latency and workload runs measure the same 1,052 cycles
+(first_pass_latency_cycles) on the whole block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - Ingress accepts the last LLR beat while core_ready is high.
+   * - 1
+     - cand_valid is high and the core takes the candidate (cand_take).
+   * - 2
+     - pass_start.
+   * - 3 to 6
+     - The scheduler waits for leaf_ready from path control.
+   * - 7 to 1,040
+     - 1,034 issue cycles of the pass.
+   * - 1,044
+     - Decisions of the last leaf pair (sc_valid).
+   * - 1,045
+     - pass_end.
+   * - 1,047
+     - CRC verdict (result_valid).
+   * - 1,048
+     - The result is handed to egress (res_valid and res_ready).
+   * - 1,049
+     - Header beat.
+   * - 1,050 to 1,052
+     - Payload beats 0 to 2.
+
+List passes
+-----------
+
+A list pass follows the SC order one leaf at a time. Nodes of 32 leaves cost 64 operation cycles
+each, and every information leaf adds the five-cycle sort loop. The crossbar read of a parent's
+stage after a sort falls into sorter cycle 5, so it costs nothing extra. At N = 512 the issue cycles
+are
+
+    134 + 4 (16/W + 3) + 8 (8/W + 3) + 16 x 4 + 16 x 64 + 5 (K - 1)
+
+which gives, from pass_start to pass_end with the start and drain cycles, 2,150 cycles at list 2
+and 2,214 cycles at list 4 for K = 164. The traceback in path control adds K + 2 cycles, so a list-2
+pass takes 2,316 cycles and a list-4 pass 2,380 cycles from pass_start to the verdict. All four
+figures were measured in the core simulation.
+
+Sustained mix
+-------------
+
+An SC candidate occupies the core for 1,049 cycles from one cand_take to the next, because ingress
+loads the next candidate while the current one decodes and egress buffers two results. A candidate
+that fails SC and list 2 and runs list 4, with K = 164, occupies it for 1,049 + 2,317 + 2,381 =
+5,747 cycles. Nine SC candidates and one such candidate average (9 x 1,049 + 5,747) / 10 = 1,519
+cycles per candidate, against 2,000 allowed. The testbench's workload run, whose reruns have a
+range of K, measures 1,371 cycles per candidate (cycles_per_candidate).

@@ -28,6 +28,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_design_area
 puts "repair: reports in $reports"
 

@@ -188,5 +188,16 @@ for {set q 0} {$q < 4} {incr q} {
   puts "sites: column $q placed, $slices partial-sum slices"
 }
 
+# Record each site for the check after routing
+set table [open $::env(REPORTS)/register_sites.tsv w]
+puts $table "register\tx_um\ty_um"
+foreach key [lsort -dictionary [array names flop]] {
+  set inst $flop($key)
+  set box [$inst getBBox]
+  puts $table [format "%s\t%.3f\t%.3f" [plain [$inst getName]] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
+close $table
+puts "sites: [array size flop] sites in $::env(REPORTS)/register_sites.tsv"
+
 write_db $::env(OUT_DB)
 puts "sites: wrote $::env(OUT_DB)"

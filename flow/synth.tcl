@@ -11,7 +11,7 @@ foreach lib $::env(LIB_FILES) {
 
 # Read the RTL
 puts "synth: reading [llength $::env(VERILOG_FILES)] files, LANES=$::env(LANES)"
-read_slang -D SYNTHESIS --keep-hierarchy --top $top -G LANES=$::env(LANES) {*}$::env(SYNTH_SLANG_ARGS) {*}$::env(VERILOG_FILES)
+read_slang -D SYNTHESIS --keep-hierarchy --top $top -G LANES=$::env(LANES) {*}$::env(VERILOG_FILES)
 hierarchy -check -top $top
 
 # Elaborate module by module

@@ -2,7 +2,7 @@
 
 module pdec #(
   parameter  int LANES = 32,
-  localparam int SCAN_CHAINS = 16
+  localparam int SCAN_CHAINS = 20
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

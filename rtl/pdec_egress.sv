@@ -27,7 +27,6 @@ module pdec_egress (
   logic               read_pointer;
   logic [1:0]         beat;
 
-  logic [1:0]         entry_clk;
   logic [1:0][27:0]   entry_header;
   logic [1:0][139:0]  entry_payload;
 
@@ -45,17 +44,18 @@ module pdec_egress (
 
   // Store each entry behind its own gate
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    pdec_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push & write_pointer == e),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[e])
-    );
-
+    logic         entry_clk;
     logic [27:0]  stored_header;
     logic [139:0] stored_payload;
 
-    always_ff @(posedge entry_clk[e]) begin
+    pdec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & write_pointer == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       stored_header <= {res_list, res_error, res_pass, res_a, res_tag};
       stored_payload <= res_payload;
     end

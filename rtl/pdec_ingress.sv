@@ -162,7 +162,11 @@ module pdec_ingress (
       end else if (fire) begin
         case (state)
           DESCRIPTOR: begin
-            state <= descriptor_ok ? MASK : DRAIN;
+            if (descriptor_ok) begin
+              state <= MASK;
+            end else begin
+              state <= DRAIN;
+            end
           end
           MASK: begin
             if (beat == last_mask_beat) begin

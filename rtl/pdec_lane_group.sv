@@ -91,7 +91,7 @@ module pdec_lane_group #(
     operand_b_reg <= operand_b_next;
   end
 
-  // Register lane results
+  // Register lane results. A leaf goes to its own register, so stage 1 stays in the output registers.
   always_ff @(posedge output_clk) begin
     output_reg <= result;
   end

@@ -93,7 +93,8 @@ module pdec_walker #(
     end
   end
 
-  // Wait for bank writes, or for the sorter after an information leaf
+  // Wait for bank writes, or for the sorter after an information leaf.
+  // A bank word is readable in the cycle after its write stage, three issue cycles after its beat.
   always_comb begin
     if (op_stage >= 4'd6) begin
       wait_after = 3'd3;

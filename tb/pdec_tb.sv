@@ -3,7 +3,6 @@
 module pdec_tb;
   import pdec_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 16;
   localparam int ERROR_LIMIT = 10;
   localparam longint STALL_LIMIT = 40000;
   localparam real MINIMUM_RESET = 32.0;
@@ -37,8 +36,7 @@ module pdec_tb;
   logic ahb_hreadyout;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
-  logic [SCAN_CHAINS-1:0] scan_in;
-  logic [SCAN_CHAINS-1:0] scan_out;
+  logic test_mode;
 
   string test_name;
   int seed;
@@ -46,6 +44,7 @@ module pdec_tb;
   int bench_errors;
   int feed_records[$];
   bit feeding;
+  int generated;
 
   pdec dut (
     .clk(clk),
@@ -71,14 +70,15 @@ module pdec_tb;
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata),
     .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
+    .test_mode(test_mode),
+    .scan_in('0),
+    .scan_out()
   );
 
   pdec_tb_streams u_streams (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
     .s_axis_tdata(s_axis_tdata),
@@ -88,6 +88,8 @@ module pdec_tb;
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tlast(m_axis_tlast)
   );
+
+  pdec_tb_model u_model ();
 
   pdec_tb_ahb_master u_ahb (
     .hclk(hclk),
@@ -108,6 +110,7 @@ module pdec_tb;
     .rst_n(rst_n),
     .hclk(hclk),
     .hresetn(hresetn),
+    .test_mode(test_mode),
     .enable(checks_enabled),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
@@ -123,6 +126,7 @@ module pdec_tb;
   pdec_tb_axis_checker u_axis_checker (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .enable(checks_enabled),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
@@ -170,7 +174,7 @@ module pdec_tb;
     return (2 * $urandom_range(1200, 0) + 1) * 0.001;
   endfunction
 
-  // Move a reset edge that falls within 0.1 ns of a rising clock edge.
+  // Move a reset edge off any rising clock edge, so that the design and the models sample the same value.
   function automatic real away_from_edges(real moment, real first_edge, real period);
     real offset;
     offset = moment - first_edge - period * $floor((moment - first_edge) / period);
@@ -227,7 +231,7 @@ module pdec_tb;
            && !static_error(request.write, request.size, request.address);
   endfunction
 
-  // Check the data of an OKAY read against what the streams allow over the access.
+  // check OKAY read data
   function automatic void judge(transfer_t result);
     longint low;
     longint high;
@@ -307,7 +311,7 @@ module pdec_tb;
       register_read(ADDRESS_CANDIDATES + 8'(4 * i), result);
   endtask
 
-  // Read a decoder register until the decoder side answers, and let the read fix the ladder model.
+  // read LADDER until the decoder side answers
   task automatic recover_ladder();
     transfer_t result;
     int tries;
@@ -363,7 +367,7 @@ module pdec_tb;
         chosen.push_back(records[i]);
   endfunction
 
-  // Run every record at the full ladder, then at the other ladders where they change the result.
+  // run records at each ladder that changes their result
   task automatic ladder_sweep(ref int records[$]);
     int chosen[$];
     run_records(records, "ladder 3");
@@ -379,7 +383,7 @@ module pdec_tb;
     set_ladder(2'b11);
   endtask
 
-  // Keep the source supplied while a test works on the registers.
+  // keep the source supplied
   always @(posedge clk)
     if (feeding && u_streams.send_queue.size() < 2 && feed_records.size() > 0)
       u_streams.send(feed_records[$urandom_range(feed_records.size() - 1)]);
@@ -400,30 +404,117 @@ module pdec_tb;
       report_error($sformatf("no %0d results within %0d cycles", count, STALL_LIMIT));
   endtask
 
+  // Bench model
+
+  // Check the bench model against the result of every pass of each good record in a set.
+  task automatic check_model(ref int records[$]);
+    result_t wanted;
+    result_t computed;
+    int checked;
+    checked = 0;
+    foreach (records[i])
+      if (!u_streams.record_malformed(records[i])) begin
+        for (int w = 0; w < RECORD_WORDS; w++)
+          u_model.record_words[w] = u_streams.case_memory[records[i] + w];
+        u_model.parse_record();
+        for (int pass = 0; pass < 3; pass++) begin
+          wanted = u_streams.pass_result(records[i], pass);
+          computed = u_model.decode_pass(1 << pass);
+          if (computed !== wanted)
+            report_error($sformatf("bench model gives %s for %s at list %0d, the case file %s",
+                                   describe_header(computed[0]), u_streams.describe_record(records[i]), 1 << pass,
+                                   describe_header(wanted[0])));
+        end
+        checked++;
+      end
+    progress($sformatf("bench model matches every pass of %0d case records", checked));
+  endtask
+
+  // Encode random candidates that fail SC and keep them with the bench model's results.
+  task automatic make_candidates(int count, real spread_low, real spread_high, bit noise_only, ref int records[$]);
+    int classes [4];
+    int tries;
+    int made;
+    result_t first_pass;
+    classes = '{0, 0, 0, 0};
+    tries = 0;
+    made = 0;
+    while (made < count && tries < 40 * count) begin
+      int n;
+      int k;
+      int address;
+      real spread;
+      n = 6 + $urandom_range(3);
+      k = 36 + $urandom_range(((1 << n) - 1 < 164 ? (1 << n) - 1 : 164) - 36);
+      spread = spread_low + (spread_high - spread_low) * $urandom_range(1000) / 1000.0;
+      if (noise_only)
+        u_model.encode(n, k, 16'h7000 | 16'(generated), -spread, 1.0);
+      else
+        u_model.encode(n, k, 16'h7000 | 16'(generated), spread, 6.0 / spread);
+      tries++;
+      first_pass = u_model.decode_pass(1);
+      if (!header_pass(first_pass[0])) begin
+        u_model.complete_record();
+        address = u_streams.new_record();
+        for (int w = 0; w < RECORD_WORDS; w++)
+          u_streams.case_memory[address + w] = u_model.record_words[w];
+        records.push_back(address);
+        classes[u_streams.record_class(address)]++;
+        generated++;
+        made++;
+      end
+    end
+    if (made < count)
+      report_error($sformatf("only %0d of %0d random candidates fail SC", made, count));
+    progress($sformatf("%0d random candidates from %0d drawn: %0d pass at list 2, %0d at list 4, %0d fail",
+                       made, tries, classes[1], classes[2], classes[3]));
+  endtask
+
   // Tests
 
   task automatic test_sc_sweep();
     int records[$];
     u_streams.load_set("sc", records);
+    check_model(records);
     run_records(records, "back to back, ladder 3");
   endtask
 
   task automatic test_list();
     int records[$];
+    int random[$];
+    int chosen[$];
     u_streams.load_set("list", records);
+    check_model(records);
     ladder_sweep(records);
+
+    // random code words near the list limit, and candidates of pure noise
+    make_candidates(16, 0.45, 0.8, 0, random);
+    make_candidates(6, 4.0, 12.0, 1, random);
+    run_records(random, "random candidates checked by the bench model, ladder 3");
+    select_class(random, chosen, 4'b0010);
+    set_ladder(2'b10);
+    run_records(chosen, "random candidates that pass at list 2, ladder 2 (list 4 only)");
+    set_ladder(2'b11);
   endtask
 
   task automatic test_corner();
     int records[$];
+    int random[$];
     u_streams.load_set("corner", records);
+    check_model(records);
     ladder_sweep(records);
+
+    // small LLRs tie often in the sorts, and large ones saturate g and the metrics
+    make_candidates(6, 0.3, 1.5, 1, random);
+    make_candidates(4, 30.0, 60.0, 1, random);
+    run_records(random, "random candidates of tiny and full-scale LLRs, ladder 3");
   endtask
 
   task automatic test_workload();
     int records[$];
     longint total;
     u_streams.load_set("mix", records);
+    check_model(records);
     u_streams.verbose = 0;
     run_records(records, "sustained mix, back to back");
     total = u_streams.last_result_cycle - u_streams.first_offer_cycle;
@@ -437,6 +528,7 @@ module pdec_tb;
   task automatic test_latency();
     int records[$];
     u_streams.load_set("latency", records);
+    check_model(records);
     progress("each candidate into an idle decoder");
     foreach (records[i]) begin
       u_streams.send(records[i]);
@@ -449,6 +541,7 @@ module pdec_tb;
     int records[$];
     int count;
     u_streams.load_set("malformed", records);
+    check_model(records);
     count = 0;
     foreach (records[i])
       count += u_streams.record_malformed(records[i]);
@@ -568,7 +661,7 @@ module pdec_tb;
     if (result.read_data != 32'h1)
       report_error($sformatf("LADDER reads %h after IDLE, BUSY and other-slave writes", result.read_data));
 
-    // Hold HREADY low from a neighbour slave while the design sees its own transfer in the address phase.
+    // stall the bus from a neighbour slave
     progress("HREADY low from another slave, and pipelined transfers");
     ids.delete();
     request = u_ahb.make(0, TRANS_NONSEQ, 0, SIZE_WORD, 8'h00, '0);
@@ -625,7 +718,7 @@ module pdec_tb;
     end
   endtask
 
-  // Poll STATUS until it shows the wanted bits.
+  // poll STATUS for wanted bits
   task automatic wait_status(logic [2:0] wanted, string what);
     transfer_t result;
     int tries;
@@ -766,7 +859,7 @@ module pdec_tb;
     endcase
   endfunction
 
-  // Measure how long an access of the given kind takes, from address phase to response.
+  // measure an access
   task automatic measure_access(int kind, output real length);
     transfer_t result;
     access(trial_access(kind), result);
@@ -840,7 +933,7 @@ module pdec_tb;
     return $urandom_range(2) == 0 ? MINIMUM_RESET : MINIMUM_RESET + $urandom_range(150000) * 0.001;
   endfunction
 
-  // Make a decoder reset visible in LADDER before it happens.
+  // move LADDER off its reset value
   task automatic leave_reset_ladder();
     if (u_streams.ladder_possible == 4'b1 << LADDER_RESET)
       set_ladder(2'($urandom_range(2)));
@@ -853,7 +946,7 @@ module pdec_tb;
     feeding = 1;
   endtask
 
-  // Sweep one reset over every decoder cycle of an access of each kind.
+  // sweep resets over each access kind
   task automatic sweep_access(bit decoder, bit fabric, bit overlap);
     real length;
     int trials;
@@ -882,7 +975,7 @@ module pdec_tb;
     end
   endtask
 
-  // Assert the decoder reset at chosen points of the streams.
+  // decoder resets in the streams
   task automatic decoder_reset_in_traffic(int rounds);
     for (int round = 0; round < rounds && error_count() == 0; round++) begin
       int point;
@@ -913,10 +1006,32 @@ module pdec_tb;
     end
   endtask
 
+  // Bypass the reset synchronizers, so that each reset acts from the next edge of its clock.
+  task automatic test_mode_resets(bit decoder, bit fabric);
+    @(negedge clk);
+    test_mode = 1;
+    for (int round = 0; round < 6 && error_count() == 0; round++) begin
+      int kind;
+      real offset;
+      progress("test mode, reset synchronizers bypassed");
+      if (decoder)
+        leave_reset_ladder();
+      wait_results(1);
+
+      // let a fabric reset fall just before the address phase of an ID read, which must then end with ERROR
+      kind = round % 3 == 0 ? ACCESS_ID_READ : round % 3 == 1 ? ACCESS_LADDER_WRITE : ACCESS_COUNTER_READ;
+      offset = kind == ACCESS_ID_READ ? -1.0 : 2.0 + round;
+      reset_trial(kind, decoder, offset, reset_length(), fabric, offset, reset_length());
+    end
+    @(negedge clk);
+    test_mode = 0;
+  endtask
+
   task automatic test_reset_decoder();
     start_feeding(7);
     decoder_reset_in_traffic(16);
     sweep_access(1, 0, 0);
+    test_mode_resets(1, 0);
     stop_feeding();
   endtask
 
@@ -928,6 +1043,7 @@ module pdec_tb;
       reset_trial(ACCESS_NONE, 0, 0.0, 0.0, 1, 2.0, reset_length());
     end
     sweep_access(0, 1, 0);
+    test_mode_resets(0, 1);
     stop_feeding();
   endtask
 
@@ -945,6 +1061,7 @@ module pdec_tb;
                   1, fabric_offset, round < 2 ? MINIMUM_RESET : reset_length());
     end
     sweep_access(1, 1, 1);
+    test_mode_resets(1, 1);
     stop_feeding();
   endtask
 
@@ -974,10 +1091,11 @@ module pdec_tb;
   initial begin
     bench_errors = 0;
     feeding = 0;
+    generated = 0;
     checks_enabled = 0;
     rst_n = 0;
     hresetn = 0;
-    scan_in = '0;
+    test_mode = 0;
     clk = 0;
     hclk = 0;
     if (!$value$plusargs("test=%s", test_name))
@@ -1009,7 +1127,7 @@ module pdec_tb;
       end
     join_none
 
-    // Hold both resets for their minimum length from power-up; outputs count only after 20 ns.
+    // Hold both resets for their minimum length from power-up, and judge outputs only from 20 ns.
     fork
       pulse_decoder_reset(0.0, MINIMUM_RESET + $urandom_range(3000) * 0.001);
       pulse_fabric_reset(0.0, MINIMUM_RESET + $urandom_range(3000) * 0.001);

@@ -7,6 +7,7 @@ module pdec_tb_ahb_checker
   input logic        rst_n,
   input logic        hclk,
   input logic        hresetn,
+  input logic        test_mode,
   input logic        enable,
   input logic        ahb_hsel,
   input logic [7:0]  ahb_haddr,
@@ -24,7 +25,7 @@ module pdec_tb_ahb_checker
   int error_responses;
   int forced_errors;
 
-  // synchronized resets as the design sees them
+  // resets as the design sees them, synchronized or in test mode straight from the ports
   logic decoder_first;
   logic decoder_second;
   logic decoder_reset;
@@ -77,7 +78,7 @@ module pdec_tb_ahb_checker
     decoder_reset = !decoder_second;
   end
 
-  // Judge the response of a finished access against the reset history.
+  // judge a finished access
   function automatic void finish(bit error_response);
     accesses++;
     if (error_response)
@@ -98,14 +99,14 @@ module pdec_tb_ahb_checker
     bit fabric_activity;
     bit decoder_activity;
     bit okay_read;
-    fabric_reset = !fabric_second;
+    fabric_reset = test_mode ? !hresetn : !fabric_second;
     view = view_second;
     fabric_activity = !hresetn || !fabric_first || fabric_reset;
     decoder_activity = !rst_n || !decoder_first || decoder_reset || view_first || view;
     fabric_second = fabric_first;
     fabric_first = hresetn;
     view_second = view_first;
-    view_first = decoder_reset;
+    view_first = test_mode ? !rst_n : decoder_reset;
 
     if (enable) begin
       okay_read = 0;

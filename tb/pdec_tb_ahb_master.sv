@@ -104,7 +104,7 @@ module pdec_tb_ahb_master
       neighbour_waits--;
   end
 
-  // Queue a transfer and return its number.
+  // queue a transfer
   function automatic int submit(transfer_t transfer);
     transfer.id = next_id;
     next_id++;

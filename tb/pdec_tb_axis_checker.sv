@@ -3,6 +3,7 @@
 module pdec_tb_axis_checker (
   input logic        clk,
   input logic        rst_n,
+  input logic        test_mode,
   input logic        enable,
   input logic        s_axis_tvalid,
   input logic        s_axis_tready,
@@ -38,7 +39,7 @@ module pdec_tb_axis_checker (
 
   always @(posedge clk) begin
     bit closed;
-    closed = !sync_second;
+    closed = test_mode ? !rst_n : !sync_second;
     sync_second = sync_first;
     sync_first = rst_n;
 

@@ -5,6 +5,7 @@ module pdec_tb_streams
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   output logic         s_axis_tvalid,
   input  logic         s_axis_tready,
   output logic [127:0] s_axis_tdata,
@@ -71,7 +72,7 @@ module pdec_tb_streams
   longint worst_latency;
   int latency_count;
 
-  // synchronized reset as the design sees it
+  // reset as the design sees it, synchronized or in test mode straight from the port
   logic sync_first;
   logic sync_second;
   bit closed_before;
@@ -172,7 +173,7 @@ module pdec_tb_streams
     return {second[127:64], second[63:0], first[127:64], first[63:0]};
   endfunction
 
-  // Pick the result of the last pass that the ladder lets run.
+  // result of the last pass run
   function automatic result_t ladder_result(int record, logic [1:0] ladder);
     result_t result;
     result = pass_result(record, 0);
@@ -227,6 +228,13 @@ module pdec_tb_streams
       report_error($sformatf("%s holds no case records", path));
     $display("[%0.1f ns] loaded %0d records from %s", $realtime, records.size(), path);
   endtask
+
+  function automatic int new_record();
+    int address;
+    address = case_words_used;
+    case_words_used += RECORD_WORDS;
+    return address;
+  endfunction
 
   // Register models
 
@@ -470,7 +478,7 @@ module pdec_tb_streams
   always @(posedge clk) begin
     bit closed;
     bit ready;
-    closed = !sync_second;
+    closed = test_mode ? !rst_n : !sync_second;
     sync_second = sync_first;
     sync_first = rst_n;
     if (closed && !closed_before)

@@ -263,6 +263,11 @@ def list_set(rng):
     for n_leaves, sizes in plan.items():
         for wanted, k in ((1, sizes[0]), (1, sizes[1]), (2, sizes[0]), (2, sizes[1]), (3, sizes[1])):
             cases.append(find(n_leaves, k, (0.5, 1.0, 1.5), {wanted}, rng))
+
+    # Add low-SNR reruns so the best path changes slot often
+    for n_leaves in (256, 512):
+        for index, k in enumerate((37, 58, 83, 101, 122, 133, 147, 155, 161, 164)):
+            cases.append(find(n_leaves, k, (0.0, 0.5, 1.0), {2 + index % 2}, rng))
     return cases
 
 
