@@ -15,7 +15,8 @@ export VERILOG_TOP_PARAMS    = LANES $(LANES)
 export CORNER                = WC
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# LVT gives the flops and clock buffers; RVT is loaded for the wrapper's clock gate
+# Thresholds
+# Flops map to LVT and logic to LVT and SLVT. RVT is loaded only for the clock gate that the wrapper instantiates.
 export ASAP7_USE_VT  = LVT SLVT RVT
 export DFF_LIB_FILE  = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 export SYNTH_MAP_VT ?= LVT SLVT

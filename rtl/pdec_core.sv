@@ -88,12 +88,12 @@ module pdec_core #(
   logic                             pick_offset;
   logic [2:0]                       pick_stage;
   logic [1:0]                       pick_chunk;
-  logic [3:0]                       compute;
-  logic                             g_select;
-  logic                             stage_write;
-  logic [2:0]                       write_stage;
-  logic [2:0]                       write_chunk;
-  logic                             leaf_write;
+  logic [3:0]                       compute_next;
+  logic                             g_select_next;
+  logic                             stage_write_next;
+  logic [2:0]                       write_stage_next;
+  logic [2:0]                       write_chunk_next;
+  logic                             leaf_write_next;
   logic                             own_write;
   logic [3:0]                       own_stage;
   logic [3:0][GROUP_LANES-1:0][7:0] output_word;
@@ -102,8 +102,8 @@ module pdec_core #(
   // Partial sums
   logic [3:0]                  psum_pick_stage;
   logic [3:0]                  psum_pick_word;
-  logic [3:0][1:0]             psum_column;
-  logic [3:0][1:0]             psum_copy;
+  logic [3:0][1:0]             psum_column_next;
+  logic [3:0][1:0]             psum_copy_next;
   logic                        psum_update;
   logic [8:0]                  psum_leaf;
   logic [3:0][1:0]             psum_decision;
@@ -189,18 +189,18 @@ module pdec_core #(
     .pick_offset       (pick_offset),
     .pick_stage        (pick_stage),
     .pick_chunk        (pick_chunk),
-    .compute           (compute),
-    .g_select          (g_select),
-    .stage_write       (stage_write),
-    .write_stage       (write_stage),
-    .write_chunk       (write_chunk),
-    .leaf_write        (leaf_write),
+    .compute_next      (compute_next),
+    .g_select_next     (g_select_next),
+    .stage_write_next  (stage_write_next),
+    .write_stage_next  (write_stage_next),
+    .write_chunk_next  (write_chunk_next),
+    .leaf_write_next   (leaf_write_next),
     .own_write         (own_write),
     .own_stage         (own_stage),
     .psum_pick_stage   (psum_pick_stage),
     .psum_pick_word    (psum_pick_word),
-    .psum_column       (psum_column),
-    .psum_copy         (psum_copy),
+    .psum_column_next  (psum_column_next),
+    .psum_copy_next    (psum_copy_next),
     .psum_update       (psum_update),
     .psum_leaf         (psum_leaf),
     .psum_decision     (psum_decision),
@@ -268,30 +268,30 @@ module pdec_core #(
     pdec_lane_group #(
       .GROUP_LANES (GROUP_LANES)
     ) u_group (
-      .clk            (clk),
-      .rst            (rst),
-      .scan_en        (scan_en),
-      .load_a         (load_a[q]),
-      .load_b         (load_b[q]),
-      .operand_a_next (operand_a_next[q]),
-      .operand_b_next (operand_b_next[q]),
-      .cross_stage    (cross_stage),
-      .cross_chunk    (cross_chunk),
-      .stage_word_a   (stage_word_a[q]),
-      .stage_word_b   (stage_word_b[q]),
-      .pick_local     (pick_local),
-      .pick_offset    (pick_offset),
-      .pick_stage     (pick_stage),
-      .pick_chunk     (pick_chunk),
-      .compute        (compute[q]),
-      .g_select       (g_select),
-      .beta           (beta[q]),
-      .stage_write    (stage_write),
-      .write_stage    (write_stage),
-      .write_chunk    (write_chunk),
-      .leaf_write     (leaf_write),
-      .output_word    (output_word[q]),
-      .leaf_llr       (group_leaf_llr[q])
+      .clk              (clk),
+      .rst              (rst),
+      .scan_en          (scan_en),
+      .load_a           (load_a[q]),
+      .load_b           (load_b[q]),
+      .operand_a_next   (operand_a_next[q]),
+      .operand_b_next   (operand_b_next[q]),
+      .cross_stage      (cross_stage),
+      .cross_chunk      (cross_chunk),
+      .stage_word_a     (stage_word_a[q]),
+      .stage_word_b     (stage_word_b[q]),
+      .pick_local       (pick_local),
+      .pick_offset      (pick_offset),
+      .pick_stage       (pick_stage),
+      .pick_chunk       (pick_chunk),
+      .compute_next     (compute_next[q]),
+      .g_select_next    (g_select_next),
+      .beta             (beta[q]),
+      .stage_write_next (stage_write_next),
+      .write_stage_next (write_stage_next),
+      .write_chunk_next (write_chunk_next),
+      .leaf_write_next  (leaf_write_next),
+      .output_word      (output_word[q]),
+      .leaf_llr         (group_leaf_llr[q])
     );
   end
 
@@ -307,8 +307,8 @@ module pdec_core #(
     .source       (psum_source),
     .pick_stage   (psum_pick_stage),
     .pick_word    (psum_pick_word),
-    .group_column (psum_column),
-    .group_copy   (psum_copy),
+    .column_next  (psum_column_next),
+    .copy_next    (psum_copy_next),
     .beta         (beta)
   );
 

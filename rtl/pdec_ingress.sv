@@ -268,7 +268,7 @@ module pdec_ingress (
   end
 
   // Merge mask bits through the write mask
-  // The mask byte shares bits 7:0 of the data register with the first LLR, and the write mask keeps the copy that is not meant.
+  // The mask byte shares bits 7:0 of the data register with the first LLR, and the write mask leaves the unused copy unwritten.
   assign chan_write_enable = write_enable_reg;
   assign chan_write_addr = write_addr_reg;
   assign chan_write_data = {8'h00, write_data_reg[7:0], write_data_reg[47:0]};

@@ -18,13 +18,13 @@ module pdec_lane_group #(
   input  logic                        pick_offset,
   input  logic [2:0]                  pick_stage,
   input  logic [1:0]                  pick_chunk,
-  input  logic                        compute,
-  input  logic                        g_select,
+  input  logic                        compute_next,
+  input  logic                        g_select_next,
   input  logic [GROUP_LANES-1:0]      beta,
-  input  logic                        stage_write,
-  input  logic [2:0]                  write_stage,
-  input  logic [2:0]                  write_chunk,
-  input  logic                        leaf_write,
+  input  logic                        stage_write_next,
+  input  logic [2:0]                  write_stage_next,
+  input  logic [2:0]                  write_chunk_next,
+  input  logic                        leaf_write_next,
   output logic [GROUP_LANES-1:0][7:0] output_word,
   output logic [7:0]                  leaf_llr
 );
@@ -52,6 +52,24 @@ module pdec_lane_group #(
   logic [GROUP_LANES-1:0][7:0] lane_a;
   logic [GROUP_LANES-1:0][7:0] lane_b;
   logic [GROUP_LANES-1:0][7:0] result;
+  logic                        g_select;
+  logic                        output_enable;
+  logic                        leaf_enable;
+
+  // Register the execute controls in the group, so the lanes start from local flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_enable <= 1'b0;
+      leaf_enable <= 1'b0;
+    end else begin
+      output_enable <= compute_next && !leaf_write_next;
+      leaf_enable <= compute_next && leaf_write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    g_select <= g_select_next;
+  end
 
   // Gate each register bank on its own load
   pdec_clock_gate u_operand_a_gate (
@@ -70,14 +88,14 @@ module pdec_lane_group #(
 
   pdec_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      ((compute & ~leaf_write) | rst),
+    .enable      (output_enable | rst),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   pdec_clock_gate u_leaf_gate (
     .clk         (clk),
-    .enable      ((compute & leaf_write) | rst),
+    .enable      (leaf_enable | rst),
     .test_enable (scan_en),
     .gated_clk   (leaf_clk)
   );
@@ -111,12 +129,22 @@ module pdec_lane_group #(
 
     for (genvar c = 0; c < SIZE / CHUNK; c++) begin : g_chunk
 
+      logic                  write_enable;
       logic                  chunk_clk;
       logic [CHUNK-1:0][7:0] stage_reg;
 
+      // Decode the chunk write a cycle ahead
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          write_enable <= 1'b0;
+        end else begin
+          write_enable <= compute_next && stage_write_next && write_stage_next == 3'(s) && write_chunk_next == 3'(c);
+        end
+      end
+
       pdec_clock_gate u_gate (
         .clk         (clk),
-        .enable      ((compute & stage_write & write_stage == 3'(s) & write_chunk == 3'(c)) | rst),
+        .enable      (write_enable | rst),
         .test_enable (scan_en),
         .gated_clk   (chunk_clk)
       );

@@ -12,8 +12,8 @@ module pdec_psum #(
   input  logic [3:0][1:0]               source,
   input  logic [3:0]                    pick_stage,
   input  logic [3:0]                    pick_word,
-  input  logic [3:0][1:0]               group_column,
-  input  logic [3:0][1:0]               group_copy,
+  input  logic [3:0][1:0]               column_next,
+  input  logic [3:0][1:0]               copy_next,
   output logic [3:0][GROUP_LANES-1:0]   beta
 );
 
@@ -146,9 +146,22 @@ module pdec_psum #(
 
   end
 
-  // Hand each group its column and copy
+  // Hand each group its column and copy, with the select decoded a cycle ahead
   for (genvar g = 0; g < 4; g++) begin : g_group
-    assign beta[g] = column_word[{group_column[g], group_copy[g]}];
+
+    logic [15:0] word_pick;
+
+    always_ff @(posedge clk) begin
+      word_pick <= 16'(1) << {column_next[g], copy_next[g]};
+    end
+
+    always_comb begin
+      beta[g] = '0;
+      for (int w = 0; w < 16; w++) begin
+        beta[g] |= word_pick[w] ? column_word[w] : '0;
+      end
+    end
+
   end
 
 endmodule

@@ -40,18 +40,18 @@ module pdec_scheduler #(
   output logic            pick_offset,
   output logic [2:0]      pick_stage,
   output logic [1:0]      pick_chunk,
-  output logic [3:0]      compute,
-  output logic            g_select,
-  output logic            stage_write,
-  output logic [2:0]      write_stage,
-  output logic [2:0]      write_chunk,
-  output logic            leaf_write,
+  output logic [3:0]      compute_next,
+  output logic            g_select_next,
+  output logic            stage_write_next,
+  output logic [2:0]      write_stage_next,
+  output logic [2:0]      write_chunk_next,
+  output logic            leaf_write_next,
   output logic            own_write,
   output logic [3:0]      own_stage,
   output logic [3:0]      psum_pick_stage,
   output logic [3:0]      psum_pick_word,
-  output logic [3:0][1:0] psum_column,
-  output logic [3:0][1:0] psum_copy,
+  output logic [3:0][1:0] psum_column_next,
+  output logic [3:0][1:0] psum_copy_next,
   output logic            psum_update,
   output logic [8:0]      psum_leaf,
   output logic [3:0][1:0] psum_decision,
@@ -120,7 +120,7 @@ module pdec_scheduler #(
   logic [5:0] x_chunk_top;
   logic [1:0] x_target;
   logic [6:0] x_chunk_common;
-  logic [3:0] compute_next;
+  logic [3:0] x_compute;
 
   // Execute stage
   logic       e_valid;
@@ -130,6 +130,7 @@ module pdec_scheduler #(
   logic [8:0] e_leaf;
   logic [1:0] e_frozen;
   logic [5:0] e_chunk_top;
+  logic [3:0] compute;
   logic [8:0] sort_leaf;
 
   // Write stage
@@ -301,10 +302,10 @@ module pdec_scheduler #(
     // Decide a cycle ahead which groups execute
     always_comb begin
       case (x_kind)
-        KIND_TOP: compute_next[g] = x_valid && x_beat[0] && member == x_target;
-        KIND_BANK: compute_next[g] = x_valid;
-        KIND_LEAF: compute_next[g] = x_valid && list_mode && member == 2'd0;
-        default: compute_next[g] = x_valid && member == 2'd0;
+        KIND_TOP: x_compute[g] = x_valid && x_beat[0] && member == x_target;
+        KIND_BANK: x_compute[g] = x_valid;
+        KIND_LEAF: x_compute[g] = x_valid && list_mode && member == 2'd0;
+        default: x_compute[g] = x_valid && member == 2'd0;
       endcase
     end
 
@@ -339,29 +340,34 @@ module pdec_scheduler #(
 
   assign psum_pick_word = 4'(x_chunk_common >> 2);
 
-  // Register the execute controls
+  // Hand the execute controls to the lane groups, which register their own copies
+  assign compute_next = start ? 4'd0 : x_compute;
+  assign g_select_next = x_g;
+  assign stage_write_next = (x_kind == KIND_TOP && x_stage == 4'd5) || x_kind == KIND_FILL
+                            || (x_kind == KIND_STAGE && x_stage >= 4'd2);
+  assign write_stage_next = 3'(x_stage);
+  assign write_chunk_next = (x_kind == KIND_TOP) ? 3'(x_chunk_top) : 3'(x_beat);
+  assign leaf_write_next = x_kind == KIND_LEAF;
+
+  for (genvar g = 0; g < 4; g++) begin : g_psum_pick
+    assign psum_copy_next[g] = 2'(g >> log_width);
+    assign psum_column_next[g] = (x_kind == KIND_BANK) ? x_chunk_common[1:0] | (2'(g) & width_mask)
+                                                       : x_chunk_common[1:0];
+  end
+
+  // Register the execute controls of the bank writes
   always_ff @(posedge clk) begin
     if (rst || start) begin
       compute <= 4'd0;
       own_write <= 1'b0;
     end else begin
-      compute <= compute_next;
+      compute <= x_compute;
       own_write <= x_valid && x_kind != KIND_LEAF;
     end
   end
 
   always_ff @(posedge clk) begin
-    g_select <= x_g;
-    stage_write <= (x_kind == KIND_TOP && x_stage == 4'd5) || x_kind == KIND_FILL
-                   || (x_kind == KIND_STAGE && x_stage >= 4'd2);
-    write_stage <= 3'(x_stage);
-    write_chunk <= (x_kind == KIND_TOP) ? 3'(x_chunk_top) : 3'(x_beat);
-    leaf_write <= x_kind == KIND_LEAF;
     own_stage <= x_stage;
-    for (int g = 0; g < 4; g++) begin
-      psum_copy[g] <= 2'(g >> log_width);
-      psum_column[g] <= (x_kind == KIND_BANK) ? x_chunk_common[1:0] | (2'(g) & width_mask) : x_chunk_common[1:0];
-    end
   end
 
   // Update partial sums from leaf pairs, frozen list leaves and sorts

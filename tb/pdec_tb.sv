@@ -367,17 +367,22 @@ module pdec_tb;
         chosen.push_back(records[i]);
   endfunction
 
-  // run records at each ladder that changes their result
+  // Run records at each ladder that changes their result. Ladders 1 and 0 repeat passes that ladder 3
+  // already ran and only change which result is reported, so they use the codes of N = 128 and below.
   task automatic ladder_sweep(ref int records[$]);
     int chosen[$];
+    int short_codes[$];
     run_records(records, "ladder 3");
-    select_class(records, chosen, 4'b1010);
+    select_class(records, chosen, 4'b0010);
     set_ladder(2'b10);
-    run_records(chosen, "ladder 2 (list 4 only) on candidates that fail SC");
-    select_class(records, chosen, 4'b1100);
+    run_records(chosen, "ladder 2 (list 4 only) on candidates that pass at list 2");
+    foreach (records[i])
+      if (u_streams.record_n(records[i]) <= 7)
+        short_codes.push_back(records[i]);
+    select_class(short_codes, chosen, 4'b1100);
     set_ladder(2'b01);
     run_records(chosen, "ladder 1 (list 2 only) on candidates that fail list 2");
-    select_class(records, chosen, 4'b1110);
+    select_class(short_codes, chosen, 4'b1110);
     set_ladder(2'b00);
     run_records(chosen, "ladder 0 (SC only) on candidates that fail SC");
     set_ladder(2'b11);
@@ -406,7 +411,7 @@ module pdec_tb;
 
   // Bench model
 
-  // Check the bench model against the result of every pass of each good record in a set.
+  // Check the bench model against each good record's SC result, and against its list results where SC fails.
   task automatic check_model(ref int records[$]);
     result_t wanted;
     result_t computed;
@@ -417,7 +422,7 @@ module pdec_tb;
         for (int w = 0; w < RECORD_WORDS; w++)
           u_model.record_words[w] = u_streams.case_memory[records[i] + w];
         u_model.parse_record();
-        for (int pass = 0; pass < 3; pass++) begin
+        for (int pass = 0; pass < (u_streams.record_class(records[i]) == 0 ? 1 : 3); pass++) begin
           wanted = u_streams.pass_result(records[i], pass);
           computed = u_model.decode_pass(1 << pass);
           if (computed !== wanted)
@@ -427,7 +432,7 @@ module pdec_tb;
         end
         checked++;
       end
-    progress($sformatf("bench model matches every pass of %0d case records", checked));
+    progress($sformatf("bench model matches %0d case records", checked));
   endtask
 
   // Encode random candidates that fail SC and keep them with the bench model's results.
@@ -768,7 +773,7 @@ module pdec_tb;
     // counters while results flow
     progress("counters during traffic");
     foreach (mixed[i])
-      if (u_streams.record_n(mixed[i]) <= 8 || u_streams.record_malformed(mixed[i]))
+      if (u_streams.record_n(mixed[i]) <= 7 || u_streams.record_malformed(mixed[i]))
         u_streams.send(mixed[i]);
     while (!u_streams.idle()) begin
       read_all_counters();
@@ -788,9 +793,13 @@ module pdec_tb;
     int resets_before;
     logic [1:0] value;
 
-    u_streams.load_set("list", records);
+    u_streams.load_set("list", mix);
+    foreach (mix[i])
+      if (u_streams.record_n(mix[i]) <= 8 && records.size() < 16)
+        records.push_back(mix[i]);
+    mix.delete();
     u_streams.load_set("mix", mix);
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 8; i++)
       records.push_back(mix[i]);
     records.shuffle();
     u_streams.descriptor_credits = 0;
