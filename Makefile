@@ -21,7 +21,7 @@ RTL := $(wildcard rtl/*.sv)
 SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/settings.tcl flow/checks.tcl flow/libraries.tcl
 
-.PHONY: all synth floorplan place early lockdesign bench check-floorplan constraints ci clean
+.PHONY: all synth floorplan place early lockdesign bench mutants model-tests check-reset-x check-floorplan constraints ci clean
 
 all: place
 
@@ -93,7 +93,16 @@ check-floorplan: $(BUILD)/placed.odb
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/bench
 
-ci: bench place constraints check-floorplan early
+mutants:
+	$(SIGNOFF) --only mutants -j 4 --out $(BUILD)/mutants
+
+model-tests:
+	python3 -m pytest -q tests/test_model.py
+
+check-reset-x:
+	scripts/check_reset_x.sh $(BUILD)/reset_x
+
+ci: model-tests bench mutants check-reset-x place constraints check-floorplan early
 
 clean:
 	rm -rf $(BUILD)

@@ -67,6 +67,9 @@ own module, and only then flattens.
      - 6,676
      - 9,296
 
-Areas include the 2,505 um2 of the ten macros. The two LANES = 16 runs read a later rtl/ than the LANES = 32 runs
-of the same recipe, so their difference is not all due to the lanes. Neither count is near the plan's 50,000
-cells. LANES = 16 comes nearest.
+Areas include the 2,505 um2 of the ten macros. The RTL changed while these runs were made, so rows of one LANES
+value compare recipes and the two values are not an exact pair.
+
+After the partial-sum unit was rewritten, the same recipe gave 57,308 cells (10.9% SLVT, 6,784 flops) at
+LANES = 32 with SCAN_CHAINS = 20, and 53,007 cells (11.3% SLVT, 6,676 flops, 9,104 um2) at LANES = 16 on the rtl/ of
+about 01:00, before SCAN_CHAINS changed. LANES = 16 comes nearer the plan's 50,000 cells, by about 4,300 cells.

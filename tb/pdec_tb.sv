@@ -411,7 +411,7 @@ module pdec_tb;
 
   // Bench model
 
-  // Check the bench model against each good record's SC result, and against its list results where SC fails.
+  // check the bench model against a case set
   task automatic check_model(ref int records[$]);
     result_t wanted;
     result_t computed;
@@ -435,7 +435,7 @@ module pdec_tb;
     progress($sformatf("bench model matches %0d case records", checked));
   endtask
 
-  // Encode random candidates that fail SC and keep them with the bench model's results.
+  // encode random candidates that fail SC
   task automatic make_candidates(int count, real spread_low, real spread_high, bit noise_only, ref int records[$]);
     int classes [4];
     int tries;

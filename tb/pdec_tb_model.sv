@@ -127,7 +127,7 @@ module pdec_tb_model;
     end
   endfunction
 
-  // Fold a decision into the partial sums of the nodes it completes.
+  // fold a decision into the partial sums
   function automatic void walk_up(int p, int leaf, bit decision);
     logic [MAX_N-1:0] value;
     logic [MAX_N-1:0] joined;
@@ -180,7 +180,7 @@ module pdec_tb_model;
     payload[p] = payload_copy[p];
   endfunction
 
-  // Keep the list_size children with the smallest (metric, child index).
+  // keep the best children by metric, then child index
   function automatic void sort_children(int list_size, int leaf, int info, int leaf_llr [PATHS]);
     int child_metric [2 * PATHS];
     bit child_valid [2 * PATHS];
@@ -223,7 +223,7 @@ module pdec_tb_model;
     end
   endfunction
 
-  // Run one pass and return its result beats.
+  // run one pass
   function automatic result_t decode_pass(int list_size);
     int leaf_llr [PATHS];
     int info;
@@ -289,7 +289,7 @@ module pdec_tb_model;
 
   // Records
 
-  // Read a well-formed candidate from the beats in record_words.
+  // read a candidate from its beats
   function automatic void parse_record();
     int mask_beats;
     n = int'(record_words[0][3:0]);
@@ -306,7 +306,7 @@ module pdec_tb_model;
     prepare_kept();
   endfunction
 
-  // Decode every pass and write the results and class into record_words.
+  // decode every pass of a record
   function automatic void complete_record();
     result_t result;
     int first_class;
@@ -355,8 +355,8 @@ module pdec_tb_model;
     return sum - 6.0;
   endfunction
 
-  // Encode a random payload and send it through a noisy channel; noise 0 gives a clean code word, and a
-  // negative noise gives LLRs of pure noise with that spread.
+  // Encode a random payload and send it through a noisy channel. A negative noise sends no code word at all,
+  // only LLRs of pure noise with that spread.
   function automatic void encode(int new_n, int new_k, logic [15:0] new_tag, real noise, real scale);
     logic [MAX_N-1:0] code;
     logic [163:0] bits;
