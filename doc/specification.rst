@@ -600,3 +600,156 @@ that fails SC and list 2 and runs list 4, with K = 164, occupies it for 1,049 + 
 5,747 cycles. Nine SC candidates and one such candidate average (9 x 1,049 + 5,747) / 10 = 1,519
 cycles per candidate, against 2,000 allowed. The testbench's workload run, whose reruns have a
 range of K, measures 1,371 cycles per candidate (cycles_per_candidate).
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The block is a strip with a 3:1 aspect ratio, long side east to west, placed between the demapper to the south
+and the control-channel processor to the north. The outline follows from the synthesized area at 50% starting
+utilization. The figures below are from the synthesis of commit 7608814 at LANES = 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells at synthesis
+     - 7,153.4 um2 (57,308 cells)
+   * - Macros
+     - 2,504.7 um2 (eight 8.36 x 28.0, one 8.36 x 33.6, one 8.36 x 42.0 um)
+   * - Core at 50% utilization and 3:1
+     - 240.57 x 80.19 um (297 rows of 0.27 um), 50.1% starting utilization
+   * - Die
+     - 242.73 x 82.35 um, with a 1.08 um margin around the core
+
+The core height is sqrt(19,316 / 3) = 80.2 um rounded to whole rows, and the width is three times the height
+rounded to the 0.054 um site. RTL freeze fixes these figures in flow/settings.tcl and this section.
+
+Macro row
+---------
+
+The ten macros stand in one row on the centre line, unrotated, in the order below. Each bank pair faces one logic
+column with its pins, and macros without pins between them stand back to back. B0 and B7 are flush with the west
+and east core edges.
+
+.. code-block:: text
+
+   west                                                                  east
+   B0 col0 B1 | B2 col1 B3 | CB centre HIST | B4 col2 B5 | B6 col3 B7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Orientation
+     - Pins face
+   * - B0, B2, B4, B6
+     - ``u_core.g_bank[0,2,4,6].u_bank.u_macro``
+     - MY
+     - east
+   * - B1, B3, B5, B7
+     - ``u_core.g_bank[1,3,5,7].u_bank.u_macro``
+     - R0
+     - west
+   * - CB (channel buffer)
+     - ``u_chan_ram.u_macro``
+     - MY
+     - east
+   * - HIST (history)
+     - ``u_core.u_path_ctrl.u_hist_ram.u_macro``
+     - R0
+     - west
+
+The ten macros take 83.6 um of the width, so each of the five columns is (240.57 - 83.6) / 5 = 31.37 um wide.
+The banks span 27.2 to 55.2 um in height, which leaves bands of about 26 um north and south of the row for
+ingress (south) and egress and the fabric interface (north). A halo of 1.08 um (x) and 0.54 um (y) keeps cells
+off the macro edges.
+
+Columns
+-------
+
+Column q holds lane group q with its operand, output and stage registers, its partial-sum slices and its path
+metric. The register-site script (flow/sites.tcl) finds these registers by name in each netlist and fixes them
+before global placement. The operand and output registers stand in bit-sliced stacks beside the data pins of the
+two banks of the pair, and the partial-sum slices are stacked in slice order over the full height of the column
+(design review finding 8). The scheduler, path control and the CRC have no fixed sites. The placer puts them in the centre column between
+the channel buffer and the history macro and in the band north of it, next to egress. The densities below count every placed cell whose centre lies in the column, over
+the column's full height, after placement repair of commit 7608814.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Between
+     - Partial-sum slices
+     - Density
+   * - col0
+     - B0 and B1
+     - 143
+     - 45.3%
+   * - col1
+     - B2 and B3
+     - 128
+     - 54.0%
+   * - centre
+     - CB and HIST
+     - none
+     - 48.2%
+   * - col2
+     - B4 and B5
+     - 120
+     - 53.3%
+   * - col3
+     - B6 and B7
+     - 120
+     - 41.2%
+
+Pins and power
+--------------
+
+Ingress pins and ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` are on the south edge. Egress,
+AHB-Lite, ``hclk``, ``hresetn`` and ``scan_out`` are on the north edge. The east and west edges carry no pins.
+Signal pins are on M5 at a spacing of 0.384 um. Signals route on M2 to M7.
+
+The grid runs from M1 and M2 rails through M5, M6 and M7 stripes to M8 and M9 straps, with the supply pins on
+M9. M5 stripes cross the macros' M4 supply pins in a grid of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - 0.018 rails
+     - every row
+   * - M5
+     - 0.120
+     - 5.4 (2.7 over the macros)
+   * - M6
+     - 0.288
+     - 5.4
+   * - M7
+     - 0.544
+     - 10.8
+   * - M8
+     - 1.600
+     - 10.8
+   * - M9
+     - 1.600
+     - 21.6
+
+Clocks
+------
+
+``clk`` enters at the south edge and drives the lane groups, the partial-sum columns, path control, the banks,
+the channel buffer and the history macro. ``hclk`` enters at the north edge and drives only the fabric interface
+and its synchronizers. Clock gates on the ASAP7 ICG cell sit at the root of each lane group, each partial-sum
+column, the sorter, the history path and the counters, with ``scan_en`` on their test enable and the
+synchronized reset ORed into their enable. The clock trees are built after placement and are not part of the
+figures above. Placement timing at the slow corner with ideal clocks leaves +106.5 ps between registers of
+``clk`` for the tree's skew and the routed parasitics.

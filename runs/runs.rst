@@ -92,3 +92,4 @@ No run has reached DRC. Area is the standard cells and macros of the netlist or 
      - n/a
 
 The damaged databases that show the flow's stops and check_floorplan failing are described in flow_checks.
+The four-state reset check, and its run on a damaged copy of the RTL, are in reset_x_check.
