@@ -55,9 +55,9 @@ GNU make.
 
 It runs the model's tests, `signoff run signoff/pdec.toml --only lock,design,bench`, the mutants, the
 four-state reset check, the flow through global placement with its own checks, `signoff run --early` on the placed database and
-the floorplan and scan check. `.ci/run` installs pytest if missing and calls it. The whole command takes about
-50 minutes on 8 threads, over the 20 minutes aimed at: timing-driven global placement takes 13 of them and the
-mutants 12.
+the floorplan and scan check. `.ci/run` installs pytest if missing and calls it. On a clean clone of commit e656689 the whole command took 37.5 minutes on 8 threads, over the 20 minutes
+aimed at: timing-driven global placement took 12 of them and the mutants 11. That run placed the design with the
+same slack as the figures below (+86.7 ps).
 
 ## Layout of the repository
 
