@@ -20,14 +20,24 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/conf
 RTL := $(wildcard rtl/*.sv)
 SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/settings.tcl flow/checks.tcl flow/libraries.tcl
+ROUTE_COMMON := flow/settings.tcl flow/closure_settings.tcl flow/checks.tcl flow/corners.tcl
+export THREADS
 
-.PHONY: all synth floorplan place early lockdesign bench mutants model-tests check-reset-x check-floorplan constraints ci clean
+.PHONY: all synth floorplan place cts groute route final gds views early lockdesign bench mutants coverage model-tests \
+	check-reset-x check-floorplan check-scan-flush measure constraints ci signoff clean FORCE
 
-all: place
+all: gds
 
+# Stage input signatures
+# A stage reruns when the content of its own inputs changes, or when the stage before it reran.
+SIG := $(BUILD)/signatures
+$(SIG)/%.sig: FORCE
+	@scripts/signature.sh $@ $(INPUTS_$*)
+
+INPUTS_synth := $(RTL) flow/synth.tcl flow/config.mk
 synth: $(BUILD)/1_synth.odb
 
-$(BUILD)/1_synth.odb: $(RTL) flow/synth.tcl flow/config.mk
+$(BUILD)/1_synth.odb: $(SIG)/synth.sig
 	@mkdir -p $(BUILD)/logs
 	rm -f $(ORFS_RESULTS)/1_*
 	$(ORFS) synth
@@ -38,43 +48,91 @@ $(BUILD)/1_synth.odb: $(RTL) flow/synth.tcl flow/config.mk
 # run_stage NAME, SCRIPT: reads the first prerequisite and writes the target
 define run_stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	IN_DB=$< OUT_DB=$@ REPORTS=$(BUILD)/reports /usr/bin/time -f "$(1): %e s, %M kB" \
+	IN_DB=$< OUT_DB=$@ REPORTS=$(BUILD)/reports /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(BUILD)/logs/times.txt \
 		$(OPENROAD) $(2) -log $(BUILD)/logs/$(1).log
+	@tail -1 $(BUILD)/logs/times.txt
 endef
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb flow/floorplan.tcl $(COMMON) $(SDC)
+INPUTS_2_floorplan := flow/floorplan.tcl $(COMMON) $(SDC)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb $(SIG)/2_floorplan.sig
 	$(call run_stage,2_floorplan,flow/floorplan.tcl)
 
-$(BUILD)/3_macros.odb: $(BUILD)/2_floorplan.odb flow/macros.tcl $(COMMON)
+INPUTS_3_macros := flow/macros.tcl $(COMMON)
+$(BUILD)/3_macros.odb: $(BUILD)/2_floorplan.odb $(SIG)/3_macros.sig
 	$(call run_stage,3_macros,flow/macros.tcl)
 
-$(BUILD)/4_pins.odb: $(BUILD)/3_macros.odb flow/pins.tcl $(COMMON)
+INPUTS_4_pins := flow/pins.tcl $(COMMON)
+$(BUILD)/4_pins.odb: $(BUILD)/3_macros.odb $(SIG)/4_pins.sig
 	$(call run_stage,4_pins,flow/pins.tcl)
 
-$(BUILD)/5_pdn.odb: $(BUILD)/4_pins.odb flow/pdn.tcl $(COMMON)
+INPUTS_5_pdn := flow/pdn.tcl $(COMMON)
+$(BUILD)/5_pdn.odb: $(BUILD)/4_pins.odb $(SIG)/5_pdn.sig
 	$(call run_stage,5_pdn,flow/pdn.tcl)
 
-$(BUILD)/6_taps.odb: $(BUILD)/5_pdn.odb flow/taps.tcl $(COMMON)
+INPUTS_6_taps := flow/taps.tcl $(COMMON)
+$(BUILD)/6_taps.odb: $(BUILD)/5_pdn.odb $(SIG)/6_taps.sig
 	$(call run_stage,6_taps,flow/taps.tcl)
 
-$(BUILD)/7_scan_swap.odb: $(BUILD)/6_taps.odb flow/scan_swap.tcl $(COMMON)
+INPUTS_7_scan_swap := flow/scan_swap.tcl $(COMMON)
+$(BUILD)/7_scan_swap.odb: $(BUILD)/6_taps.odb $(SIG)/7_scan_swap.sig
 	$(call run_stage,7_scan_swap,flow/scan_swap.tcl)
 
-$(BUILD)/8_sites.odb: $(BUILD)/7_scan_swap.odb flow/sites.tcl $(COMMON)
+INPUTS_8_sites := flow/sites.tcl $(COMMON)
+$(BUILD)/8_sites.odb: $(BUILD)/7_scan_swap.odb $(SIG)/8_sites.sig
 	$(call run_stage,8_sites,flow/sites.tcl)
 
-$(BUILD)/9_global_place.odb: $(BUILD)/8_sites.odb flow/global_place.tcl $(COMMON) $(SDC)
+INPUTS_9_global_place := flow/global_place.tcl $(COMMON) $(SDC)
+$(BUILD)/9_global_place.odb: $(BUILD)/8_sites.odb $(SIG)/9_global_place.sig
 	$(call run_stage,9_global_place,flow/global_place.tcl)
 
-$(BUILD)/10_scan_stitch.odb: $(BUILD)/9_global_place.odb flow/scan_stitch.tcl $(COMMON) $(SDC)
+INPUTS_10_scan_stitch := flow/scan_stitch.tcl $(COMMON) $(SDC)
+$(BUILD)/10_scan_stitch.odb: $(BUILD)/9_global_place.odb $(SIG)/10_scan_stitch.sig
 	$(call run_stage,10_scan_stitch,flow/scan_stitch.tcl)
 
-$(BUILD)/placed.odb: $(BUILD)/10_scan_stitch.odb flow/repair.tcl $(COMMON) $(SDC)
+INPUTS_11_repair := flow/repair.tcl $(COMMON) $(SDC)
+$(BUILD)/placed.odb: $(BUILD)/10_scan_stitch.odb $(SIG)/11_repair.sig
 	$(call run_stage,11_repair,flow/repair.tcl)
+
+INPUTS_12_cts := flow/cts.tcl $(ROUTE_COMMON) $(SDC)
+$(BUILD)/12_cts.odb: $(BUILD)/placed.odb $(SIG)/12_cts.sig
+	$(call run_stage,12_cts,flow/cts.tcl)
+
+INPUTS_13_groute := flow/groute.tcl $(ROUTE_COMMON) $(SDC)
+$(BUILD)/13_groute.odb: $(BUILD)/12_cts.odb $(SIG)/13_groute.sig
+	$(call run_stage,13_groute,flow/groute.tcl)
+
+INPUTS_14_droute := flow/droute.tcl $(ROUTE_COMMON)
+$(BUILD)/14_droute.odb: $(BUILD)/13_groute.odb $(SIG)/14_droute.sig
+	$(call run_stage,14_droute,flow/droute.tcl)
+
+INPUTS_15_final := flow/final.tcl $(ROUTE_COMMON)
+$(BUILD)/final.odb: $(BUILD)/14_droute.odb $(SIG)/15_final.sig
+	$(call run_stage,15_final,flow/final.tcl)
+
+INPUTS_gds := scripts/stream_gds.sh
+$(BUILD)/final.gds: $(BUILD)/final.odb $(SIG)/gds.sig
+	/usr/bin/time -f "16_gds: %e s, %M kB" -a -o $(BUILD)/logs/times.txt \
+		scripts/stream_gds.sh $(BUILD)/final.def $@ $(BUILD)/gds
+	@tail -1 $(BUILD)/logs/times.txt
+
+# Hand-off views, one corner a session
+INPUTS_views := flow/views.tcl flow/checks.tcl $(SDC)
+VIEWS := $(BUILD)/views
+$(VIEWS)/pdec.lef: $(BUILD)/final.odb $(SIG)/views.sig
+	@mkdir -p $(VIEWS)
+	for corner in SS FF TT; do \
+		IN_DB=$< VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl -log $(BUILD)/logs/views_$$corner.log || exit 1; \
+	done
 
 floorplan: $(BUILD)/6_taps.odb
 
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/12_cts.odb
+groute: $(BUILD)/13_groute.odb
+route: $(BUILD)/14_droute.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(VIEWS)/pdec.lef
 
 # Both modes' constraints on the placed database
 constraints: $(BUILD)/placed.odb
@@ -102,7 +160,36 @@ model-tests:
 check-reset-x:
 	scripts/check_reset_x.sh $(BUILD)/reset_x
 
-ci: model-tests bench mutants check-reset-x place constraints check-floorplan early
+# Scan flush of the placed netlist
+$(BUILD)/placed.v: $(BUILD)/placed.odb
+	IN_DB=$< OUT_NETLIST=$@ $(OPENROAD) flow/write_netlist.tcl
+
+check-scan-flush: $(BUILD)/placed.v
+	scripts/check_scan_flush.sh $< $(BUILD)/scan_flush_placed
+
+coverage:
+	$(SIGNOFF) --only coverage --out $(BUILD)/coverage
+
+ci: model-tests bench mutants coverage check-reset-x place constraints check-floorplan check-scan-flush early
+
+# Whole sign-off from a clean build
+# Every check runs, and the target fails at the end if any of them failed.
+SIGNOFF_LOG := $(BUILD)/signoff_checks.txt
+signoff: gds views
+	@rm -f $(SIGNOFF_LOG)
+	-$(SIGNOFF) --out $(BUILD)/signoff; echo "signoff $$?" >> $(SIGNOFF_LOG)
+	-$(MAKE) check-reset-x; echo "check-reset-x $$?" >> $(SIGNOFF_LOG)
+	-scripts/check_scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_flush; echo "scan-flush $$?" >> $(SIGNOFF_LOG)
+	-$(MAKE) measure; echo "measure $$?" >> $(SIGNOFF_LOG)
+	@cat $(SIGNOFF_LOG)
+	@! grep -v ' 0$$' $(SIGNOFF_LOG) >/dev/null
+
+# Own measurements on the final layout
+measure: $(BUILD)/final.odb
+	IN_DB=$< REPORTS=$(BUILD)/measure openroad -threads 4 -exit -no_init -no_splash scripts/measure_clocks.tcl
+	IN_DB=$< REPORTS=$(BUILD)/measure SITES=$(BUILD)/reports/register_sites.tsv \
+		openroad -threads 4 -exit -no_init -no_splash scripts/check_register_sites.tcl
+	IN_DB=$< REPORTS=$(BUILD)/measure openroad -threads 4 -exit -no_init -no_splash scripts/measure_cells.tcl
 
 clean:
 	rm -rf $(BUILD)

@@ -4,6 +4,11 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Clock slew
+# Every pin of the clock trees is held to the clock-pin slew limit of the sign-off rules (60 ps), at every
+# corner, so that the tree is built to meet it at the slow corner.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Clock uncertainty
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -1,0 +1,173 @@
+# Clock tree
+source flow/corners.tcl
+source flow/checks.tcl
+source flow/settings.tcl
+source flow/closure_settings.tcl
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+read_constraints constraints/pdec_func.sdc
+set_flow_rc
+set_flow_dont_use
+
+# Give each tied pin its own tie cell
+# Synthesis leaves one tie cell for every SRAM mask pin across the row.
+repair_tie_fanout -separation 0 */TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 0 */TIELOx1_ASAP7_75t_L/L
+
+# Buffer the test controls
+# Case analysis holds scan_en and test_mode constant in both modes, so timing repair leaves their nets
+# unbuffered. They switch on the tester, so they are buffered here with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+read_constraints constraints/pdec_func.sdc
+detailed_placement
+
+# Buffer each clock port at the die edge
+# The port's driver is a BUFx4, which cannot drive the wire to a root buffer in the middle of the strip
+# within the clock slew limit.
+set port_buffer [[ord::get_db] findMaster $clock_port_buffer]
+foreach port {clk hclk} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 5000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+  set buffer [odb::dbInst_create $block $port_buffer clkbuf_port_$port]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set root [odb::dbNet_create $block ${port}_root]
+  $root setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $root
+  puts "cts: $port buffered at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+}
+
+# Take the SRAM clock pins off the tree builder
+# The builder would give the macros a tree of their own with its own insertion delay. Each macro is
+# hung instead on the leaf net of its nearest register, so that its clock arrives with the registers'
+# that launch its inputs and capture its read data.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    # The registers on the same net, by distance from the pin
+    set box [$iterm getBBox]
+    set px [$box xMin]
+    set py [$box yMin]
+    set nearest ""
+    set best 1e18
+    foreach other [$net getITerms] {
+      set owner [$other getInst]
+      if {[[$owner getMaster] isBlock]} continue
+      if {![string match DFF* [[$owner getMaster] getName]] && ![string match SDF* [[$owner getMaster] getName]]} continue
+      lassign [centre $owner] ox oy
+      set d [expr {abs($ox - $px) + abs($oy - $py)}]
+      if {$d < $best} {
+        set best $d
+        set nearest $other
+      }
+    }
+    if {$nearest eq ""} {
+      error "cts: no register shares the clock net [$net getName] of [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend macro_pins $iterm $nearest
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $macro_pins] / 2}] SRAM clock pins taken off the tree"
+
+# Build the trees of clk and hclk
+# LVT buffers; the first tree levels use BUFx12 and larger, the leaves BUFx4 to BUFx8. The trunk is
+# rebuffered every cts_buffer_distance, because the builder's quarter-die nets otherwise reach 150 ps of slew.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -repair_clock_nets
+
+# Give each SRAM a clock buffer beside its pins
+# The buffer is fed from the net that feeds its nearest register's leaf buffer, so the macro clock
+# arrives one buffer level down like the registers', without loading their leaf net.
+set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
+set count 0
+foreach {iterm register} $macro_pins {
+  set inst [$iterm getInst]
+  set leaf_net [$register getNet]
+  set leaf_driver [$leaf_net getFirstOutput]
+  if {$leaf_driver eq "NULL"} {
+    error "cts: the clock net [$leaf_net getName] has no driver"
+  }
+  set leaf_buffer [$leaf_driver getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  if {![info exists macro_net($inst)]} {
+    set name clkbuf_macro_$count
+    set buffer [odb::dbInst_create $block $macro_buffer $name]
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {[$box xMin] - 2000}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set macro_net($inst) $net
+    incr count
+  }
+  $iterm connect $macro_net($inst)
+  puts "cts: [$inst getName]/[[$iterm getMTerm] getName] on [$macro_net($inst) getName], fed from [$feed getName] beside [[$register getInst] getName]"
+}
+
+# Legalize the tree buffers
+detailed_placement
+global_connect
+
+# Port budgets now follow the built tree
+set ::clock_tree_built 1
+read_constraints constraints/pdec_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set reports $::env(REPORTS)
+report_clock_skew > $reports/cts_skew_before_repair.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold at both corners
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/cts_hold.rpt
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db $::env(OUT_DB)
+puts "cts: wrote $::env(OUT_DB)"

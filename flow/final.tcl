@@ -1,0 +1,36 @@
+# Fill and write the final views
+source flow/checks.tcl
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+
+# Fill every row
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+check_supplies
+
+# Stop on any gap left in the rows
+# The rows stop at the macros' halos, so the cells must cover the rows' whole area.
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + wide([$box dx]) * [$box dy]}]
+}
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + wide([$master getWidth]) * [$master getHeight]}]
+}
+set gap [expr {($row_area - $cell_area) / 1e6}]
+puts [format "final: rows %.1f um2, cells %.1f um2, gap %.3f um2" [expr {$row_area / 1e6}] [expr {$cell_area / 1e6}] $gap]
+if {$gap > 0.001} {
+  error "final: [format %.3f $gap] um2 of the rows is left unfilled"
+}
+
+# Write the database, its DEF and the netlist
+set base [file rootname $::env(OUT_DB)]
+write_db $::env(OUT_DB)
+write_def $base.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $base.v
+puts "final: wrote $::env(OUT_DB), $base.def and $base.v"

@@ -1,0 +1,52 @@
+# Global route
+source flow/corners.tcl
+source flow/checks.tcl
+source flow/settings.tcl
+source flow/closure_settings.tcl
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_constraints constraints/pdec_func.sdc
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_flow_dont_use
+set reports $::env(REPORTS)
+
+# Route with the platform's layer adjustment
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair with the global routes' parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+check_placement -verbose
+global_connect
+check_supplies
+
+# Report both corners
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/groute_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
+report_clock_skew > $reports/groute_skew.rpt
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db $::env(OUT_DB)
+puts "groute: wrote $::env(OUT_DB)"

@@ -1,0 +1,4 @@
+# Netlist of a database
+read_db $::env(IN_DB)
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $::env(OUT_NETLIST)
+puts "write_netlist: wrote $::env(OUT_NETLIST)"
