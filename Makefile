@@ -24,7 +24,7 @@ ROUTE_COMMON := flow/settings.tcl flow/closure_settings.tcl flow/checks.tcl flow
 export THREADS
 
 .PHONY: all synth floorplan place cts groute route final gds views early lockdesign bench mutants coverage model-tests \
-	check-reset-x check-floorplan check-scan-flush measure constraints ci signoff clean FORCE
+	check-reset-x check-floorplan check-scan-flush measure measure-clocks check-register-sites measure-cells constraints ci signoff clean FORCE
 
 all: gds
 
@@ -180,16 +180,25 @@ signoff: gds views
 	-$(SIGNOFF) --out $(BUILD)/signoff; echo "signoff $$?" >> $(SIGNOFF_LOG)
 	-$(MAKE) check-reset-x; echo "check-reset-x $$?" >> $(SIGNOFF_LOG)
 	-scripts/check_scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_flush; echo "scan-flush $$?" >> $(SIGNOFF_LOG)
-	-$(MAKE) measure; echo "measure $$?" >> $(SIGNOFF_LOG)
+	-$(MAKE) measure-clocks; echo "measure-clocks $$?" >> $(SIGNOFF_LOG)
+	-$(MAKE) check-register-sites; echo "check-register-sites $$?" >> $(SIGNOFF_LOG)
+	-$(MAKE) measure-cells; echo "measure-cells $$?" >> $(SIGNOFF_LOG)
 	@cat $(SIGNOFF_LOG)
 	@! grep -v ' 0$$' $(SIGNOFF_LOG) >/dev/null
 
 # Own measurements on the final layout
-measure: $(BUILD)/final.odb
-	IN_DB=$< REPORTS=$(BUILD)/measure openroad -threads 4 -exit -no_init -no_splash scripts/measure_clocks.tcl
-	IN_DB=$< REPORTS=$(BUILD)/measure SITES=$(BUILD)/reports/register_sites.tsv \
-		openroad -threads 4 -exit -no_init -no_splash scripts/check_register_sites.tcl
-	IN_DB=$< REPORTS=$(BUILD)/measure openroad -threads 4 -exit -no_init -no_splash scripts/measure_cells.tcl
+MEASURE := $(BUILD)/measure
+measure: measure-clocks check-register-sites measure-cells
+
+measure-clocks: $(BUILD)/final.odb
+	IN_DB=$< REPORTS=$(MEASURE) openroad -threads 4 -exit -no_init -no_splash scripts/measure_clocks.tcl
+
+check-register-sites: $(BUILD)/final.odb
+	IN_DB=$< REPORTS=$(MEASURE) SITES=$(BUILD)/reports/register_sites.tsv \
+		openroad -exit -no_splash -python scripts/check_register_sites.py
+
+measure-cells: $(BUILD)/final.odb
+	IN_DB=$< REPORTS=$(MEASURE) openroad -exit -no_splash -python scripts/measure_cells.py
 
 clean:
 	rm -rf $(BUILD)

@@ -49,6 +49,15 @@ foreach port {clk hclk} {
   puts "cts: $port buffered at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
 }
 
+# Size the clock gates
+# The wrapper instantiates the smallest gate, whose output reaches 150 ps of slew on its branch.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # Take the SRAM clock pins off the tree builder
 # The builder would give the macros a tree of their own with its own insertion delay. Each macro is
 # hung instead on the leaf net of its nearest register, so that its clock arrives with the registers'
@@ -91,8 +100,7 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $macro_pins] / 2}] SRAM clock pins taken off the tree"
 
 # Build the trees of clk and hclk
-# LVT buffers; the first tree levels use BUFx12 and larger, the leaves BUFx4 to BUFx8. The trunk is
-# rebuffered every cts_buffer_distance, because the builder's quarter-die nets otherwise reach 150 ps of slew.
+# LVT buffers; the first tree levels use BUFx12 and larger, the leaves BUFx4 to BUFx8.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 repair_clock_inverters
 clock_tree_synthesis \
@@ -101,7 +109,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets
 
 # Give each SRAM a clock buffer beside its pins
@@ -122,7 +129,7 @@ foreach {iterm register} $macro_pins {
     set name clkbuf_macro_$count
     set buffer [odb::dbInst_create $block $macro_buffer $name]
     set box [$iterm getBBox]
-    $buffer setLocation [expr {[$box xMin] - 2000}] [$box yMin]
+    $buffer setLocation [expr {[$box xMin] - 3000}] [$box yMin]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_macro_$count]
     $net setSigType CLOCK
@@ -134,6 +141,9 @@ foreach {iterm register} $macro_pins {
   $iterm connect $macro_net($inst)
   puts "cts: [$inst getName]/[[$iterm getMTerm] getName] on [$macro_net($inst) getName], fed from [$feed getName] beside [[$register getInst] getName]"
 }
+
+# Rebuffer long clock wires
+repair_clock_nets -max_wire_length $clock_wire_length
 
 # Legalize the tree buffers
 detailed_placement
