@@ -24,12 +24,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size a 3:1 core for 50% starting utilization
-set row_height 0.270
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+# Report the starting utilization of the fixed outline
 puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

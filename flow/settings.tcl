@@ -1,8 +1,9 @@
 # Flow settings
 
 # Floorplan
-set core_utilization 0.50
-set core_aspect 3.0
+# The outline is fixed at RTL freeze: 50% starting utilization of the synthesized area at 3:1.
+set core_width 240.570
+set core_height 80.190
 set core_margin 1.080
 
 # Macro row

@@ -81,10 +81,11 @@ core = box(block.getCoreArea())
 die = box(block.getDieArea())
 
 # Settings against the targets
-if float(settings["core_utilization"]) == 0.50 and float(settings["core_aspect"]) == 3.0:
-    passed("flow sizes the core for 50% utilization at 3:1")
+frozen = (float(settings["core_width"]), float(settings["core_height"]))
+if abs(um(core[2] - core[0]) - frozen[0]) < 0.001 and abs(um(core[3] - core[1]) - frozen[1]) < 0.001:
+    passed(f"core matches the frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
 else:
-    fail(f"flow sizes the core for {settings['core_utilization']} at {settings['core_aspect']}:1")
+    fail(f"core is not the frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
 signal_top = settings["signal_layers"].split("-")[1]
 clock_top = settings["clock_layers"].split("-")[1]
 if signal_top == clock_top == limits["routing"]["top_layer"]:
