@@ -14,7 +14,7 @@
               "tb/pdec_tb_axis_checker.sv", "tb/pdec_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 29,
+    "seconds": 30,
     "plusargs": ["+test=sc_sweep", "+test=list", "+test=workload", "+test=latency", "+test=corner", "+test=malformed",
                  "+test=backpressure", "+test=ahb", "+test=ladder", "+test=reset_decoder", "+test=reset_fabric",
                  "+test=reset_both"],

@@ -154,9 +154,10 @@ module pdec_tb;
   task automatic end_run();
     if (u_streams.latency_count > 0)
       $display("FIGURE first_pass_latency_cycles %0d", u_streams.worst_latency);
-    $display("%s: %0d results checked, %0d dropped by resets, %0d AHB accesses, %0d ERROR (%0d required), %0d errors",
-             test_name, u_streams.results_checked, u_streams.results_dropped, u_ahb_checker.accesses,
-             u_ahb_checker.error_responses, u_ahb_checker.forced_errors, error_count());
+    $display({"%s: %0d results checked, %0d on the schedule, %0d dropped by resets, %0d AHB accesses, ",
+              "%0d ERROR (%0d required), %0d errors"},
+             test_name, u_streams.results_checked, u_streams.schedules_checked, u_streams.results_dropped,
+             u_ahb_checker.accesses, u_ahb_checker.error_responses, u_ahb_checker.forced_errors, error_count());
     if (u_streams.decoder_resets > 1)
       $display("%s: %0d decoder resets, %0d beats offered while the ports were closed, none taken", test_name,
                u_streams.decoder_resets, u_axis_checker.refused_beats);
@@ -505,6 +506,7 @@ module pdec_tb;
   task automatic test_corner();
     int records[$];
     int random[$];
+    int probes[$];
     u_streams.load_set("corner", records);
     check_model(records);
     ladder_sweep(records);
@@ -513,6 +515,13 @@ module pdec_tb;
     make_candidates(6, 0.3, 1.5, 1, random);
     make_candidates(4, 30.0, 60.0, 1, random);
     run_records(random, "random candidates of tiny and full-scale LLRs, ladder 3");
+
+    // Run the partial-sum probes at list 4 alone. Their list-2 passes fail too and report nothing.
+    u_streams.load_set("probe", probes);
+    check_model(probes);
+    set_ladder(2'b10);
+    run_records(probes, "partial-sum probes at N = 512, ladder 2 (list 4 only)");
+    set_ladder(2'b11);
   endtask
 
   task automatic test_workload();

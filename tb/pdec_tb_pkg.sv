@@ -101,6 +101,42 @@ package pdec_tb_pkg;
                      header_pass(header) ? string'("pass") : string'("fail"));
   endfunction
 
+  // Decoder schedule at LANES = 32
+
+  // A result leaves 15 cycles plus one per payload beat after the last issue cycle of its SC pass. Each
+  // rerun adds its issue cycles, K + 2 for the traceback, 13 for start and drain and 1 to hand over.
+  localparam int SC_TAIL_CYCLES = 15;
+  localparam int RERUN_EXTRA_CYCLES = 16;
+
+  // issue cycles of a node and everything below it, from the nodes of 32 leaves up
+  function automatic int node_cycles(int stage, int width, bit list_mode);
+    int cycles;
+    cycles = list_mode ? 64 : 48;
+    for (int s = 6; s <= stage; s++)
+      if (s - 1 >= 6)
+        cycles = 2 * ((1 << (s - 1)) / (8 * width) + 3) + 2 * cycles;
+      else
+        cycles = 2 * 4 + 2 * cycles;
+    return cycles;
+  endfunction
+
+  function automatic int pass_issue_cycles(int n, int k, int list_size);
+    int top;
+    top = 2 * ((1 << n) / 8 + (n - 1 >= 6 ? 3 : 0));
+    return top + 2 * node_cycles(n - 1, 4 / list_size, list_size > 1) + (list_size > 1 ? 5 * (k - 1) : 0);
+  endfunction
+
+  // cycles from the accepted last LLR beat to the last result beat, with the sink never stalled
+  function automatic int result_latency(int n, int k, bit list_2_ran, bit list_4_ran);
+    int cycles;
+    cycles = pass_issue_cycles(n, k, 1) + SC_TAIL_CYCLES + (k - 24 + 63) / 64;
+    if (list_2_ran)
+      cycles += pass_issue_cycles(n, k, 2) + k + RERUN_EXTRA_CYCLES;
+    if (list_4_ran)
+      cycles += pass_issue_cycles(n, k, 4) + k + RERUN_EXTRA_CYCLES;
+    return cycles;
+  endfunction
+
   // register classes
   function automatic bit decoder_register(logic [7:0] address);
     return address != ADDRESS_ID;

@@ -71,6 +71,7 @@ module pdec_tb_streams
   longint last_ready_low_cycle;
   longint worst_latency;
   int latency_count;
+  int schedules_checked;
 
   // reset as the design sees it, synchronized or in test mode straight from the port
   logic sync_first;
@@ -114,6 +115,7 @@ module pdec_tb_streams
     last_ready_low_cycle = 0;
     worst_latency = -1;
     latency_count = 0;
+    schedules_checked = 0;
     sync_first = 0;
     sync_second = 0;
     closed_before = 1;
@@ -187,6 +189,15 @@ module pdec_tb_streams
     if (ladder[1])
       result = pass_result(record, 2);
     return result;
+  endfunction
+
+  // cycles from the last LLR beat to the last result beat under a ladder value
+  function automatic int record_latency(int record, logic [1:0] ladder);
+    bit list_2_ran;
+    bit list_4_ran;
+    list_2_ran = record_class(record) != 0 && ladder[0];
+    list_4_ran = record_class(record) != 0 && !(list_2_ran && record_class(record) == 1) && ladder[1];
+    return result_latency(record_n(record), record_k(record), list_2_ran, list_4_ran);
   endfunction
 
   function automatic bit valid_record(int record);
@@ -416,6 +427,25 @@ module pdec_tb_streams
     last_result_cycle = cycle;
     activity++;
     log_state();
+
+    // hold every result that the sink never stalled to the schedule of the passes it ran
+    if (chosen >= 0 && !record_malformed(candidate.record) && candidate.tlast_cycle >= 0
+        && last_ready_low_cycle <= candidate.tlast_cycle) begin
+      bit on_time;
+      string wanted_cycles;
+      on_time = 0;
+      wanted_cycles = "";
+      for (int value = 0; value < 4; value++)
+        if (candidate.ladders[value] && result_equals(ladder_result(candidate.record, 2'(value)))) begin
+          on_time |= cycle - candidate.tlast_cycle == record_latency(candidate.record, 2'(value));
+          wanted_cycles = {wanted_cycles, $sformatf(" %0d", record_latency(candidate.record, 2'(value)))};
+        end
+      if (!on_time)
+        report_error($sformatf("candidate %s: result %s left %0d cycles after the last LLR beat, schedule%s",
+                               describe_record(candidate.record), describe_header(header),
+                               cycle - candidate.tlast_cycle, wanted_cycles));
+      schedules_checked++;
+    end
 
     // measure first-pass latency while the sink never stalled
     timing = "";

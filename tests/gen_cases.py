@@ -17,7 +17,7 @@ import pdec_model as model  # noqa: E402
 RECORD_WORDS = 64
 MAX_BEATS = 48
 CLASS_NAMES = ("SC", "list 2", "list 4", "fail")
-SET_NUMBERS = {"sc": 1, "list": 2, "mix": 3, "latency": 4, "corner": 5, "malformed": 6}
+SET_NUMBERS = {"sc": 1, "list": 2, "mix": 3, "latency": 4, "corner": 5, "malformed": 6, "probe": 7}
 ATTEMPTS = 50
 
 # Masks are built for a channel this far above the BPSK Shannon limit of the code rate.
@@ -79,13 +79,13 @@ def transmit(code_bits, offset_db, k, rng):
 
 class Case:
 
-    def __init__(self, n_leaves, k, rnti, payload, llrs):
+    def __init__(self, n_leaves, k, rnti, payload, llrs, frozen=None):
         self.n_leaves = n_leaves
         self.k = k
         self.rnti = rnti
         self.payload = payload
         self.llrs = llrs
-        self.frozen = frozen_mask(n_leaves, k)
+        self.frozen = frozen if frozen is not None else frozen_mask(n_leaves, k)
         self.outcomes = {size: model.decode_pass(llrs, self.frozen, k, rnti, size, trace=True)
                          for size in (1, 2, 4)}
 
@@ -380,6 +380,71 @@ def corner_set(rng):
     return cases
 
 
+def root_slot(outcome):
+    """Return the slot that the reported path held when the root's g ran, after the last leaf of the left half."""
+    slot = outcome.slot
+    for leaf in reversed(outcome.trace[len(outcome.trace) // 2:]):
+        slot = leaf.parent[slot]
+    return slot
+
+
+# Partial-sum probes. With the right half of the channel at zero, every leaf of the left half sees LLR 0, so
+# the list-4 pass holds all four values of information leaves 126 and 127, one per slot, and the root's g gives
+# each slot +a or -a by its own partial sums. Only the slot with the sent values sees a clean right half. The
+# descriptor carries the wrong RNTI, so the result is the lowest-metric path, and a wrong partial-sum bit under
+# a strong a operand changes its payload.
+PROBE_K = 130
+PROBE_LEFT_LEAVES = (126, 127)
+PROBE_STRONG = model.CHANNEL_MAX
+PROBE_WEAK = 8
+
+
+def probe_case(slot, strong_half, rng):
+    n_leaves = 512
+    frozen = [1] * n_leaves
+    for leaf in PROBE_LEFT_LEAVES + tuple(range(384, 512)):
+        frozen[leaf] = 0
+
+    # place the sent bits of leaves 126 and 127 in the wanted slot
+    wanted = [slot >> 1, slot & 1]
+    for _ in range(ATTEMPTS):
+        payload = [rng.randint(0, 1) for _ in range(PROBE_K - model.CRC_LENGTH)]
+        rnti = rng.randint(0, 0xFFFF)
+        if encoder.interleave(encoder.attach_crc(payload, rnti))[:2] == wanted:
+            break
+    else:
+        raise RuntimeError(f"no payload for probe slot {slot}")
+
+    code_bits = encoder.encode(payload, rnti, frozen)
+    llrs = [0] * n_leaves
+    for i in range(n_leaves // 2):
+        magnitude = PROBE_STRONG if (i >= n_leaves // 4) == strong_half else PROBE_WEAK
+        llrs[i] = -magnitude if code_bits[i] else magnitude
+    case = Case(n_leaves, PROBE_K, rnti ^ 0x8000, payload, llrs, frozen)
+
+    # check the construction, then that every strong a operand decides the payload
+    outcome = case.outcomes[4]
+    if any(case.passes(size) for size in (1, 2, 4)) or outcome.payload != payload or root_slot(outcome) != slot:
+        raise RuntimeError(f"probe for slot {slot} does not report the sent bits from that slot")
+    strong = range(n_leaves // 4, n_leaves // 2) if strong_half else range(n_leaves // 4)
+    for i in strong:
+        negated = list(llrs)
+        negated[i] = -negated[i]
+        if model.decode_pass(negated, frozen, PROBE_K, case.rnti, 4).payload == payload:
+            raise RuntimeError(f"probe for slot {slot} does not show a wrong partial sum at bit {i}")
+    return case
+
+
+def probe_set(rng):
+    cases = []
+    for slot in range(4):
+        for strong_half in (0, 1):
+            cases.append(probe_case(slot, strong_half, rng))
+            print(f"  probe: slot {slot}, partial sums {128 * strong_half} to {128 * strong_half + 127} checked",
+                  flush=True)
+    return cases
+
+
 def malformed_set(rng):
     records = []
     tag = SET_NUMBERS["malformed"] << 12
@@ -445,13 +510,18 @@ def malformed_set(rng):
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--sets", nargs="+", choices=SET_NUMBERS, default=list(SET_NUMBERS),
+                        help="sets to write (default: all)")
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
 
-    builders = {"sc": sc_set, "list": list_set, "mix": mix_set, "latency": latency_set, "corner": corner_set}
+    builders = {"sc": sc_set, "list": list_set, "mix": mix_set, "latency": latency_set, "corner": corner_set,
+                "probe": probe_set}
     total_size = 0
     started = time.time()
     for name, number in SET_NUMBERS.items():
+        if name not in arguments.sets:
+            continue
         print(f"{name}: generating", flush=True)
         rng = random.Random(1000 + number)
         if name == "malformed":
