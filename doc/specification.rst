@@ -269,6 +269,12 @@ and ends with a record whose beat count is 0.
    * - ``malformed.hex``
      - 19 malformed candidates, one for each fault, each followed by a good candidate whose ignored bits are
        random
+   * - ``probe.hex``
+     - 8 at N = 512 and K = 130 with the right half of the channel at zero and a wrong RNTI, so that every pass
+       fails. Each list-4 result then depends on all 256 stage-8 partial sums of one slot
+
+The testbench holds every result that leaves without a sink stall since its last LLR beat to the cycle count
+that the decoder schedule below gives for its passes.
 
 Interfaces
 ==========
@@ -609,7 +615,8 @@ Outline
 
 The block is a strip with a 3:1 aspect ratio, long side east to west, placed between the demapper to the south
 and the control-channel processor to the north. The outline follows from the synthesized area at 50% starting
-utilization. The figures below are from the synthesis of commit 7608814 at LANES = 32.
+utilization, and RTL freeze fixed it at commit 7608814 (LANES = 32), the last change to rtl/. The figures below are
+from the floorplan stage's measurement of that synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -617,16 +624,17 @@ utilization. The figures below are from the synthesis of commit 7608814 at LANES
    * - Item
      - Value
    * - Standard cells at synthesis
-     - 7,153.4 um2 (57,308 cells)
+     - 7,127.7 um2 (57,308 cells)
    * - Macros
      - 2,504.7 um2 (eight 8.36 x 28.0, one 8.36 x 33.6, one 8.36 x 42.0 um)
    * - Core at 50% utilization and 3:1
-     - 240.57 x 80.19 um (297 rows of 0.27 um), 50.1% starting utilization
+     - 240.57 x 80.19 um (297 rows of 0.27 um, 4,455 sites of 0.054 um), 49.9% starting utilization
    * - Die
      - 242.73 x 82.35 um, with a 1.08 um margin around the core
 
-The core height is sqrt(19,316 / 3) = 80.2 um rounded to whole rows, and the width is three times the height
-rounded to the 0.054 um site. RTL freeze fixes these figures in flow/settings.tcl and this section.
+The core height is sqrt(19,265 / 3) = 80.1 um rounded to whole rows, and the width is three times the height
+rounded to the 0.054 um site. flow/settings.tcl holds the outline as ``core_width`` and ``core_height``, and the
+floorplan stage no longer derives it, so a later netlist changes only the utilization.
 
 Macro row
 ---------
@@ -750,6 +758,24 @@ Clocks
 the channel buffer and the history macro. ``hclk`` enters at the north edge and drives only the fabric interface
 and its synchronizers. Clock gates on the ASAP7 ICG cell sit at the root of each lane group, each partial-sum
 column, the sorter, the history path and the counters, with ``scan_en`` on their test enable and the
-synchronized reset ORed into their enable. The clock trees are built after placement and are not part of the
-figures above. Placement timing at the slow corner with ideal clocks leaves +106.5 ps between registers of
-``clk`` for the tree's skew and the routed parasitics.
+synchronized reset ORed into their enable.
+
+The trees are built after placement (flow/cts.tcl) in this order:
+
+1. Each clock port drives a BUFx12 at the die edge, because the port's BUFx4 driver cannot reach a root in the
+   middle of the strip within the slew limit.
+2. The clock gates, which the wrapper instantiates as ICGx1, are sized to ICGx4.
+3. The SRAM clock pins are taken off the tree builder, which would otherwise give them a tree of their own.
+4. The builder makes the trees of LVT buffers (BUFx16f root, BUFx4 to BUFx12 below), with sink clusters of at
+   most 16 registers within 30 um.
+5. Each SRAM gets a BUFx16f beside its clock pins, fed from the net that feeds the leaf buffer of its nearest
+   register, so the macro is clocked one buffer level down like the registers that launch its inputs and
+   capture its read data.
+6. Clock wires over 40 um are rebuffered.
+
+The SDC holds every pin of the clock trees to 60 ps of slew at every corner. The SDC is then read again, so that
+the port budgets follow the built tree, and setup and hold are repaired at both corners with 10 ps of margin.
+The figures of the routed trees are in the README.
+
+The block is one flat level, so there is no hierarchy whose timing must be checked flat. Sign-off times the
+whole layout at once.
