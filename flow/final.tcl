@@ -4,7 +4,12 @@ read_db $::env(IN_DB)
 set block [ord::get_db_block]
 
 # Fill every row
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold's implant needs fill of its own kind beside it.
+set fillers {}
+foreach vt {L SL R} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies
@@ -32,5 +37,5 @@ if {$gap > 0.001} {
 set base [file rootname $::env(OUT_DB)]
 write_db $::env(OUT_DB)
 write_def $base.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $base.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $base.v
 puts "final: wrote $::env(OUT_DB), $base.def and $base.v"

@@ -39,6 +39,6 @@ write_timing_model -library_name pdec_$corner $views/pdec_$corner.lib
 # Write the abstract once
 if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $views/pdec.lef
-  write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $views/pdec.v
+  write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_L} $views/pdec.v
 }
 puts "views: wrote the $corner views in $views"

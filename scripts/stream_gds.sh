@@ -43,7 +43,9 @@ GDS_ALLOW_EMPTY='fake.*' klayout -zz \
   -r "$FLOW_HOME/util/def2stream.py" 2>&1 | tee "$work/stream.log"
 
 # Stop on any error or warning, other than the empty SRAM cells
-problems=$(grep -E -i '^\[?(error|warning)' "$work/stream.log" | grep -v 'Matches GDS_ALLOW_EMPTY' || true)
+# The platform's layout unit is 0.25 nm, so KLayout warns that the DEF's 1 nm unit differs. The conversion is exact.
+problems=$(grep -E -i '^\[?(error|warning)' "$work/stream.log" \
+  | grep -v -e 'Matches GDS_ALLOW_EMPTY' -e 'DEF UNITS does not match reader DBU' || true)
 if [ -n "$problems" ]; then
   echo "$problems"
   echo "stream_gds: FAIL, the stream log has errors or warnings"
