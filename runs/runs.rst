@@ -1,10 +1,13 @@
 Runs
 ====
 
-Each row is a run that decided something, with its record beside this file. Slack is the functional mode at the
-slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% derates, 30 ps setup and 8 ps hold uncertainty and
-placement parasitics. Overflow is global placement's estimate of routing congestion, since no run has been routed.
-No run has reached DRC. Area is the standard cells and macros of the netlist or the placed database.
+Each row is a run that decided something, with its record beside this file. Slack is the functional mode with
+5% derates, 30 ps setup and 8 ps hold uncertainty: setup at the slow corner (SS, 0.63 V, 100 C), and hold at the
+slow corner with ideal clocks before the clock tree and at both corners after it. Placement rows use ideal clocks
+and placement parasitics, clock-tree rows propagated clocks and placement parasitics, and global-route rows the
+global routes' parasitics, each after the stage's own repair with 10 ps of margin. Overflow is global placement's
+estimate before the clock tree and global route's own total after it. No run has reached DRC yet. Area is the
+standard cells and macros of the netlist or the database.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +93,51 @@ No run has reached DRC. Area is the standard cells and macros of the netlist or 
      - n/a
      - n/a
      - n/a
+   * - Clock tree, build 1, commit 0cab31c flow
+     - clock_tree
+     - clock tree, stopped in hold repair (SRAMs 365 ps late)
+     - -76.0 before repair
+     - n/a
+     - -307.3 before repair
+     - n/a
+     - n/a
+     - n/a
+   * - Clock tree, build 2, then global route
+     - clock_tree
+     - global route, no overflow
+     - +7.8
+     - 0
+     - +9.2
+     - 0
+     - n/a
+     - 10,897
+   * - Clock tree, build 4 (ICGx4, long clock wires rebuffered)
+     - clock_tree
+     - clock tree, 27 clock pins over 60 ps at SS
+     - +6.1
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 10,908
+   * - Clock tree, build 5, global route, commit 3ff1c7f flow
+     - clock_tree, first_route
+     - global route, no overflow; clock slew met at SS (53.4 ps)
+     - +8.5
+     - 0
+     - +9.2
+     - 0
+     - n/a
+     - 10,986
+   * - Same files at six threads, clean checkout
+     - clean_build
+     - global route, no overflow
+     - -27.0
+     - n/a
+     - +5.5
+     - 0
+     - n/a
+     - 10,968
 
 The damaged databases that show the flow's stops and check_floorplan failing are described in flow_checks.
 The four-state reset check, and its run on a damaged copy of the RTL, are in reset_x_check.
