@@ -44,8 +44,7 @@ have the machine, and it never reached the GDS, the sign-off command or the own 
      - 3,376
 
 Up to global route the stages took 54 minutes on six threads. The working build, on eight threads, took
-617 s for the clock tree, 1,456 s for global route and about 90 minutes for detailed route (first routed
-run).
+617 s for the clock tree and 1,456 s for global route.
 
 The thread count changes the result. At six threads global route ended at -27.0 ps of setup and +5.5 ps of
 hold, where the eight-thread build of the same files ended at +8.5 ps and +9.2 ps:

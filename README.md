@@ -17,28 +17,39 @@ keep. It is drawn by scripts/layout_picture.py from the placed database of commi
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the flow through global placement are complete at
-full size and pass their checks. Clock tree, routing, GDS and the whole sign-off run have not been run yet, so
-only the bench figures below come from sign-off's own checks.
+The block is **not signed off**. RTL freeze is declared at commit 7608814, the last change to rtl/: from
+commit 3ff1c7f on, the outline is fixed at 240.570 x 80.190 um (50% starting utilization at 3:1) and an RTL
+change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/. The flow
+now runs through clock tree, global route, detailed route, fill, GDS and hand-off views. The first detailed
+route was still running when the figures below were taken, so no check of the sign-off command has yet seen a
+routed layout, and every item that needs one stands in signoff/pending.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | worst setup slack +86.7 ps (+106.5 ps register to register), placement parasitics, ideal clocks | make place (runs/placement_after_rtl_fix.rst) | 7608814 |
-| Hold at FF | met | not judged yet; -9.7 ps at SS with ideal clocks before the clock tree | make place | 7608814 |
-| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff --only bench (test=latency, test=workload) | 7608814 |
-| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff --only bench (test=workload) | 7608814 |
-| Cells | about 50,000 (estimate) | 57,308 at synthesis, LANES = 32 (runs/lanes_choice.rst) | make synth | 7608814 |
-| SLVT share | at most 25% of cells | 10.9% at synthesis, 5.1% after placement repair | make synth, make place | 7608814 |
-| Starting utilization | 50% | 49.9% (52.7% placed) | make place | 7608814 |
+| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | worst setup slack +8.5 ps after repair with 10 ps margin, global-route parasitics, propagated clocks | make groute (runs/clock_tree.rst, build 5) | 3ff1c7f |
+| Hold at FF | met | worst hold slack +9.2 ps over both corners, global-route parasitics | make groute | 3ff1c7f |
+| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 53.4 ps worst at SS, 0 pins over, placement parasitics | scripts/measure_clocks.tcl on 12_cts.odb | 3ff1c7f |
+| Clock insertion and skew, clk at SS | no target | 297.5 / 355.6 / 428.1 ps (min, mean, max), skew 130.5 ps, 99.6 ps over the 492 registers on port paths | scripts/measure_clocks.tcl on 12_cts.odb | 3ff1c7f |
+| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff --only bench (test=latency, test=workload) | 56ec6a1 |
+| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff --only bench (test=workload) | 56ec6a1 |
+| Cells | about 50,000 (estimate) | 57,308 at synthesis; 63,594 logic cells after global route (6,035 hold buffers, 811 clock buffers, 3,963 other repair buffers) | make synth; scripts/measure_cells.py on 13_groute.odb | 3ff1c7f |
+| SLVT share | at most 25% of cells | 4.81% of logic cells after global route | scripts/measure_cells.py on 13_groute.odb | 3ff1c7f |
+| Starting utilization | 50% | 49.9% (56.95% after global route) | make floorplan; scripts/measure_cells.py | 3ff1c7f |
+| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order | scripts/check_register_sites.py on 13_groute.odb (before detailed route) | 3ff1c7f |
+| Scan chains | at most about 400 flops, all flushed | 20 chains (52 hclk flops, 354 to 356 clk flops), flush PASS on the placed and clock-tree netlists | scripts/check_scan_flush.sh (runs/scan_flush.rst) | 0cab31c |
 | Static IR drop | at most 3% per rail | not run | | |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 15 of 20 caught | signoff --only mutants | 7608814 |
-| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff --only coverage | be15d82 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 15 of 20 caught | signoff --only mutants (runs/mutant_survivors.rst) | 56ec6a1 |
+| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff --only coverage | 56ec6a1 |
 
-Closed: the function against the reference model (twelve bench runs, bit-exact), the bench figures above, the
-mutant bars, the four-state reset check, the constraints of both modes (early sign-off), the floorplan, macro row,
-pins, power grid, scan swap, register sites, global placement and scan stitching with their own checks.
-Open: the clock tree, routing, GDS and every sign-off check that needs them, as listed in signoff/pending with
-their figures.
+Closed: the function against the reference model (twelve bench runs, bit-exact, each result also held to the
+schedule's cycle count), the bench figures, the mutant and coverage bars, the four-state reset check, the
+constraints of both modes (early sign-off), the floorplan, macro row, pins, power grid, scan, register sites,
+placement, clock trees within the slew limit, and global route with no overflow and positive slack.
+
+Open: detailed route (the first run had 29,254 violations after its first pass), the GDS, the extracted timing,
+IR drop, DRC, LVS and every other check of the whole sign-off run, the scan flush on the final netlist, the
+clock figures on the routed layout, and a complete `make signoff` from a clean checkout (stopped after global
+route, runs/clean_build.rst). signoff/pending lists each with its reason.
 
 LANES is 32. Sixteen lanes come nearer the cell estimate but miss the 1,300-cycle latency limit
 (runs/lanes_choice.rst).
@@ -46,18 +57,25 @@ LANES is 32. Sixteen lanes come nearer the cell estimate but miss the 1,300-cycl
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7
-platform ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, Python 3.11 with pytest, and
-GNU make.
+platform ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout with its Python module
+($PYTHON_EXE) for the GDS and the pictures, Python 3.11 with pytest, and GNU make.
 
 ## Test command
 
     make ci
 
-It runs the model's tests, `signoff run signoff/pdec.toml --only lock,design,bench`, the mutants, the
-four-state reset check, the flow through global placement with its own checks, `signoff run --early` on the placed database and
-the floorplan and scan check. `.ci/run` installs pytest if missing and calls it. On a clean clone of commit e656689 the whole command took 37.5 minutes on 8 threads, over the 20 minutes
-aimed at: timing-driven global placement took 12 of them and the mutants 11. That run placed the design with the
-same slack as the figures below (+86.7 ps).
+It runs the model's tests, `signoff run signoff/pdec.toml --only lock,design,bench`, the mutants, coverage, the
+four-state reset check, the flow through global placement with its own checks, the scan flush of the placed
+netlist, `signoff run --early` on the placed database, and the floorplan and scan check. `.ci/run` installs
+pytest if missing and calls it. On a clean clone of commit e656689 the command, then without coverage and the
+scan flush, took 37.5 minutes on 8 threads, over the 20 minutes aimed at: timing-driven global placement took
+12 of them and the mutants 11. Coverage adds about 3 minutes and the scan flush about 2.
+
+`make signoff` builds the layout from a clean checkout to GDS and the hand-off views (LEF, Liberty and SPEF
+for SS, TT and FF, the resolved SDC of both modes, and the netlist in build/flow/views), runs
+`signoff run signoff/pdec.toml`, and then the own checks: the four-state reset check, the scan flush of the
+final netlist, the clock measurement, the register sites and the cell count. It fails at the end if any of
+them failed.
 
 ## Layout of the repository
 
@@ -70,7 +88,7 @@ same slack as the figures below (+86.7 ps).
 | tests/ | case generator, generated cases (tests/cases), model tests, four-state reset check |
 | constraints/ | SDC of the func and shift modes |
 | flow/ | synthesis script and the Tcl stages of the flow |
-| scripts/ | own checks |
+| scripts/ | own checks and measurements, GDS streaming, stage signatures and layout pictures |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | table of runs and a record of each run that decided something |
