@@ -13,8 +13,8 @@ positive slack, and detailed route then started from ``13_groute.odb``.
    13_groute: 1456.04 s, 3392920 kB
 
 Global route used 38% of the routing resources, with M2 the fullest at 52.9%. Detailed routing nevertheless
-ended its first pass with 29,254 violations after 42 minutes, and its second pass was still at 22,892 halfway
-through, at about 6 minutes per tenth of the die:
+ended its first pass with 29,254 violations after 42 minutes, its second with 6,313 after another 58 minutes
+and its third with 5,142 after 48 more, and was still running when this record was written:
 
 .. code-block:: text
 
@@ -25,6 +25,8 @@ through, at about 6 minutes per tenth of the die:
    [INFO DRT-0199]   Number of violations = 29254.
    [INFO DRT-0195] Start 1st optimization iteration.
        Completing 30% with 22892 violations.
+   [INFO DRT-0199]   Number of violations = 6313.
+   [INFO DRT-0199]   Number of violations = 5142.
 
 Cause
 -----

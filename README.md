@@ -46,7 +46,8 @@ schedule's cycle count), the bench figures, the mutant and coverage bars, the fo
 constraints of both modes (early sign-off), the floorplan, macro row, pins, power grid, scan, register sites,
 placement, clock trees within the slew limit, and global route with no overflow and positive slack.
 
-Open: detailed route (the first run had 29,254 violations after its first pass), the GDS, the extracted timing,
+Open: detailed route (the first run had 29,254 violations after its first pass and 5,142 after its third,
+with the cause traced to the register-site stacks in runs/first_route.rst), the GDS, the extracted timing,
 IR drop, DRC, LVS and every other check of the whole sign-off run, the scan flush on the final netlist, the
 clock figures on the routed layout, and a complete `make signoff` from a clean checkout (stopped after global
 route, runs/clean_build.rst). signoff/pending lists each with its reason.
