@@ -7,9 +7,10 @@ and the rerun ladder allows. Candidates arrive on a 128-bit AXI4-Stream, results
 and an AHB-Lite slave on the 400 MHz fabric clock sets the ladder and reads the counters. The block is one flat
 ASAP7 level (top module `pdec`) with ten SRAM macros, built for a 1.0 GHz decoder clock.
 
-![Placed layout](runs/placed_layout.png)
+![Routed layout](runs/routed_layout.png)
 
-The picture shows the placed strip (240.6 x 80.2 um core, north up): the ten macros in one row, the partial-sum
+The picture shows the signal metals M2 to M7 of the routed strip (final.gds of the commit 3ff1c7f flow, drawn by
+scripts/gds_picture.py). runs/placed_layout.png shows the placed strip (240.6 x 80.2 um core, north up): the ten macros in one row, the partial-sum
 slices stacked in four columns (green), the lane groups' operand, output and stage registers beside the bank
 pins (blue), path control (red), the scheduler (violet), ingress on the south edge (orange), egress (brown) and
 the fabric interface (pink) on the north edge. Grey cells are logic gates, whose names the flat netlist does not
@@ -46,11 +47,16 @@ schedule's cycle count), the bench figures, the mutant and coverage bars, the fo
 constraints of both modes (early sign-off), the floorplan, macro row, pins, power grid, scan, register sites,
 placement, clock trees within the slew limit, and global route with no overflow and positive slack.
 
-Open: detailed route (the first run had 29,254 violations after its first pass and 5,142 after its third,
-with the cause traced to the register-site stacks in runs/first_route.rst), the GDS, the extracted timing,
-IR drop, DRC, LVS and every other check of the whole sign-off run, the scan flush on the final netlist, the
-clock figures on the routed layout, and a complete `make signoff` from a clean checkout (stopped after global
-route, runs/clean_build.rst). signoff/pending lists each with its reason.
+Routed: detailed route of the commit 3ff1c7f flow converged to 0 violations after seven passes (3.2 hours,
+runs/first_route.rst), and the whole `signoff run signoff/pdec.toml` then ran every group on the routed layout
+in 20 minutes. gatesim, equiv, structure, crossings, drc, lvs, ir, power, routing, placement, grid, macros,
+bench, coverage, mutants and goals passed. The scan flush passed on the final netlist and the register sites
+on the final database.
+
+Open, each in signoff/pending with its figure: setup -51.3 ps at SS (352 endpoints), the shift-mode reset
+bypass (setup -2.9 ns, hold -92 ps), 138 pins over the Liberty slew and 127 unbuffered ports, port skew 63.9 ps
+against 50 ps, the rtl check's registers merged by synthesis, the own clock measurement on the routed layout,
+and a complete `make signoff` from a clean checkout.
 
 LANES is 32. Sixteen lanes come nearer the cell estimate but miss the 1,300-cycle latency limit
 (runs/lanes_choice.rst).
