@@ -19,6 +19,8 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/conf
 
 RTL := $(wildcard rtl/*.sv)
 SDC := $(wildcard constraints/*.sdc)
+# The layout stages read the functional constraints only; the shift constraints serve sign-off and the views.
+FLOW_SDC := constraints/pdec_func.sdc constraints/pdec_common.sdc
 COMMON := flow/settings.tcl flow/checks.tcl flow/libraries.tcl
 ROUTE_COMMON := flow/settings.tcl flow/closure_settings.tcl flow/checks.tcl flow/corners.tcl
 export THREADS
@@ -53,7 +55,7 @@ define run_stage
 	@tail -1 $(BUILD)/logs/times.txt
 endef
 
-INPUTS_2_floorplan := flow/floorplan.tcl $(COMMON) $(SDC)
+INPUTS_2_floorplan := flow/floorplan.tcl $(COMMON) $(FLOW_SDC)
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb $(SIG)/2_floorplan.sig
 	$(call run_stage,2_floorplan,flow/floorplan.tcl)
 
@@ -81,23 +83,23 @@ INPUTS_8_sites := flow/sites.tcl $(COMMON)
 $(BUILD)/8_sites.odb: $(BUILD)/7_scan_swap.odb $(SIG)/8_sites.sig
 	$(call run_stage,8_sites,flow/sites.tcl)
 
-INPUTS_9_global_place := flow/global_place.tcl $(COMMON) $(SDC)
+INPUTS_9_global_place := flow/global_place.tcl $(COMMON) $(FLOW_SDC)
 $(BUILD)/9_global_place.odb: $(BUILD)/8_sites.odb $(SIG)/9_global_place.sig
 	$(call run_stage,9_global_place,flow/global_place.tcl)
 
-INPUTS_10_scan_stitch := flow/scan_stitch.tcl $(COMMON) $(SDC)
+INPUTS_10_scan_stitch := flow/scan_stitch.tcl $(COMMON) $(FLOW_SDC)
 $(BUILD)/10_scan_stitch.odb: $(BUILD)/9_global_place.odb $(SIG)/10_scan_stitch.sig
 	$(call run_stage,10_scan_stitch,flow/scan_stitch.tcl)
 
-INPUTS_11_repair := flow/repair.tcl $(COMMON) $(SDC)
+INPUTS_11_repair := flow/repair.tcl $(COMMON) $(FLOW_SDC)
 $(BUILD)/placed.odb: $(BUILD)/10_scan_stitch.odb $(SIG)/11_repair.sig
 	$(call run_stage,11_repair,flow/repair.tcl)
 
-INPUTS_12_cts := flow/cts.tcl $(ROUTE_COMMON) $(SDC)
+INPUTS_12_cts := flow/cts.tcl $(ROUTE_COMMON) $(FLOW_SDC)
 $(BUILD)/12_cts.odb: $(BUILD)/placed.odb $(SIG)/12_cts.sig
 	$(call run_stage,12_cts,flow/cts.tcl)
 
-INPUTS_13_groute := flow/groute.tcl $(ROUTE_COMMON) $(SDC)
+INPUTS_13_groute := flow/groute.tcl $(ROUTE_COMMON) $(FLOW_SDC)
 $(BUILD)/13_groute.odb: $(BUILD)/12_cts.odb $(SIG)/13_groute.sig
 	$(call run_stage,13_groute,flow/groute.tcl)
 
