@@ -25,8 +25,9 @@ COMMON := flow/settings.tcl flow/checks.tcl flow/libraries.tcl
 ROUTE_COMMON := flow/settings.tcl flow/closure_settings.tcl flow/checks.tcl flow/corners.tcl
 export THREADS
 
-.PHONY: all synth floorplan place cts groute route final gds views early lockdesign bench mutants coverage model-tests \
-	check-reset-x check-floorplan check-scan-flush measure measure-clocks check-register-sites measure-cells constraints ci signoff clean FORCE
+.PHONY: all synth floorplan place cts groute route eco final gds views early lockdesign bench mutants coverage model-tests \
+	check-reset-x check-floorplan check-scan-flush measure measure-clocks check-register-sites measure-cells constraints ci signoff \
+	signoff-run signoff-reset-x signoff-scan-flush clean FORCE
 
 all: gds
 
@@ -107,13 +108,18 @@ INPUTS_14_droute := flow/droute.tcl $(ROUTE_COMMON)
 $(BUILD)/14_droute.odb: $(BUILD)/13_groute.odb $(SIG)/14_droute.sig
 	$(call run_stage,14_droute,flow/droute.tcl)
 
-INPUTS_15_final := flow/final.tcl $(ROUTE_COMMON)
-$(BUILD)/final.odb: $(BUILD)/14_droute.odb $(SIG)/15_final.sig
-	$(call run_stage,15_final,flow/final.tcl)
+# Post-route ECO on extracted parasitics
+INPUTS_15_eco := flow/eco.tcl $(ROUTE_COMMON) $(SDC)
+$(BUILD)/15_eco.odb: $(BUILD)/14_droute.odb $(SIG)/15_eco.sig
+	$(call run_stage,15_eco,flow/eco.tcl)
+
+INPUTS_16_final := flow/final.tcl $(ROUTE_COMMON)
+$(BUILD)/final.odb: $(BUILD)/15_eco.odb $(SIG)/16_final.sig
+	$(call run_stage,16_final,flow/final.tcl)
 
 INPUTS_gds := scripts/stream_gds.sh
 $(BUILD)/final.gds: $(BUILD)/final.odb $(SIG)/gds.sig
-	/usr/bin/time -f "16_gds: %e s, %M kB" -a -o $(BUILD)/logs/times.txt \
+	/usr/bin/time -f "17_gds: %e s, %M kB" -a -o $(BUILD)/logs/times.txt \
 		scripts/stream_gds.sh $(BUILD)/final.def $@ $(BUILD)/gds
 	@tail -1 $(BUILD)/logs/times.txt
 
@@ -132,6 +138,7 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/12_cts.odb
 groute: $(BUILD)/13_groute.odb
 route: $(BUILD)/14_droute.odb
+eco: $(BUILD)/15_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEWS)/pdec.lef
@@ -175,32 +182,47 @@ coverage:
 ci: model-tests bench mutants coverage check-reset-x place constraints check-floorplan check-scan-flush early
 
 # Whole sign-off from a clean build
-# Every check runs, and the target fails at the end if any of them failed.
-SIGNOFF_LOG := $(BUILD)/signoff_checks.txt
+# Every check runs, each writing its exit status, and the target fails at the end if any of them failed. The
+# checks are independent of each other once the final database exists, so make -j runs them side by side.
+STATUS := $(BUILD)/status
+SIGNOFF_CHECKS := signoff-run signoff-reset-x signoff-scan-flush measure-clocks check-register-sites measure-cells
 signoff: gds views
-	@rm -f $(SIGNOFF_LOG)
-	-$(SIGNOFF) --out $(BUILD)/signoff; echo "signoff $$?" >> $(SIGNOFF_LOG)
-	-$(MAKE) check-reset-x; echo "check-reset-x $$?" >> $(SIGNOFF_LOG)
-	-scripts/check_scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_flush; echo "scan-flush $$?" >> $(SIGNOFF_LOG)
-	-$(MAKE) measure-clocks; echo "measure-clocks $$?" >> $(SIGNOFF_LOG)
-	-$(MAKE) check-register-sites; echo "check-register-sites $$?" >> $(SIGNOFF_LOG)
-	-$(MAKE) measure-cells; echo "measure-cells $$?" >> $(SIGNOFF_LOG)
-	@cat $(SIGNOFF_LOG)
-	@! grep -v ' 0$$' $(SIGNOFF_LOG) >/dev/null
+	@rm -rf $(STATUS)
+	@mkdir -p $(STATUS)
+	-$(MAKE) -k $(SIGNOFF_CHECKS)
+	@for check in $(SIGNOFF_CHECKS); do echo "$$check $$(cat $(STATUS)/$$check 2>/dev/null || echo missing)"; done \
+		| tee $(BUILD)/signoff_checks.txt
+	@! grep -v ' 0$$' $(BUILD)/signoff_checks.txt >/dev/null
+
+signoff-run: gds
+	@mkdir -p $(STATUS)
+	$(SIGNOFF) --record --out $(BUILD)/signoff; rc=$$?; echo $$rc > $(STATUS)/$@; exit $$rc
+
+signoff-reset-x:
+	@mkdir -p $(STATUS)
+	scripts/check_reset_x.sh $(BUILD)/reset_x; rc=$$?; echo $$rc > $(STATUS)/$@; exit $$rc
+
+signoff-scan-flush: $(BUILD)/final.odb
+	@mkdir -p $(STATUS)
+	scripts/check_scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_flush; rc=$$?; echo $$rc > $(STATUS)/$@; exit $$rc
 
 # Own measurements on the final layout
 MEASURE := $(BUILD)/measure
 measure: measure-clocks check-register-sites measure-cells
 
 measure-clocks: $(BUILD)/final.odb
-	IN_DB=$< REPORTS=$(MEASURE) openroad -threads 4 -exit -no_init -no_splash scripts/measure_clocks.tcl
+	@mkdir -p $(STATUS)
+	IN_DB=$< REPORTS=$(MEASURE) openroad -threads 4 -exit -no_init -no_splash scripts/measure_clocks.tcl; \
+		rc=$$?; echo $$rc > $(STATUS)/$@; exit $$rc
 
 check-register-sites: $(BUILD)/final.odb
+	@mkdir -p $(STATUS)
 	IN_DB=$< REPORTS=$(MEASURE) SITES=$(BUILD)/reports/register_sites.tsv \
-		openroad -exit -no_splash -python scripts/check_register_sites.py
+		openroad -exit -no_splash -python scripts/check_register_sites.py; rc=$$?; echo $$rc > $(STATUS)/$@; exit $$rc
 
 measure-cells: $(BUILD)/final.odb
-	IN_DB=$< REPORTS=$(MEASURE) openroad -exit -no_splash -python scripts/measure_cells.py
+	@mkdir -p $(STATUS)
+	IN_DB=$< REPORTS=$(MEASURE) openroad -exit -no_splash -python scripts/measure_cells.py; rc=$$?; echo $$rc > $(STATUS)/$@; exit $$rc
 
 clean:
 	rm -rf $(BUILD)

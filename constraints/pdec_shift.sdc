@@ -15,6 +15,13 @@ set_case_analysis 1 [get_ports test_mode]
 # Environment and crossings
 source constraints/pdec_common.sdc
 
+# Crossings at the shift period
+# Both clocks run at the 10 ns shift period here, so a crossing is bounded to one shift period instead of the
+# functional decoder period that the shared constraints give. With test_mode at 1 the reset inputs reach the
+# other domain's reset synchronizer through the bypass, behind a 3 ns input budget.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+
 # Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set decoder [at_mean_arrival clk]

@@ -777,5 +777,37 @@ The SDC holds every pin of the clock trees to 60 ps of slew at every corner. The
 the port budgets follow the built tree, and setup and hold are repaired at both corners with 10 ps of margin.
 The figures of the routed trees are in the README.
 
+Post-route ECO
+--------------
+
+Timing repair before routing works on estimated wires. On the first routed layout, sign-off's extraction showed
+setup 51 ps short at SS and 138 pins over the Liberty slew limit, where global-route parasitics had shown
++8.5 ps and no slew miss; four clock-tree pins were over the 60 ps clock slew limit, four port registers were
+clocked more than 50 ps before the mean arrival, and 127 ports met logic directly. The stage 15_eco
+(flow/eco.tcl) therefore works on the routed database. It extracts the layout with the platform's extraction
+rules and via resistances, as sign-off does, reads the result at both corners, and then runs up to two rounds.
+A round:
+
+1. cuts each clock wire whose far loads exceed the clock slew limit with a buffer of the leaf's size halfway
+   to them;
+2. (first round) moves each port register that is clocked more than 45 ps (with the 5% late derate) before
+   the mean arrival to a leaf net of the same clock and gates within 20 um whose registers are clocked near
+   the mean, or else clocks it through a chain of buffers (BUFx2, the last one of the leaf driver's size),
+   shared by the port registers of one leaf;
+3. (first round) gives each data port a BUFx4 of its own beside its pin;
+4. repairs slew and capacitance, then setup with 10 ps of margin, then hold with 10 ps of margin, against the
+   extracted parasitics;
+5. legalizes only the new and resized cells, with every other cell locked, clears the wires of every net whose
+   pins changed or moved, and routes those nets again, globally and in detail;
+6. extracts the result again.
+
+The second round runs only if the first leaves a setup, hold, slew or capacitance miss: the nets that a round
+adds have no extracted parasitics while it repairs.
+
+In shift mode test_mode bypasses the reset synchronizers and the tester drives rst_n and hresetn like any other
+input, with 0 ps of input hold at the mean clock arrival; the synchronizers' first stages then see a hold check
+that the functional constraints leave out. The ECO sets that check for the two inputs before its hold repair,
+so that one routing pass serves both modes. The shift constraints bound a crossing to one 10 ns shift period.
+
 The block is one flat level, so there is no hierarchy whose timing must be checked flat. Sign-off times the
 whole layout at once.

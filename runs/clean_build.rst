@@ -46,14 +46,60 @@ have the machine, and it never reached the GDS, the sign-off command or the own 
 Up to global route the stages took 54 minutes on six threads. The working build, on eight threads, took
 617 s for the clock tree and 1,456 s for global route.
 
-The thread count changes the result. At six threads global route ended at -27.0 ps of setup and +5.5 ps of
-hold, where the eight-thread build of the same files ended at +8.5 ps and +9.2 ps:
+At the time this was read as an effect of the thread count. A second clean build shows that it was not (next
+section).
+
+Second clean build, eight threads
+---------------------------------
+
+``make`` of the stages up to detailed route was started at eight threads in a fresh clone of commit 870dc9e
+(commit 399f82e, which only narrows the layout stages' signatures to the functional constraints that they read,
+was pulled in before the floorplan ran), with an empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (s)
+     - Peak memory (MB)
+   * - synthesis (ORFS, Yosys and ABC)
+     - 279
+     - n/a
+   * - 2_floorplan to 8_sites
+     - 103.2
+     - 868
+   * - 9_global_place
+     - 762.5
+     - 1,230
+   * - 10_scan_stitch
+     - 23.1
+     - 650
+   * - 11_repair
+     - 133.3
+     - 1,507
+   * - 12_cts
+     - 688.8
+     - 2,400
+   * - 13_groute
+     - 1,294.8
+     - 3,383
+
+Global route ended exactly where the six-thread clean build had ended:
 
 .. code-block:: text
 
-   six threads:   worst slack max -27.0   worst slack min 5.5    Design area 10968 um^2 57% utilization.
-   eight threads: worst slack max 8.5     worst slack min 9.2    Design area 10986 um^2 57% utilization.
+   worst slack max -27.0
+   worst slack min 5.5
+   Design area 10968 um^2 57% utilization.
 
-The Makefile pins THREADS at 8, and the stage signatures include it, so a run at another count rebuilds every
-stage. Whole ``make signoff`` from a clean checkout, with the time of the detailed route, fill, GDS, views
-and sign-off stages, is still to be run.
+A third clone, in another folder, synthesized a netlist identical byte for byte to this build's, so synthesis
+repeats from the committed files. The working build's own synthesis netlist (1_synth.v, written before the RTL
+of commit 7608814 was committed) differs from it in 503,328 diff lines, although every stage signature matched,
+because signature files of that build had been refreshed by hand after edits that were taken to leave the
+stages' results alone. So the +8.5 ps global route and the routed layout of the commit 3ff1c7f flow
+(runs/first_route.rst) came from databases that the committed files do not rebuild, and the thread count was
+not the cause of the difference.
+
+From this build on, the figures of record come from the clean clone's build: its detailed route, the
+post-route ECO and the sign-off run follow in runs/post_route_eco.rst. The working build serves only for trials
+of scripts.

@@ -164,6 +164,10 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # The technology LEF carries no via resistance: set the platform's values (setRC.tcl, in kilohm) on the cuts.
+  dict for {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $reports/clocks.spef
@@ -268,11 +272,11 @@ proc trace_clock {port_pin} {
         set kind ${kind}_out
       }
       foreach output $outputs {
+        # An output that drives no net (the tree builder's dummy loads) carries no clock on.
+        set next [get_nets -quiet -of_objects $output]
+        if {$next in {"" NULL}} continue
         lappend found $output $kind
-        set next [get_nets -of_objects $output]
-        if {$next ni {"" NULL}} {
-          lappend queue $next
-        }
+        lappend queue $next
       }
     }
   }
