@@ -123,13 +123,16 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(SIG)/gds.sig
 		scripts/stream_gds.sh $(BUILD)/final.def $@ $(BUILD)/gds
 	@tail -1 $(BUILD)/logs/times.txt
 
-# Hand-off views, one corner a session
+# Hand-off views, one corner and one mode a session
 INPUTS_views := flow/views.tcl flow/checks.tcl $(SDC)
 VIEWS := $(BUILD)/views
 $(VIEWS)/pdec.lef: $(BUILD)/final.odb $(SIG)/views.sig
 	@mkdir -p $(VIEWS)
 	for corner in SS FF TT; do \
-		IN_DB=$< VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl -log $(BUILD)/logs/views_$$corner.log || exit 1; \
+		for mode in func shift; do \
+			IN_DB=$< VIEWS=$(VIEWS) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+				$(OPENROAD) flow/views.tcl -log $(BUILD)/logs/views_$${corner}_$$mode.log || exit 1; \
+		done; \
 	done
 
 floorplan: $(BUILD)/6_taps.odb

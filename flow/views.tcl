@@ -17,17 +17,28 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32} {
 }
 read_db $::env(IN_DB)
 
-# Extract the routed parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/pdec_$corner.spef
+# Parasitics: the functional session extracts the routed layout, with the platform's via resistances on the
+# cuts as sign-off sets them; the shift session reads that extraction back.
+set mode $::env(VIEW_MODE)
+if {$mode eq "func"} {
+  dict for {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/pdec_$corner.spef
+}
+read_spef $views/pdec_$corner.spef
 
-# Write the resolved constraints of each mode
+# Write the resolved constraints of the mode, one mode a session, since constraints read later add to those
+# read before
 set ::clock_tree_built 1
-foreach mode {shift func} {
-  read_constraints constraints/pdec_$mode.sdc
-  set_propagated_clock [all_clocks]
-  write_sdc -digits 2 $views/pdec_${mode}_$corner.sdc
+read_constraints constraints/pdec_$mode.sdc
+set_propagated_clock [all_clocks]
+write_sdc -digits 2 $views/pdec_${mode}_$corner.sdc
+if {$mode ne "func"} {
+  puts "views: wrote the $mode constraints of $corner in $views"
+  exit
 }
 
 # Write the timing model of the functional mode
