@@ -108,18 +108,24 @@ INPUTS_14_droute := flow/droute.tcl $(ROUTE_COMMON)
 $(BUILD)/14_droute.odb: $(BUILD)/13_groute.odb $(SIG)/14_droute.sig
 	$(call run_stage,14_droute,flow/droute.tcl)
 
-# Post-route ECO on extracted parasitics
+# Post-route ECO on extracted parasitics, two rounds
 INPUTS_15_eco := flow/eco.tcl $(ROUTE_COMMON) $(SDC)
+$(BUILD)/15_eco.odb: export ECO_ROUND := 1
 $(BUILD)/15_eco.odb: $(BUILD)/14_droute.odb $(SIG)/15_eco.sig
 	$(call run_stage,15_eco,flow/eco.tcl)
 
-INPUTS_16_final := flow/final.tcl $(ROUTE_COMMON)
-$(BUILD)/final.odb: $(BUILD)/15_eco.odb $(SIG)/16_final.sig
-	$(call run_stage,16_final,flow/final.tcl)
+INPUTS_16_eco := flow/eco.tcl $(ROUTE_COMMON) $(SDC)
+$(BUILD)/16_eco.odb: export ECO_ROUND := 2
+$(BUILD)/16_eco.odb: $(BUILD)/15_eco.odb $(SIG)/16_eco.sig
+	$(call run_stage,16_eco,flow/eco.tcl)
+
+INPUTS_17_final := flow/final.tcl $(ROUTE_COMMON)
+$(BUILD)/final.odb: $(BUILD)/16_eco.odb $(SIG)/17_final.sig
+	$(call run_stage,17_final,flow/final.tcl)
 
 INPUTS_gds := scripts/stream_gds.sh
 $(BUILD)/final.gds: $(BUILD)/final.odb $(SIG)/gds.sig
-	/usr/bin/time -f "17_gds: %e s, %M kB" -a -o $(BUILD)/logs/times.txt \
+	/usr/bin/time -f "18_gds: %e s, %M kB" -a -o $(BUILD)/logs/times.txt \
 		scripts/stream_gds.sh $(BUILD)/final.def $@ $(BUILD)/gds
 	@tail -1 $(BUILD)/logs/times.txt
 
@@ -141,7 +147,7 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/12_cts.odb
 groute: $(BUILD)/13_groute.odb
 route: $(BUILD)/14_droute.odb
-eco: $(BUILD)/15_eco.odb
+eco: $(BUILD)/16_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEWS)/pdec.lef

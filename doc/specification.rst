@@ -783,10 +783,9 @@ Post-route ECO
 Timing repair before routing works on estimated wires. On the first routed layout, sign-off's extraction showed
 setup 51 ps short at SS and 138 pins over the Liberty slew limit, where global-route parasitics had shown
 +8.5 ps and no slew miss; four clock-tree pins were over the 60 ps clock slew limit, four port registers were
-clocked more than 50 ps before the mean arrival, and 127 ports met logic directly. The stage 15_eco
-(flow/eco.tcl) therefore works on the routed database. It extracts the layout with the platform's extraction
-rules and via resistances, as sign-off does, reads the result at both corners, and then runs up to two rounds.
-A round:
+clocked more than 50 ps before the mean arrival, and 127 ports met logic directly. Two rounds of flow/eco.tcl
+(stages 15_eco and 16_eco) therefore work on the routed database. A round extracts the layout with the
+platform's extraction rules and via resistances, as sign-off does, reads the result at both corners, and then:
 
 1. cuts each clock wire whose far loads exceed the clock slew limit with a buffer of the leaf's size halfway
    to them;
@@ -798,11 +797,11 @@ A round:
 4. repairs slew and capacitance, then setup with 10 ps of margin, then hold with 10 ps of margin, against the
    extracted parasitics;
 5. legalizes only the new and resized cells, with every other cell locked, clears the wires of every net whose
-   pins changed or moved, and routes those nets again, globally and in detail;
-6. extracts the result again.
+   pins changed or moved, and routes those nets again, globally and in detail.
 
-The second round runs only if the first leaves a setup, hold, slew or capacitance miss: the nets that a round
-adds have no extracted parasitics while it repairs.
+The second round repairs only if its own extraction finds a setup, hold, slew or capacitance miss left by the
+first, whose new nets had no extracted parasitics while it repaired; it then extracts its result for the
+record.
 
 In shift mode test_mode bypasses the reset synchronizers and the tester drives rst_n and hresetn like any other
 input, with 0 ps of input hold at the mean clock arrival; the synchronizers' first stages then see a hold check

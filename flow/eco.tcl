@@ -1,8 +1,10 @@
-# Post-route ECO
-# Timing repair before routing works on estimated wires. This round extracts the routed database as sign-off
-# does, repairs clock slew, port-register clock arrival, port buffers, slew, setup and hold against the
-# extracted parasitics, moves only the new and resized cells, and routes the changed nets again.
+# Post-route ECO, one round
+# Timing repair before routing works on estimated wires. A round extracts the routed database as sign-off
+# does, repairs clock slew, port-register clock arrival and port buffers (first round), then slew, setup and
+# hold against the extracted parasitics, moves only the new and resized cells, and routes the changed nets
+# again.
 #   IN_DB, OUT_DB, REPORTS   databases and report folder
+#   ECO_ROUND                1 or 2
 source flow/corners.tcl
 source flow/checks.tcl
 source flow/settings.tcl
@@ -87,7 +89,6 @@ proc snapshot {} {
   return [list $cells $nets]
 }
 
-
 # The clock network's pins, from the clock ports through buffers and gates
 proc clock_net_loads {} {
   set loads {}
@@ -112,8 +113,7 @@ proc centre {inst} {
 }
 
 # Extract the routed layout
-extract ${tag}_start
-set figures [report_round ${tag}_start]
+extract ${tag}_round${::env(ECO_ROUND)}_start
 
 # Hold of the reset inputs in shift mode
 # In shift mode test_mode bypasses the reset synchronizers and the tester drives rst_n and hresetn like any
@@ -125,337 +125,343 @@ foreach {port clock} {rst_n clk hresetn hclk} {
   unset_path_exceptions -hold -from [get_ports $port]
   set_input_delay -min 0 {*}[at_mean_arrival $clock] [get_ports $port]
 }
+lassign [report_round ${tag}_round${::env(ECO_ROUND)}_start] setup hold misses
+
 # Rounds
-# Each round repairs against the parasitics extracted at its start, routes, and extracts again. New nets have
-# no extracted parasitics while the round repairs, so a second round follows if the first leaves a miss.
+# A round repairs against the parasitics extracted at its start and routes the changed nets again. The nets
+# that it adds have no extracted parasitics while it repairs, so the second round (a session of its own)
+# extracts again and repairs what the first left, if anything.
+set round $::env(ECO_ROUND)
+set round_name ${tag}_round$round
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-foreach round {1 2} {
-  set round_name ${tag}_round$round
-  lassign [snapshot] start_cells start_nets
-  global_route -start_incremental
+if {$round > 1 && $setup >= 0 && $hold >= 0 && $misses == 0} {
+  puts "eco: round $round has nothing to repair"
+  write_db $::env(OUT_DB)
+  puts "eco: wrote $::env(OUT_DB)"
+  exit
+}
+lassign [snapshot] start_cells start_nets
+global_route -start_incremental
 
-  # Clock pins over the clock slew limit
-  # A leaf wire that reaches far loads (two lane-group gates 39 um from their leaf buffer, 105 ps at SS) is cut
-  # by a buffer of the leaf's size halfway between the driver and each group of far loads. Loads near the
-  # driver are left on the net: their slew falls once the far wire is cut off.
-  set slew_target [expr {$clock_slew_limit - $eco_clock_slew_margin}]
-  set far {}
-  foreach iterm [clock_net_loads] {
-    set slew [get_property [get_pins [pin_name $iterm]] slew_max]
-    if {![string is double -strict $slew] || $slew <= $slew_target} continue
-    set net [$iterm getNet]
-    lassign [centre [[$net getFirstOutput] getInst]] dx dy
+# Clock pins over the clock slew limit
+# A leaf wire that reaches far loads (two lane-group gates 39 um from their leaf buffer, 105 ps at SS) is cut
+# by a buffer of the leaf's size halfway between the driver and each group of far loads. Loads near the
+# driver are left on the net: their slew falls once the far wire is cut off.
+set slew_target [expr {$clock_slew_limit - $eco_clock_slew_margin}]
+set far {}
+foreach iterm [clock_net_loads] {
+  set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+  if {![string is double -strict $slew] || $slew <= $slew_target} continue
+  set net [$iterm getNet]
+  lassign [centre [[$net getFirstOutput] getInst]] dx dy
+  lassign [centre [$iterm getInst]] lx ly
+  set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+  puts [format "eco: clock pin %s at %.1f ps, %.1f um from its driver" [pin_name $iterm] $slew [expr {$distance / 1000.0}]]
+  if {$distance < $eco_clock_near * 1000} continue
+  dict lappend far [$net getName] $iterm
+}
+set count 0
+dict for {name iterms} $far {
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [centre $driver] dx dy
+  # Group the far loads that lie within the cluster distance of a group's first load
+  set groups {}
+  foreach iterm $iterms {
     lassign [centre [$iterm getInst]] lx ly
-    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
-    puts [format "eco: clock pin %s at %.1f ps, %.1f um from its driver" [pin_name $iterm] $slew [expr {$distance / 1000.0}]]
-    if {$distance < $eco_clock_near * 1000} continue
-    dict lappend far [$net getName] $iterm
-  }
-  set count 0
-  dict for {name iterms} $far {
-    set net [$block findNet $name]
-    set driver [[$net getFirstOutput] getInst]
-    lassign [centre $driver] dx dy
-    # Group the far loads that lie within the cluster distance of a group's first load
-    set groups {}
-    foreach iterm $iterms {
-      lassign [centre [$iterm getInst]] lx ly
-      set placed 0
-      for {set i 0} {$i < [llength $groups]} {incr i} {
-        set first [lindex $groups $i 0]
-        lassign [centre [$first getInst]] fx fy
-        if {abs($lx - $fx) + abs($ly - $fy) <= $eco_clock_near * 1000} {
-          lset groups $i [concat [lindex $groups $i] [list $iterm]]
-          set placed 1
-          break
-        }
-      }
-      if {!$placed} {
-        lappend groups [list $iterm]
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      set first [lindex $groups $i 0]
+      lassign [centre [$first getInst]] fx fy
+      if {abs($lx - $fx) + abs($ly - $fy) <= $eco_clock_near * 1000} {
+        lset groups $i [concat [lindex $groups $i] [list $iterm]]
+        set placed 1
+        break
       }
     }
-    foreach group $groups {
-      set x 0
-      set y 0
-      foreach iterm $group {
-        lassign [centre [$iterm getInst]] cx cy
-        incr x $cx
-        incr y $cy
-      }
-      set x [expr {($x / [llength $group] + $dx) / 2}]
-      set y [expr {($y / [llength $group] + $dy) / 2}]
-      set buffer [odb::dbInst_create $block [$driver getMaster] eco_clock_slew_${round}_$count]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block eco_clock_slew_net_${round}_$count]
-      $branch setSigType CLOCK
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $branch
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $branch
-      puts "eco: [llength $group] loads of $name behind [$buffer getName] ([[$driver getMaster] getName])"
-      incr count
+    if {!$placed} {
+      lappend groups [list $iterm]
     }
   }
-  puts "eco: $count clock buffers added for slew"
-
-  if {$round == 1} {
-    # Port registers far from the mean clock arrival
-    # Port budgets are set against the mean arrival of each clock's registers, so a port register that is
-    # clocked much earlier or later than the mean eats its port's budget. An early one moves to the nearest leaf
-    # net of the same clock and the same gates whose registers are clocked near the mean.
-    suppress_message STA 1521
-    proc gates_above {net} {
-      # The clock gates between the clock port and this net
-      set gates {}
-      while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-          lappend gates [$inst getName]
-          set net [[$inst findITerm CLK] getNet]
-        } else {
-          set input [$inst findITerm A]
-          if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-          set net [$input getNet]
-        }
-      }
-      return $gates
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [centre [$iterm getInst]] cx cy
+      incr x $cx
+      incr y $cy
     }
-    foreach clock {clk hclk} {
-      set arrivals {}
-      set leaf_arrival {}
-      set registers [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock==1"]
-      foreach pin $registers {
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival]} continue
-        dict set arrivals [get_full_name $pin] $arrival
-        set iterm [sta::sta_to_db_pin $pin]
-        dict lappend leaf_arrival [[$iterm getNet] getName] $arrival
-      }
-      set values [dict values $arrivals]
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      set port_pins {}
-      set inputs {}
-      foreach port [all_inputs -no_clocks] {
-        if {[get_full_name $port] ni $unbudgeted_ports} {
-          lappend inputs $port
-        }
-      }
-      foreach end [get_fanout -from $inputs -endpoints_only -flat] {
-        lappend port_pins $end
-      }
-      foreach start [get_fanin -to [all_outputs] -startpoints_only -flat] {
-        lappend port_pins $start
-      }
-      set moved 0
-      set delayed 0
-      set chains {}
-      set done {}
-      foreach pin $port_pins {
-        if {[get_property $pin is_port]} continue
-        set cell [get_cells -of_objects $pin]
-        if {[dict exists $done [get_full_name $cell]]} continue
-        dict set done [get_full_name $cell] 1
-        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-        if {$clock_pin eq "" || ![dict exists $arrivals [get_full_name $clock_pin]]} continue
-        set arrival [dict get $arrivals [get_full_name $clock_pin]]
-        if {$arrival >= $mean - $eco_port_skew_target} continue
-        set iterm [sta::sta_to_db_pin $clock_pin]
-        set here [$iterm getNet]
-        set gates [gates_above $here]
-        lassign [centre [$iterm getInst]] px py
-        set best ""
-        set best_distance 1e18
-        dict for {name list} $leaf_arrival {
-          set leaf_mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
-          if {abs($leaf_mean - $mean) > $eco_port_leaf_window} continue
-          set net [$block findNet $name]
-          if {[gates_above $net] ne $gates} continue
-          set driver [$net getFirstOutput]
-          if {$driver eq "NULL"} continue
-          # Only register leaves: a net that clocks an SRAM is left to its macro.
-          set macro 0
-          foreach load [$net getITerms] {
-            if {[[[$load getInst] getMaster] isBlock]} {
-              set macro 1
-            }
-          }
-          if {$macro} continue
-          lassign [centre [$driver getInst]] dx dy
-          set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-          if {$distance > $eco_port_leaf_distance * 1000} continue
-          if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-          }
-        }
-        if {$best ne ""} {
-          $iterm disconnect
-          $iterm connect $best
-          incr moved
-          puts [format "eco: port register %s at %.1f ps (mean %.1f) moved from %s to %s, %.1f um away" \
-            [get_full_name $cell] $arrival $mean [$here getName] [$best getName] [expr {$best_distance / 1000.0}]]
-          continue
-        }
-        # No such leaf within reach: delay the register's clock by a chain of small buffers beside it. The port
-        # registers of one leaf that need the same delay share a chain.
-        set count [expr {int(ceil(($mean - $eco_port_leaf_window - $arrival) / $eco_clock_delay_per_buffer))}]
-        set key "[$here getName] $count"
-        if {[dict exists $chains $key]} {
-          $iterm disconnect
-          $iterm connect [dict get $chains $key]
-          puts [format "eco: port register %s at %.1f ps (mean %.1f) clocked through the chain of %s" \
-            [get_full_name $cell] $arrival $mean [[dict get $chains $key] getName]]
-          continue
-        }
-        set net $here
-        for {set i 0} {$i < $count} {incr i} {
-          # The last buffer of a chain drives the registers, so it has the leaf driver's size.
-        set master [expr {$i == $count - 1 ? [[[$here getFirstOutput] getInst] getMaster] : [[ord::get_db] findMaster $clock_delay_cell]}]
-        set buffer [odb::dbInst_create $block $master eco_clock_delay_${delayed}_$i]
-          $buffer setLocation [expr {$px + 1000 * ($i + 1)}] $py
-          $buffer setPlacementStatus PLACED
-          set next [odb::dbNet_create $block eco_clock_delay_net_${delayed}_$i]
-          $next setSigType CLOCK
-          [$buffer findITerm A] connect $net
-          [$buffer findITerm Y] connect $next
-          set net $next
-        }
-        $iterm disconnect
-        $iterm connect $net
-        dict set chains $key $net
-        incr delayed
-        puts [format "eco: port register %s at %.1f ps (mean %.1f) clocked through %d buffers" \
-          [get_full_name $cell] $arrival $mean $count]
-      }
-      puts "eco: $clock: $moved port registers moved to leaves near the mean arrival, $delayed buffer chains added"
+    set x [expr {($x / [llength $group] + $dx) / 2}]
+    set y [expr {($y / [llength $group] + $dy) / 2}]
+    set buffer [odb::dbInst_create $block [$driver getMaster] eco_clock_slew_${round}_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block eco_clock_slew_net_${round}_$count]
+    $branch setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
     }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    puts "eco: [llength $group] loads of $name behind [$buffer getName] ([[$driver getMaster] getName])"
+    incr count
+  }
+}
+puts "eco: $count clock buffers added for slew"
 
-    # Port buffers
-    # Each data port gets a buffer of its own beside its pin, so that no port meets logic directly and the
-    # neighbour's load or drive stays off the logic. Ports already met only by buffers keep them; the clock
-    # ports have theirs from the clock tree.
-    set port_master [[ord::get_db] findMaster $port_buffer_cell]
-    set core [$block getCoreArea]
-    set count 0
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {$name in {clk hclk}} continue
-      set net [$bterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-      if {[llength $cells] == 0} continue
-      set logic 0
-      foreach cell $cells {
-        if {![string match BUF* $cell]} {
-          set logic 1
-        }
-      }
-      if {!$logic && [llength $cells] == 1} continue
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
-      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
-      set buffer [odb::dbInst_create $block $port_master eco_port_buffer_$count]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set pin_net [odb::dbNet_create $block eco_port_net_$count]
-      $bterm disconnect
-      $bterm connect $pin_net
-      if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $pin_net
-        [$buffer findITerm Y] connect $net
+if {$round == 1} {
+  # Port registers far from the mean clock arrival
+  # Port budgets are set against the mean arrival of each clock's registers, so a port register that is
+  # clocked much earlier or later than the mean eats its port's budget. An early one moves to the nearest leaf
+  # net of the same clock and the same gates whose registers are clocked near the mean.
+  suppress_message STA 1521
+  proc gates_above {net} {
+    # The clock gates between the clock port and this net
+    set gates {}
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates [$inst getName]
+        set net [[$inst findITerm CLK] getNet]
       } else {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $pin_net
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
       }
-      incr count
     }
-    puts "eco: $count ports buffered"
-
+    return $gates
   }
-
-  # Repair slew and capacitance, then setup, then hold at both corners
-  repair_design
-  repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
-
-
-  # Legalize only the new and resized cells
-  lassign [snapshot] end_cells end_nets
-  set movable 0
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed]} continue
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    } else {
-      incr movable
+  foreach clock {clk hclk} {
+    set arrivals {}
+    set leaf_arrival {}
+    set registers [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock==1"]
+    foreach pin $registers {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} continue
+      dict set arrivals [get_full_name $pin] $arrival
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend leaf_arrival [[$iterm getNet] getName] $arrival
     }
-  }
-  puts "eco: $movable new or resized cells to legalize"
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Route again every net whose pins changed or moved
-  lassign [snapshot] end_cells end_nets
-  set touched {}
-  dict for {name cell} $end_cells {
-    if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne $cell} {
-      foreach iterm [[$block findInst $name] getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          dict set touched [[$iterm getNet] getName] 1
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set port_pins {}
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+      if {[get_full_name $port] ni $unbudgeted_ports} {
+        lappend inputs $port
+      }
+    }
+    foreach end [get_fanout -from $inputs -endpoints_only -flat] {
+      lappend port_pins $end
+    }
+    foreach start [get_fanin -to [all_outputs] -startpoints_only -flat] {
+      lappend port_pins $start
+    }
+    set moved 0
+    set delayed 0
+    set chains {}
+    set done {}
+    foreach pin $port_pins {
+      if {[get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[dict exists $done [get_full_name $cell]]} continue
+      dict set done [get_full_name $cell] 1
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$clock_pin eq "" || ![dict exists $arrivals [get_full_name $clock_pin]]} continue
+      set arrival [dict get $arrivals [get_full_name $clock_pin]]
+      if {$arrival >= $mean - $eco_port_skew_target} continue
+      set iterm [sta::sta_to_db_pin $clock_pin]
+      set here [$iterm getNet]
+      set gates [gates_above $here]
+      lassign [centre [$iterm getInst]] px py
+      set best ""
+      set best_distance 1e18
+      dict for {name list} $leaf_arrival {
+        set leaf_mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+        if {abs($leaf_mean - $mean) > $eco_port_leaf_window} continue
+        set net [$block findNet $name]
+        if {[gates_above $net] ne $gates} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        # Only register leaves: a net that clocks an SRAM is left to its macro.
+        set macro 0
+        foreach load [$net getITerms] {
+          if {[[[$load getInst] getMaster] isBlock]} {
+            set macro 1
+          }
+        }
+        if {$macro} continue
+        lassign [centre [$driver getInst]] dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$distance > $eco_port_leaf_distance * 1000} continue
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
         }
       }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+        puts [format "eco: port register %s at %.1f ps (mean %.1f) moved from %s to %s, %.1f um away" \
+          [get_full_name $cell] $arrival $mean [$here getName] [$best getName] [expr {$best_distance / 1000.0}]]
+        continue
+      }
+      # No such leaf within reach: delay the register's clock by a chain of small buffers beside it. The port
+      # registers of one leaf that need the same delay share a chain.
+      set count [expr {int(ceil(($mean - $eco_port_leaf_window - $arrival) / $eco_clock_delay_per_buffer))}]
+      set key "[$here getName] $count"
+      if {[dict exists $chains $key]} {
+        $iterm disconnect
+        $iterm connect [dict get $chains $key]
+        puts [format "eco: port register %s at %.1f ps (mean %.1f) clocked through the chain of %s" \
+          [get_full_name $cell] $arrival $mean [[dict get $chains $key] getName]]
+        continue
+      }
+      set net $here
+      for {set i 0} {$i < $count} {incr i} {
+        # The last buffer of a chain drives the registers, so it has the leaf driver's size.
+      set master [expr {$i == $count - 1 ? [[[$here getFirstOutput] getInst] getMaster] : [[ord::get_db] findMaster $clock_delay_cell]}]
+      set buffer [odb::dbInst_create $block $master eco_clock_delay_${delayed}_$i]
+        $buffer setLocation [expr {$px + 1000 * ($i + 1)}] $py
+        $buffer setPlacementStatus PLACED
+        set next [odb::dbNet_create $block eco_clock_delay_net_${delayed}_$i]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        set net $next
+      }
+      $iterm disconnect
+      $iterm connect $net
+      dict set chains $key $net
+      incr delayed
+      puts [format "eco: port register %s at %.1f ps (mean %.1f) clocked through %d buffers" \
+        [get_full_name $cell] $arrival $mean $count]
+    }
+    puts "eco: $clock: $moved port registers moved to leaves near the mean arrival, $delayed buffer chains added"
+  }
+
+  # Port buffers
+  # Each data port gets a buffer of its own beside its pin, so that no port meets logic directly and the
+  # neighbour's load or drive stays off the logic. Ports already met only by buffers keep them; the clock
+  # ports have theirs from the clock tree.
+  set port_master [[ord::get_db] findMaster $port_buffer_cell]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk hclk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $cells] == 0} continue
+    set logic 0
+    foreach cell $cells {
+      if {![string match BUF* $cell]} {
+        set logic 1
+      }
+    }
+    if {!$logic && [llength $cells] == 1} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+    set buffer [odb::dbInst_create $block $port_master eco_port_buffer_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block eco_port_net_$count]
+    $bterm disconnect
+    $bterm connect $pin_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $pin_net
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $pin_net
+    }
+    incr count
+  }
+  puts "eco: $count ports buffered"
+
+}
+
+# Repair slew and capacitance, then setup, then hold at both corners
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+
+# Legalize only the new and resized cells
+lassign [snapshot] end_cells end_nets
+set movable 0
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} continue
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr movable
+  }
+}
+puts "eco: $movable new or resized cells to legalize"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route again every net whose pins changed or moved
+lassign [snapshot] end_cells end_nets
+set touched {}
+dict for {name cell} $end_cells {
+  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne $cell} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
     }
   }
-  dict for {name pins} $end_nets {
-    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins} {
-      dict set touched $name 1
-    }
+}
+dict for {name pins} $end_nets {
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins} {
+    dict set touched $name 1
   }
-  set rewired 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rewired
-    }
+}
+set rewired 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
   }
-  puts "eco: [dict size $touched] nets changed, $rewired routed ones cleared"
-  global_route -end_incremental -congestion_report_file $reports/${round_name}_congestion.rpt
-  global_connect
-  check_supplies
+}
+puts "eco: [dict size $touched] nets changed, $rewired routed ones cleared"
+global_route -end_incremental -congestion_report_file $reports/${round_name}_congestion.rpt
+global_connect
+check_supplies
 
-  detailed_route \
-    -output_drc $reports/${round_name}_drc.rpt \
-    -droute_end_iter $droute_iterations \
-    -verbose 1
-  if {![design_is_routed]} {
-    error "eco: some nets are unrouted"
-  }
-  set report [open $reports/${round_name}_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  puts "eco: $markers routing violations remain"
+detailed_route \
+  -output_drc $reports/${round_name}_drc.rpt \
+  -droute_end_iter $droute_iterations \
+  -verbose 1
+if {![design_is_routed]} {
+  error "eco: some nets are unrouted"
+}
+set report [open $reports/${round_name}_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "eco: $markers routing violations remain"
 
-
-  # Extract the result
-  extract $round_name
-  set figures [report_round $round_name]
-  lassign $figures setup hold misses
-  if {$setup >= 0 && $hold >= 0 && $misses == 0} break
+# The last round extracts its result for the record
+if {$round > 1} {
+  extract ${round_name}_end
+  report_round ${round_name}_end
 }
 
 write_db $::env(OUT_DB)
