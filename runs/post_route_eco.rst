@@ -1,0 +1,58 @@
+Post-route ECO
+==============
+
+The first routed layout missed, in sign-off's whole run (commit 6209b6b): setup -51.3 ps at SS in func (352
+endpoints), 138 pins over the 0.32 ns Liberty slew, 127 ports meeting logic directly, port skew 63.9 ps
+against 50 ps, and in shift mode rst_n's path through the test-mode reset bypass (setup -2.9 ns, hold
+-92 ps). Global-route parasitics had shown +8.5 ps and no slew miss, so the misses come from the difference
+between estimated and extracted wires, and repair has to see the extraction. flow/eco.tcl does that on the
+routed database (specification, section Post-route ECO).
+
+Trials on the working database
+------------------------------
+
+The trials ran on the working build's routed database (14_droute.odb of the commit 3ff1c7f flow), which the
+committed files do not rebuild (runs/clean_build.rst); they judged the script, not the design's figures.
+
+Extraction. With the platform's rules and via resistances, the round's own extraction read exactly what
+sign-off had read on the same layout:
+
+.. code-block:: text
+
+   eco: eco_round1_start setup -51.3 ps (TNS -4474.2 ps), hold -92.7 ps, 178 slew or capacitance misses
+   sign-off:  setup/func/SS -0.051277 ns, 352 of 14420 endpoints miss, by 4.474 ns in all
+              hold/shift/SS -0.092415 ns, rst_n to u_reset_sync.u_sync.stage_1/D
+
+The hold figure is the shift-mode check of the reset inputs, which the round sets on top of the functional
+constraints.
+
+Repair against the extraction. The resizer closed setup by sizing alone:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 572 endpoints with setup violations.
+       final |  0 |  195 |  0 |  0 |  0 | +0.0% |  10.286 | ... | u_core.g_group\[2\].u_group.leaf_reg\[1\]/D
+   [INFO RSZ-0051] Resized 195 instances: 35 up, 0 up match, 0 down, 160 VT
+   [INFO RSZ-0046] Found 52 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 71 hold buffers.
+   eco: 419 new or resized cells to legalize
+   eco: 952 nets changed, 709 routed ones cleared
+
+Clock slew. Four clock pins were over 60 ps at SS: two lane-group gates 39 um from their leaf buffer
+(105.5 ps), the ingress descriptor gate (70.0 ps) and an SRAM clock buffer's input (69.5 ps). A halfway buffer
+was added for each group of far loads (three buffers). A first trial with 5 ps of margin below the limit also
+picked a first-level tree buffer at 56.2 ps, which would have delayed half of the tree, so the margin is 0.
+
+Port registers. A first trial moved every port register clocked more than 40 ps (derated) before the mean
+arrival. It put 18 ingress registers, which sign-off had passed, behind a shared chain whose last BUFx2 drove
+16 registers at 82 ps of slew, and global-route parasitics of the trial's result showed their input-port
+hold at -18.8 ps, since a later capture clock eats the port's hold budget. The threshold is now 45 ps, and the last buffer of a chain
+has the leaf driver's size. At 45 ps two registers move to a leaf near the mean (u_egress.read_pointer,
+u_kept_index.pick_group[7]) and three are delayed by chains (queue[108], queue[109], syndrome_reg[14]).
+
+Detailed route in the ECO loaded the whole routed design: 30 GB, beside the clean build's detailed route
+(16 to 21 GB) on a 48 GB machine. That trial was stopped before it ran out of memory, so the ECO's routing was
+not tried on the working database. A second round, run in its own session on the first round's result before
+routing, started at +13.8 ps of setup and -6.5 ps of hold and added 89 hold buffers, which showed its path
+through the script. Another trial failed with a garbled Tcl command because its script was
+edited while OpenROAD was reading it; trials now run from a copy.

@@ -21,9 +21,14 @@ keep. It is drawn by scripts/layout_picture.py from the placed database of commi
 The block is **not signed off**. RTL freeze is declared at commit 7608814, the last change to rtl/: from
 commit 3ff1c7f on, the outline is fixed at 240.570 x 80.190 um (50% starting utilization at 3:1) and an RTL
 change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/. The flow
-now runs through clock tree, global route, detailed route, fill, GDS and hand-off views. The first detailed
-route was still running when the figures below were taken, so no check of the sign-off command has yet seen a
-routed layout, and every item that needs one stands in signoff/pending.
+runs through clock tree, global route, detailed route, a post-route ECO in two rounds on extracted parasitics
+(flow/eco.tcl), fill, GDS and hand-off views.
+
+The routed layout that the first whole sign-off run judged (commit 6209b6b) came from a working build whose
+synthesis netlist the committed files do not give: a clean checkout rebuilds synthesis byte for byte in any
+folder, and its global route ends at -27.0 ps where the working build showed +8.5 ps (runs/clean_build.rst).
+Figures of record now come from a build of a clean clone only. The table below still gives the working
+build's figures where no clean figure exists yet, marked as such.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
