@@ -43,13 +43,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
 
-# Registers that synthesis moves
-
-[[retimed]]
-registers = ["u_core.u_psum.g_group*.word_pick", "u_core.g_group*.u_group.g_stage*.g_chunk*.write_enable",
-             "u_core.g_group*.u_group.leaf_enable", "u_core.g_group*.u_group.output_enable"]
-reason = "synthesis moves the partial sums' one-hot word selects and the lane groups' write, leaf and output enables back through their decoders onto 13 registers of the scheduler's next-state outputs (leaf_write, stage_write, write_chunk, psum_column, psum_copy), which every group shares"
-
 # Unused bus inputs
 
 [[allow]]
