@@ -27,7 +27,7 @@ export THREADS
 
 .PHONY: all synth floorplan place cts groute route eco final gds views early lockdesign bench mutants coverage model-tests \
 	check-reset-x check-floorplan check-scan-flush measure measure-clocks check-register-sites measure-cells constraints ci signoff \
-	signoff-run signoff-reset-x signoff-scan-flush clean FORCE
+	signoff-run signoff-views signoff-reset-x signoff-scan-flush clean FORCE
 
 all: gds
 
@@ -192,10 +192,11 @@ ci: model-tests bench mutants coverage check-reset-x place constraints check-flo
 
 # Whole sign-off from a clean build
 # Every check runs, each writing its exit status, and the target fails at the end if any of them failed. The
-# checks are independent of each other once the final database exists, so make -j runs them side by side.
+# checks and the hand-off views are independent of each other once the final database exists, so make -j
+# runs them side by side.
 STATUS := $(BUILD)/status
-SIGNOFF_CHECKS := signoff-run signoff-reset-x signoff-scan-flush measure-clocks check-register-sites measure-cells
-signoff: gds views
+SIGNOFF_CHECKS := signoff-run signoff-views signoff-reset-x signoff-scan-flush measure-clocks check-register-sites measure-cells
+signoff: gds
 	@rm -rf $(STATUS)
 	@mkdir -p $(STATUS)
 	-$(MAKE) -k $(SIGNOFF_CHECKS)
@@ -206,6 +207,10 @@ signoff: gds views
 signoff-run: gds
 	@mkdir -p $(STATUS)
 	$(SIGNOFF) --record --out $(BUILD)/signoff; rc=$$?; echo $$rc > $(STATUS)/$@; exit $$rc
+
+signoff-views: $(BUILD)/final.odb
+	@mkdir -p $(STATUS)
+	$(MAKE) views; rc=$$?; echo $$rc > $(STATUS)/$@; exit $$rc
 
 signoff-reset-x:
 	@mkdir -p $(STATUS)
