@@ -83,11 +83,12 @@ pytest if missing and calls it. On a clean clone of commit e656689 the command, 
 scan flush, took 37.5 minutes on 8 threads, over the 20 minutes aimed at: timing-driven global placement took
 12 of them and the mutants 11. Coverage adds about 3 minutes and the scan flush about 2.
 
-`make signoff` builds the layout from a clean checkout to GDS and the hand-off views (LEF, Liberty and SPEF
-for SS, TT and FF, the resolved SDC of both modes, and the netlist in build/flow/views), runs
-`signoff run signoff/pdec.toml`, and then the own checks: the four-state reset check, the scan flush of the
-final netlist, the clock measurement, the register sites and the cell count. It fails at the end if any of
-them failed.
+`make -j4 signoff` builds the layout from a clean checkout to the routed, ECO-repaired and filled database
+and its GDS, and then runs side by side: `signoff run signoff/pdec.toml --record`, the hand-off views (LEF,
+Liberty and SPEF for SS, TT and FF, the resolved SDC of both modes, and the netlist in build/flow/views), the
+four-state reset check, the scan flush of the final netlist, the clock measurement, the register sites and the
+cell count. Each writes its exit status to build/flow/status, and the target fails at the end if any of them
+failed.
 
 ## Layout of the repository
 
