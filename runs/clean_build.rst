@@ -83,6 +83,9 @@ was pulled in before the floorplan ran), with an empty build folder:
    * - 13_groute
      - 1,294.8
      - 3,383
+   * - 14_droute
+     - 12,610.1
+     - 23,603
 
 Global route ended exactly where the six-thread clean build had ended:
 
@@ -99,6 +102,22 @@ because signature files of that build had been refreshed by hand after edits tha
 stages' results alone. So the +8.5 ps global route and the routed layout of the commit 3ff1c7f flow
 (runs/first_route.rst) came from databases that the committed files do not rebuild, and the thread count was
 not the cause of the difference.
+
+Detailed route then took seven passes and 3.5 hours, on eight threads with the working build's ECO trials
+beside it for part of the time:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29227.
+   [INFO DRT-0199]   Number of violations = 6246.
+   [INFO DRT-0199]   Number of violations = 5235.
+   [INFO DRT-0199]   Number of violations = 162.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Extracted as sign-off extracts, the routed database read -46.5 ps of setup at SS (TNS -6.56 ns) and -80.9 ps
+of hold, the latter the shift-mode check of the reset inputs (flow/eco.tcl, first round's start).
 
 From this build on, the figures of record come from the clean clone's build: its detailed route, the
 post-route ECO and the sign-off run follow in runs/post_route_eco.rst. The working build serves only for trials

@@ -6,7 +6,8 @@ Each row is a run that decided something, with its record beside this file. Slac
 slow corner with ideal clocks before the clock tree and at both corners after it. Placement rows use ideal clocks
 and placement parasitics, clock-tree rows propagated clocks and placement parasitics, and global-route rows the
 global routes' parasitics, each after the stage's own repair with 10 ps of margin. Overflow is global placement's
-estimate before the clock tree and global route's own total after it. No run has reached DRC yet. Area is the
+estimate before the clock tree and global route's own total after it. Rows after detailed route give the
+extracted timing (platform extraction rules and via resistances, as sign-off reads them). Area is the
 standard cells and macros of the netlist or the database.
 
 .. list-table::
@@ -120,7 +121,7 @@ standard cells and macros of the netlist or the database.
      - n/a
      - n/a
      - 10,908
-   * - Clock tree, build 5, global route, commit 3ff1c7f flow
+   * - Clock tree, build 5, global route, commit 3ff1c7f flow (working build; a clean checkout does not rebuild it)
      - clock_tree, first_route
      - global route, no overflow; clock slew met at SS (53.4 ps)
      - +8.5
@@ -129,12 +130,30 @@ standard cells and macros of the netlist or the database.
      - 0
      - n/a
      - 10,986
-   * - Same files at six threads, clean checkout
+   * - Clean checkout, six threads
      - clean_build
      - global route, no overflow
      - -27.0
      - n/a
      - +5.5
+     - 0
+     - n/a
+     - 10,968
+   * - Clean checkout, eight threads, commit 399f82e files
+     - clean_build
+     - global route, no overflow
+     - -27.0
+     - -1.04
+     - +5.5
+     - 0
+     - n/a
+     - 10,968
+   * - Same build, detailed route
+     - clean_build, post_route_eco
+     - detailed route, 0 violations after seven passes (12,610 s); extracted timing
+     - -46.5
+     - -6.56
+     - -80.9 (shift-mode reset hold)
      - 0
      - n/a
      - 10,968
