@@ -56,3 +56,41 @@ not tried on the working database. A second round, run in its own session on the
 routing, started at +13.8 ps of setup and -6.5 ps of hold and added 89 hold buffers, which showed its path
 through the script. Another trial failed with a garbled Tcl command because its script was
 edited while OpenROAD was reading it; trials now run from a copy.
+
+Clean build, first round
+------------------------
+
+The first round ran as stage 15_eco of the clean clone's build (commit 200e2e0 files, eight threads) on its
+detailed route (runs/clean_build.rst). Its start extraction and repair:
+
+.. code-block:: text
+
+   eco: eco_round1_start setup -46.5 ps (TNS -6560.7 ps), hold -80.9 ps, 99 slew or capacitance misses
+   eco: 4 clock buffers added for slew
+   eco: clk: 0 port registers moved to leaves near the mean arrival, 0 buffer chains added
+   eco: 151 ports buffered
+   [INFO RSZ-0038] Inserted 7 buffers in 9 nets.
+   [INFO RSZ-0094] Found 889 endpoints with setup violations.
+       final |  0 |  144 |  0 |  2 |  0 | +0.0% |  10.010 | ... | u_core.g_group\[2\].u_group.operand_b_reg\[4\]/D
+   [INFO RSZ-0051] Resized 144 instances: 62 up, 0 up match, 0 down, 82 VT
+   [INFO RSZ-0046] Found 125 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 136 hold buffers.
+   eco: 403 new or resized cells to legalize
+   eco: 840 nets changed, 538 routed ones cleared
+
+Against the extraction, setup reached +10.0 ps and hold +10.0 ps (the shift-mode reset hold included), with no
+port register far enough from the mean arrival to move. The round then crashed in its detailed route:
+
+.. code-block:: text
+
+   15_eco: 4573.45 s, 31426580 kB
+   Command terminated by signal 11
+
+The router had run for about 70 minutes at 31 GB. The crash's own lines are lost: OpenROAD's log is written
+in 4 kB blocks, the last block never reached the file, and make restarted the stage at once (as the sign-off
+target's prerequisite) and overwrote the log. The restart was stopped, since the session's time was up. So
+the ECO has no routed result yet, and no whole sign-off run has seen the clean build.
+
+Next: route the round in a session of its own from a database written just before detailed routing, with
+the router's output unbuffered so that a crash leaves its last lines, and, as seen elsewhere with DRT-1231 on
+ECO routes, clear the wires of the touched nets' neighbours too if the crash points at pin access.

@@ -157,6 +157,15 @@ standard cells and macros of the netlist or the database.
      - 0
      - n/a
      - 10,968
+   * - Same build, post-route ECO first round
+     - post_route_eco
+     - repaired against the extraction, then detailed route crashed (signal 11 after 4,573 s)
+     - +10.0 (repair's own figure)
+     - 0
+     - +10.0 (repair's own figure)
+     - n/a
+     - n/a
+     - n/a
 
 The damaged databases that show the flow's stops and check_floorplan failing are described in flow_checks.
 The four-state reset check, and its run on a damaged copy of the RTL, are in reset_x_check.

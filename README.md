@@ -32,8 +32,8 @@ build's figures where no clean figure exists yet, marked as such.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | clean build: -27.0 ps at global route (estimated wires), -46.5 ps (TNS -6.56 ns) extracted after detailed route, before the ECO; the ECO's first round repaired to +10.0 ps against that extraction (runs/post_route_eco.rst) | make route, make eco in a clean clone | 399f82e, 200e2e0 |
-| Hold, both corners and modes | met | clean build: +5.5 ps at global route; -80.9 ps extracted after detailed route (the shift-mode hold of the reset inputs), +10.0 ps after the ECO's first repair | make route, make eco in a clean clone | 399f82e, 200e2e0 |
+| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | clean build: -27.0 ps at global route (estimated wires), -46.5 ps (TNS -6.56 ns) extracted after detailed route, before the ECO; the ECO's first round repaired to +10.0 ps against that extraction (runs/post_route_eco.rst) | make route, make eco in a clean clone | 399f82e, 200e2e0 (ECO routing crashed) |
+| Hold, both corners and modes | met | clean build: +5.5 ps at global route; -80.9 ps extracted after detailed route (the shift-mode hold of the reset inputs), +10.0 ps after the ECO's first repair | make route, make eco in a clean clone | 399f82e, 200e2e0 (ECO routing crashed) |
 | Clock slew (SDC, every clock-tree pin) | at most 60 ps | 53.4 ps worst at SS, 0 pins over, placement parasitics | scripts/measure_clocks.tcl on 12_cts.odb | 3ff1c7f |
 | Clock insertion and skew, clk at SS | no target | 297.5 / 355.6 / 428.1 ps (min, mean, max), skew 130.5 ps, 99.6 ps over the 492 registers on port paths | scripts/measure_clocks.tcl on 12_cts.odb | 3ff1c7f |
 | First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff --only bench (test=latency, test=workload) | 56ec6a1 |
@@ -55,12 +55,14 @@ crossings, drc, lvs, ir, power, routing, placement, grid, macros, bench, coverag
 
 Clean build (commit 399f82e files, eight threads): synthesis, placement, clock tree, global route with no
 overflow, and detailed route with 0 violations after seven passes in 3.5 hours (runs/clean_build.rst). The
-post-route ECO's first round repaired the extracted misses (setup -46.5 ps, 99 slew and capacitance misses,
-four clock pins over 60 ps, 151 unbuffered ports, the shift-mode reset hold) before its routing pass.
+post-route ECO's first round (commit 200e2e0 files) repaired the extracted misses against the extraction
+(setup -46.5 ps to +10.0 ps, the shift-mode reset hold -80.9 ps to +10.0 ps, 99 slew and capacitance misses,
+four clock pins over 60 ps, 151 unbuffered ports), and then crashed in its detailed route (signal 11 after
+76 minutes; runs/post_route_eco.rst). So no routed layout of the clean build has passed the ECO yet.
 
-Open, each in signoff/pending with its figure: the figures of the routed layout after the ECO, which the
-whole sign-off run on the clean build will give; a complete `make signoff` from a clean checkout; and the
-recorded run (runs/signoff.csv).
+Open, each in signoff/pending with its figure: setup, hold, slew, port buffers and port skew on a routed
+layout after the ECO, which needs the ECO's routing pass to run through; the own clock measurement on that
+layout; a complete `make signoff` from a clean checkout; and the recorded run (runs/signoff.csv).
 
 LANES is 32. Sixteen lanes come nearer the cell estimate but miss the 1,300-cycle latency limit
 (runs/lanes_choice.rst).
