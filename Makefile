@@ -109,15 +109,44 @@ $(BUILD)/14_droute.odb: $(BUILD)/13_groute.odb $(SIG)/14_droute.sig
 	$(call run_stage,14_droute,flow/droute.tcl)
 
 # Post-route ECO on extracted parasitics, two rounds
+# Each round: extraction in a session of its own, repair and global route of the changed nets, detailed route
+# of those nets.
+define run_extract
+	@mkdir -p $(BUILD)/logs
+	IN_DB=$< OUT_SPEF=$@ /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(BUILD)/logs/times.txt \
+		$(OPENROAD) flow/extract.tcl -log $(BUILD)/logs/$(1).log
+	@tail -1 $(BUILD)/logs/times.txt
+endef
+
+INPUTS_15_extract := flow/extract.tcl flow/settings.tcl flow/corners.tcl
+$(BUILD)/15_eco.spef: $(BUILD)/14_droute.odb $(SIG)/15_extract.sig
+	$(call run_extract,15_extract)
+
 INPUTS_15_eco := flow/eco.tcl $(ROUTE_COMMON) $(SDC)
-$(BUILD)/15_eco.odb: export ECO_ROUND := 1
-$(BUILD)/15_eco.odb: $(BUILD)/14_droute.odb $(SIG)/15_eco.sig
+$(BUILD)/15_eco_groute.odb: export ECO_ROUND := 1
+$(BUILD)/15_eco_groute.odb: export IN_SPEF := $(BUILD)/15_eco.spef
+$(BUILD)/15_eco_groute.odb: $(BUILD)/14_droute.odb $(BUILD)/15_eco.spef $(SIG)/15_eco.sig
 	$(call run_stage,15_eco,flow/eco.tcl)
 
+INPUTS_15_eco_route := flow/eco_route.tcl $(ROUTE_COMMON)
+$(BUILD)/15_eco.odb: export ECO_ROUND := 1
+$(BUILD)/15_eco.odb: $(BUILD)/15_eco_groute.odb $(SIG)/15_eco_route.sig
+	$(call run_stage,15_eco_route,flow/eco_route.tcl)
+
+INPUTS_16_extract := $(INPUTS_15_extract)
+$(BUILD)/16_eco.spef: $(BUILD)/15_eco.odb $(SIG)/16_extract.sig
+	$(call run_extract,16_extract)
+
 INPUTS_16_eco := flow/eco.tcl $(ROUTE_COMMON) $(SDC)
-$(BUILD)/16_eco.odb: export ECO_ROUND := 2
-$(BUILD)/16_eco.odb: $(BUILD)/15_eco.odb $(SIG)/16_eco.sig
+$(BUILD)/16_eco_groute.odb: export ECO_ROUND := 2
+$(BUILD)/16_eco_groute.odb: export IN_SPEF := $(BUILD)/16_eco.spef
+$(BUILD)/16_eco_groute.odb: $(BUILD)/15_eco.odb $(BUILD)/16_eco.spef $(SIG)/16_eco.sig
 	$(call run_stage,16_eco,flow/eco.tcl)
+
+INPUTS_16_eco_route := flow/eco_route.tcl $(ROUTE_COMMON)
+$(BUILD)/16_eco.odb: export ECO_ROUND := 2
+$(BUILD)/16_eco.odb: $(BUILD)/16_eco_groute.odb $(SIG)/16_eco_route.sig
+	$(call run_stage,16_eco_route,flow/eco_route.tcl)
 
 INPUTS_17_final := flow/final.tcl $(ROUTE_COMMON)
 $(BUILD)/final.odb: $(BUILD)/16_eco.odb $(SIG)/17_final.sig

@@ -1,9 +1,11 @@
 # Post-route ECO, one round
-# Timing repair before routing works on estimated wires. A round extracts the routed database as sign-off
-# does, repairs clock slew, port-register clock arrival and port buffers (first round), then slew, setup and
-# hold against the extracted parasitics, moves only the new and resized cells, and routes the changed nets
-# again.
+# Timing repair before routing works on estimated wires. A round reads the routed database's parasitics,
+# extracted as sign-off extracts them, repairs clock slew, port-register clock arrival and port buffers (first
+# round), then slew, setup and hold against them, moves only the new and resized cells, clears the changed
+# nets' wires and routes them globally. It writes that database; flow/eco_route.tcl routes the changed nets in
+# detail in a session of its own.
 #   IN_DB, OUT_DB, REPORTS   databases and report folder
+#   IN_SPEF                  the extracted parasitics of IN_DB
 #   ECO_ROUND                1 or 2
 source flow/corners.tcl
 source flow/checks.tcl
@@ -37,22 +39,11 @@ set_propagated_clock [all_clocks]
 set_flow_rc
 set_flow_dont_use
 
-# Extraction
-# The technology LEF carries no via resistance, so the platform's values (setRC.tcl, in kilohm) are set on
-# the cut layers first, as sign-off's extraction does. ASAP7 has one set of extraction rules, so both corners
-# read the same parasitics.
-set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
-dict for {layer ohms} $cut_resistance {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  global platform reports
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $reports/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $reports/$name.spef
-  }
+# Parasitics
+# The routed database is extracted in a session of its own (flow/extract.tcl), since extraction rewrites the
+# wires that this round keeps. ASAP7 has one set of extraction rules, so both corners read the same file.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(IN_SPEF)
 }
 
 # Report the figures that the round works on
@@ -112,8 +103,6 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Extract the routed layout
-extract ${tag}_round${::env(ECO_ROUND)}_start
 
 # Hold of the reset inputs in shift mode
 # In shift mode test_mode bypasses the reset synchronizers and the tester drives rst_n and hresetn like any
@@ -445,24 +434,6 @@ puts "eco: [dict size $touched] nets changed, $rewired routed ones cleared"
 global_route -end_incremental -congestion_report_file $reports/${round_name}_congestion.rpt
 global_connect
 check_supplies
-
-detailed_route \
-  -output_drc $reports/${round_name}_drc.rpt \
-  -droute_end_iter $droute_iterations \
-  -verbose 1
-if {![design_is_routed]} {
-  error "eco: some nets are unrouted"
-}
-set report [open $reports/${round_name}_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-puts "eco: $markers routing violations remain"
-
-# The last round extracts its result for the record
-if {$round > 1} {
-  extract ${round_name}_end
-  report_round ${round_name}_end
-}
 
 write_db $::env(OUT_DB)
 puts "eco: wrote $::env(OUT_DB)"
