@@ -783,25 +783,32 @@ Post-route ECO
 Timing repair before routing works on estimated wires. On the first routed layout, sign-off's extraction showed
 setup 51 ps short at SS and 138 pins over the Liberty slew limit, where global-route parasitics had shown
 +8.5 ps and no slew miss; four clock-tree pins were over the 60 ps clock slew limit, four port registers were
-clocked more than 50 ps before the mean arrival, and 127 ports met logic directly. Two rounds of flow/eco.tcl
-(stages 15_eco and 16_eco) therefore work on the routed database. A round extracts the layout with the
-platform's extraction rules and via resistances, as sign-off does, reads the result at both corners, and then:
+clocked more than 50 ps before the mean arrival, and 127 ports met logic directly. Two rounds therefore work
+on the routed database, each in three sessions:
 
-1. cuts each clock wire whose far loads exceed the clock slew limit with a buffer of the leaf's size halfway
-   to them;
-2. (first round) moves each port register that is clocked more than 45 ps (with the 5% late derate) before
-   the mean arrival to a leaf net of the same clock and gates within 20 um whose registers are clocked near
-   the mean, or else clocks it through a chain of buffers (BUFx2, the last one of the leaf driver's size),
-   shared by the port registers of one leaf;
-3. (first round) gives each data port a BUFx4 of its own beside its pin;
-4. repairs slew and capacitance, then setup with 10 ps of margin, then hold with 10 ps of margin, against the
-   extracted parasitics;
-5. legalizes only the new and resized cells, with every other cell locked, clears the wires of every net whose
-   pins changed or moved, and routes those nets again, globally and in detail.
+* extraction (flow/extract.tcl; stages 15_extract and 16_extract) with the platform's extraction rules and via
+  resistances, as sign-off extracts, writing only the SPEF. Extraction rewrites every net's wire in its own
+  order, and the detailed router reads such wires as broken, so no session that extracts writes a database;
+* repair (flow/eco.tcl; stages 15_eco and 16_eco), which reads the SPEF at both corners and then:
+
+  1. cuts each clock wire whose far loads exceed the clock slew limit with a buffer of the leaf's size halfway
+     to them;
+  2. (first round) moves each port register that is clocked more than 45 ps (with the 5% late derate) before
+     the mean arrival to a leaf net of the same clock and gates within 20 um whose registers are clocked near
+     the mean, or else clocks it through a chain of buffers (BUFx2, the last one of the leaf driver's size),
+     shared by the port registers of one leaf;
+  3. (first round) gives each data port a BUFx4 of its own beside its pin;
+  4. repairs slew and capacitance, then setup with 10 ps of margin, then hold with 10 ps of margin, against
+     the extracted parasitics;
+  5. legalizes only the new and resized cells, with every other cell locked, clears the wires of every net
+     whose pins changed or moved, and routes those nets globally;
+
+* detailed route of the cleared nets (flow/eco_route.tcl; stages 15_eco_route and 16_eco_route), which keeps
+  every other wire.
 
 The second round repairs only if its own extraction finds a setup, hold, slew or capacitance miss left by the
-first, whose new nets had no extracted parasitics while it repaired; it then extracts its result for the
-record.
+first, whose new nets had no extracted parasitics while it repaired; otherwise its database passes through
+unchanged. Sign-off's own extraction judges the result.
 
 In shift mode test_mode bypasses the reset synchronizers and the tester drives rst_n and hresetn like any other
 input, with 0 ps of input hold at the mean clock arrival; the synchronizers' first stages then see a hold check

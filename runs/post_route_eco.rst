@@ -86,11 +86,27 @@ port register far enough from the mean arrival to move. The round then crashed i
    15_eco: 4573.45 s, 31426580 kB
    Command terminated by signal 11
 
-The router had run for about 70 minutes at 31 GB. The crash's own lines are lost: OpenROAD's log is written
-in 4 kB blocks, the last block never reached the file, and make restarted the stage at once (as the sign-off
-target's prerequisite) and overwrote the log. The restart was stopped, since the session's time was up. So
-the ECO has no routed result yet, and no whole sign-off run has seen the clean build.
+The crash's lines did reach make's own output (the stage's log file ends at a 4 kB block boundary, since
+OpenROAD writes it in blocks). The router had read the whole design, assigned tracks to every net (308,738
+vertical and 216,416 horizontal wires, as in a first routing), and after its first pass reported nearly every
+net as broken before the crash:
 
-Next: route the round in a session of its own from a database written just before detailed routing, with
-the router's output unbuffered so that a crash leaves its last lines, and, as seen elsewhere with DRT-1231 on
-ECO routes, clear the wires of the touched nets' neighbours too if the crash points at pin access.
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   Error: _023924_ 2 pin not visited #guides = 7
+   Error: checkConnectivity break, net _000001_
+   Objs not visited:
+   frPathSeg: begin (124209 7677 ) end ( 124209 7875 ) layerNum 6
+   ...                                            (11,875 nets so reported, 3.0 million lines in all)
+   make: *** [Makefile:115: build/flow/15_eco.odb] Error 139
+
+Net _000001_ was not among the 840 nets that the round changed. A test session read the clean build's
+14_droute.odb, listed each net's wire, ran extract_parasitics as the round does and listed them again: all
+63,632 routed nets' wires changed their encoding (_000001_: 116 entries before, 112 after). Extraction
+orders each net's wire for its resistance network, and the router read the reordered wires as broken. The
+round extracted in the session that then routed, so every net it had not cleared looked broken to the router.
+
+The ECO was therefore split (commit f320ece): each round extracts in a session of its own that writes only the
+SPEF (flow/extract.tcl), repairs and routes globally in a second session that reads that SPEF (flow/eco.tcl),
+and routes in detail in a third (flow/eco_route.tcl). No session that extracts writes a database.
