@@ -75,14 +75,16 @@ platform ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilo
 
 ## Test command
 
-    make ci
+    make -j4 ci
 
-It runs the model's tests, `signoff run signoff/pdec.toml --only lock,design,bench`, the mutants, coverage, the
+It runs, four jobs at a time, the model's tests, `signoff run signoff/pdec.toml --only lock,design,bench`, the mutants, coverage, the
 four-state reset check, the flow through global placement with its own checks, the scan flush of the placed
 netlist, `signoff run --early` on the placed database, and the floorplan and scan check. `.ci/run` installs
-pytest if missing and calls it. On a clean clone of commit e656689 the command, then without coverage and the
-scan flush, took 37.5 minutes on 8 threads, over the 20 minutes aimed at: timing-driven global placement took
-12 of them and the mutants 11. Coverage adds about 3 minutes and the scan flush about 2.
+pytest if missing and calls it. Run one job at a time, the command took 42 minutes in CI (commit 55c3f73):
+timing-driven global placement took 12 of them and the mutants 11. With four jobs the sign-off items run
+beside the flow; a clean clone of commit 6a4b2ec with an empty HOME passed in 30 minutes (1,805 s) while a
+detailed route ran on eight of the machine's fifteen cores. That is still over the 20 minutes aimed at: the
+flow's chain (synthesis, placement, its checks) is the critical path.
 
 `make -j4 signoff` builds the layout from a clean checkout to the routed, ECO-repaired and filled database
 and its GDS, and then runs side by side: `signoff run signoff/pdec.toml --record`, the hand-off views (LEF,
