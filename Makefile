@@ -108,9 +108,12 @@ INPUTS_14_droute := flow/droute.tcl $(ROUTE_COMMON)
 $(BUILD)/14_droute.odb: $(BUILD)/13_groute.odb $(SIG)/14_droute.sig
 	$(call run_stage,14_droute,flow/droute.tcl)
 
-# Post-route ECO on extracted parasitics, two rounds
-# Each round: extraction in a session of its own, repair and global route of the changed nets, detailed route
-# of those nets.
+# Post-route ECO on extracted parasitics
+# Each round: extraction in a session of its own, repair and global route of the changed nets, detailed route.
+# The detailed router routes every net again from the guides (about 3.3 hours here), so the build runs the
+# first round only. ECO_ROUNDS=2 adds the second round, which repairs and routes what the first left.
+ECO_ROUNDS ?= 1
+ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),16_eco,15_eco)
 define run_extract
 	@mkdir -p $(BUILD)/logs
 	IN_DB=$< OUT_SPEF=$@ /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(BUILD)/logs/times.txt \
@@ -149,7 +152,7 @@ $(BUILD)/16_eco.odb: $(BUILD)/16_eco_groute.odb $(SIG)/16_eco_route.sig
 	$(call run_stage,16_eco_route,flow/eco_route.tcl)
 
 INPUTS_17_final := flow/final.tcl $(ROUTE_COMMON)
-$(BUILD)/final.odb: $(BUILD)/16_eco.odb $(SIG)/17_final.sig
+$(BUILD)/final.odb: $(BUILD)/$(ECO_LAST).odb $(SIG)/17_final.sig
 	$(call run_stage,17_final,flow/final.tcl)
 
 INPUTS_gds := scripts/stream_gds.sh
@@ -176,7 +179,7 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/12_cts.odb
 groute: $(BUILD)/13_groute.odb
 route: $(BUILD)/14_droute.odb
-eco: $(BUILD)/16_eco.odb
+eco: $(BUILD)/$(ECO_LAST).odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEWS)/pdec.lef

@@ -803,8 +803,12 @@ on the routed database, each in three sessions:
   5. legalizes only the new and resized cells, with every other cell locked, clears the wires of every net
      whose pins changed or moved, and routes those nets globally;
 
-* detailed route of the cleared nets (flow/eco_route.tcl; stages 15_eco_route and 16_eco_route), which keeps
-  every other wire.
+* detailed route (flow/eco_route.tcl; stages 15_eco_route and 16_eco_route). The router assigns tracks and
+  routes every net again from the guides, not only the cleared ones: on the clean build its first pass took
+  as long as the first detailed route's, so a round's routing takes about as long as detailed route itself
+  (3.3 hours at eight threads).
+
+For that reason the build runs the first round only; ``make ECO_ROUNDS=2`` adds the second.
 
 The second round repairs only if its own extraction finds a setup, hold, slew or capacitance miss left by the
 first, whose new nets had no extracted parasitics while it repaired; otherwise its database passes through
