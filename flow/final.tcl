@@ -33,6 +33,31 @@ if {$gap > 0.001} {
   error "final: [format %.3f $gap] um2 of the rows is left unfilled"
 }
 
+# Give each port's net the port's name
+# A netlist names a port's net after the port, so a net that bears a port's name while the port sits on
+# another net shorts the two in the written Verilog. The ECO's port buffers (flow/eco.tcl) leave the port's
+# name on the inner net and put the port on a new one; the names are swapped here, the wires stay as routed.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set name [$bterm getName]
+  if {[$net getName] eq $name} continue
+  set inner [$block findNet $name]
+  if {$inner ne "NULL"} {
+    $inner rename "port_inner_$renamed"
+  }
+  $net rename $name
+  incr renamed
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getName] ne [$bterm getName]} {
+    error "final: port [$bterm getName] is on net [$net getName]"
+  }
+}
+puts "final: $renamed port nets renamed after their ports"
+
 # Write the database, its DEF and the netlist
 set base [file rootname $::env(OUT_DB)]
 write_db $::env(OUT_DB)
