@@ -1,7 +1,9 @@
 # Post-route ECO, detailed route of one round's changed nets
 # The ECO round (flow/eco.tcl) cleared the wires of every net that it changed and routed those nets globally.
-# The detailed router keeps the other nets' wires and routes the cleared ones. A round that changed nothing
-# leaves every net routed, and the router is not run.
+# The detailed router then assigns tracks to every net and routes them all again from the guides, starting
+# from the wires that remain (round 1 of the clean build: 4,792 violations after the first pass against
+# 29,227 in the first detailed route, 2.7 hours in all). A round that changed nothing leaves every net
+# routed, and the router is not run.
 #   IN_DB, OUT_DB, REPORTS, ECO_ROUND
 source flow/checks.tcl
 source flow/settings.tcl
