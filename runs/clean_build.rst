@@ -122,3 +122,54 @@ of hold, the latter the shift-mode check of the reset inputs (flow/eco.tcl, firs
 From this build on, the figures of record come from the clean clone's build: its detailed route, the
 post-route ECO and the sign-off run follow in runs/post_route_eco.rst. The working build serves only for trials
 of scripts.
+
+make signoff on the same clone
+------------------------------
+
+The clone then ran the rest of ``make -j4 signoff`` (section Test command of the README), each stage once by
+make, in three parts as fixes landed: the post-route ECO's first round with the files of commit f320ece (after
+the crash of the first attempt, runs/post_route_eco.rst), and the final stage, GDS and checks with those of
+commit ea55eff (after the port-name fix). No stage before the ECO reran: every earlier signature matched the
+committed files. The times (build/flow/logs/times.txt of the clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (s)
+     - Peak memory (MB)
+   * - synthesis to 14_droute
+     - 15,895 (table above)
+     - 23,603
+   * - 15_extract
+     - 72.8
+     - 988
+   * - 15_eco (repair and global route of the changed nets)
+     - 463.4
+     - 4,126
+   * - 15_eco_route (detailed route)
+     - 9,768.8
+     - 24,325
+   * - 17_final (fill, port names, netlist)
+     - 130.0 (125.2 before the port-name fix)
+     - 1,910
+   * - 18_gds
+     - 25.4
+     - 888
+   * - make -j4 signoff from 15_eco.odb: 17_final, 18_gds, then the checks side by side (sign-off,
+       views, reset, scan flush, clocks, sites, cells)
+     - 1,548
+     - n/a
+
+In all about 7.8 hours of wall time from an empty build folder to the end of the checks at eight threads, of
+which the two detailed routes took 6.2. The target ended with exit status 2, as it should while checks fail:
+
+.. code-block:: text
+
+   signoff-run 1
+   signoff-views 0
+   signoff-reset-x 0
+   signoff-scan-flush 0
+   measure-clocks 1
+   check-register-sites 0
+   measure-cells 0

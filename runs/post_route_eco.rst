@@ -110,3 +110,89 @@ round extracted in the session that then routed, so every net it had not cleared
 The ECO was therefore split (commit f320ece): each round extracts in a session of its own that writes only the
 SPEF (flow/extract.tcl), repairs and routes globally in a second session that reads that SPEF (flow/eco.tcl),
 and routes in detail in a third (flow/eco_route.tcl). No session that extracts writes a database.
+
+Clean build, first round routed
+-------------------------------
+
+The split round (commit f320ece files) reran on the clean clone's detailed route. Extraction alone took 73 s;
+the repair read exactly the figures of the crashed attempt and made the same changes in 463 s:
+
+.. code-block:: text
+
+   eco: eco_round1_start setup -46.5 ps (TNS -6560.7 ps), hold -80.9 ps, 99 slew or capacitance misses
+   eco: 403 new or resized cells to legalize
+   eco: 840 nets changed, 538 routed ones cleared
+   eco: wrote build/flow/15_eco_groute.odb
+
+The detailed route in its own session did not keep the uncleared wires as they were. It assigned tracks to
+every net (308,738 vertical wires, as many as the first detailed route) and its first pass took 39 minutes, but
+starting from the remaining wires it ended that pass with 4,792 violations instead of 29,227:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4792.
+   [INFO DRT-0199]   Number of violations = 863.
+   [INFO DRT-0199]   Number of violations = 754.
+   [INFO DRT-0199]   Number of violations = 41.
+   [INFO DRT-0199]   Number of violations = 4.
+   ...
+   eco_route: 0 routing violations remain
+   15_eco_route: 9768.80 s, 24324628 kB
+
+A trial beside it ran the router step by step (detailed_route -single_step_dr, then drt::step_dr with ripup
+mode 3 for the first pass) on the same database at four threads. It reached the same memory at the same pace
+as a full pass (8.9 GB at 10%, 15.9 GB at 20%), brought the machine to 41 of 47 GB, and was stopped, so no
+cheaper routing of an ECO was found. Because each round's routing costs about as much as detailed route, the
+build runs one round (make ECO_ROUNDS=2 adds the second).
+
+Whole sign-off of the clean build
+---------------------------------
+
+``make -j4 signoff`` on 15_eco.odb (commit cb8518c files) failed structure, equiv, gatesim, power, ir and the
+own scan flush:
+
+.. code-block:: text
+
+   fail drivers: 151 nets with drivers that can fight ...: ahb_haddr[0], ahb_haddr[1], ...
+   fail undriven: 93 undriven nets and pins ...: eco_port_buffer_0.A, eco_port_buffer_1.A, ...
+   fail outputs: 58 of 101 outputs differ from the synthesised netlist: ahb_hreadyout, ahb_hresp, ...
+   error run: the workload test=workload fails on the final netlist: BENCH FAIL
+
+The ECO's port buffers put each port on a new net (eco_port_net_N) and left the port's name on the inner net,
+so the written Verilog joined each port to its inner net as well: a short in the netlist, not in the layout,
+whose LVS passed. flow/final.tcl now gives each port's net the port's name and stops if any port is left on a
+net of another name; on 15_eco.odb that condition holds for all 151 buffered ports ("final: port ahb_haddr[0]
+is on net eco_port_net_0"). With it (commit ea55eff), the rerun of the final stage renamed 151 nets and the
+whole run gave:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7      PASS  equiv      6 of 6      PASS  gatesim    24 of 24
+   PASS  routing      6 of 6      PASS  drc        3 of 3      PASS  lvs        7 of 7
+   PASS  power        4 of 4      PASS  ir         2 of 2      PASS  mutants    2 of 2
+   OPEN  slack        33 of 36    OPEN  clocks     15 of 16    OPEN  electrical 7 of 13
+   fail setup/func/SS: -0.032961 ns ... surv_valid_reg/QN to u_core.u_psum.g_column[2].psum_reg[33]/D;
+        272 of 14554 endpoints miss, by 1.983 ns in all
+   fail hold/func/FF: -0.004854 ns ... g_group[1].u_group.output_reg[61]/QN to ...stage_reg[58]/SI;
+        6 of 14546 endpoints miss
+   fail port_skew/func/SS/clk: 0.054759 ns (at most 0.05), u_core.u_path_ctrl.metric_reg[45]/CLK
+   fail slew/func/SS: 68 pins over; worst _058537_/B 0.3375 ns (at most 0.32)
+   drop/VSS 2.187 % (at most 3), 15.3 mV
+   SIGNOFF FAIL pdec (not signed off): 25 passed; failed: record; open: slack, clocks, electrical
+
+The record check failed only because the pending list still held a row for it; it wrote runs/signoff.csv.
+The own checks: reset (four-state) PASS, scan flush of the final netlist PASS (20 chains), register sites
+PASS (2,860 of 2,860 at 0.000 um, none out of order), cells PASS (63,513 logic cells, SLVT 22.8% of cells),
+clock measurement FAIL (3 clock pins over 60 ps at SS, worst 64.1 ps; clk insertion 328.0 / 372.6 / 502.8 ps,
+skew 174.8 ps, 97.4 ps over the port registers).
+
+What the misses show (read from the reports, not yet acted on):
+
+- The worst setup path starts at the sorter's surv_valid_reg, which the round's clock slew fix had put behind
+  its own buffer (eco_clock_slew_1_3, 35 ps later launch), and fans out through a 64-load buffer
+  (place6815, 149 ps) into the partial-sum column logic. The repair saw the new clock buffer without extracted
+  parasitics.
+- The slew misses are inputs 10 to 17 ps over at SS, mostly B and A2 pins. One of them, _059949_/A2
+  (0.332 ns), is the load of place6815 on that worst path; the nets of the others were not traced.
+- The detailed route of the round re-routed every net, so wires that the repair had seen moved; a second round
+  extracts the routed result and repairs it, at the cost of another routing pass (about 2.7 hours).

@@ -166,6 +166,17 @@ standard cells and macros of the netlist or the database.
      - n/a
      - n/a
      - n/a
+   * - Same build, ECO first round in three sessions (commit f320ece files), final with port names
+       (commit ea55eff files), whole sign-off
+     - post_route_eco, clean_build
+     - ECO detailed route 0 violations (9,769 s), fill, GDS, signoff run --record: 25 groups pass; slack,
+       clocks, electrical open
+     - -33.0
+     - -1.98
+     - -4.9 (FF, 6 endpoints)
+     - 0
+     - 0 (drc, routing pass)
+     - 8,413 (cells)
 
 The damaged databases that show the flow's stops and check_floorplan failing are described in flow_checks.
 The four-state reset check, and its run on a damaged copy of the RTL, are in reset_x_check.

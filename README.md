@@ -9,8 +9,8 @@ ASAP7 level (top module `pdec`) with ten SRAM macros, built for a 1.0 GHz decode
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture shows the signal metals M2 to M7 of the routed strip (final.gds of the commit 3ff1c7f flow, drawn by
-scripts/gds_picture.py). runs/placed_layout.png shows the placed strip (240.6 x 80.2 um core, north up): the ten macros in one row, the partial-sum
+The picture shows the signal metals M2 to M7 of the routed strip: final.gds of the clean build after the
+post-route ECO (commit ea55eff files), drawn by scripts/gds_picture.py. runs/placed_layout.png shows the placed strip (240.6 x 80.2 um core, north up): the ten macros in one row, the partial-sum
 slices stacked in four columns (green), the lane groups' operand, output and stage registers beside the bank
 pins (blue), path control (red), the scheduler (violet), ingress on the south edge (orange), egress (brown) and
 the fabric interface (pink) on the north edge. Grey cells are logic gates, whose names the flat netlist does not
@@ -21,48 +21,50 @@ keep. It is drawn by scripts/layout_picture.py from the placed database of commi
 The block is **not signed off**. RTL freeze is declared at commit 7608814, the last change to rtl/: from
 commit 3ff1c7f on, the outline is fixed at 240.570 x 80.190 um (50% starting utilization at 3:1) and an RTL
 change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/. The flow
-runs through clock tree, global route, detailed route, a post-route ECO in two rounds on extracted parasitics
-(flow/eco.tcl), fill, GDS and hand-off views.
+runs through clock tree, global route, detailed route, a post-route ECO on extracted parasitics (one round in
+the build, a second with `make ECO_ROUNDS=2`; flow/extract.tcl, flow/eco.tcl, flow/eco_route.tcl), fill, GDS
+and hand-off views.
 
-The routed layout that the first whole sign-off run judged (commit 6209b6b) came from a working build whose
-synthesis netlist the committed files do not give: a clean checkout rebuilds synthesis byte for byte in any
-folder, and its global route ends at -27.0 ps where the working build showed +8.5 ps (runs/clean_build.rst).
-Figures of record now come from a build of a clean clone only. The table below still gives the working
-build's figures where no clean figure exists yet, marked as such.
+Figures of record come from a build of a clean clone only (runs/clean_build.rst): the working build that
+produced the first routed layout (commit 6209b6b run) had a synthesis netlist that the committed files do not
+give. The clean clone ran `make -j4 signoff` once, stage by stage, from an empty build folder to the whole
+sign-off run; the stages after detailed route used the files of commits f320ece (ECO) and ea55eff (final
+stage and checks), and every earlier stage's signature matched them. Its whole run is the one recorded in
+runs/signoff.csv. Commit 4cc6c2f changed only a comment in flow/eco_route.tcl after that run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | clean build: -27.0 ps at global route (estimated wires), -46.5 ps (TNS -6.56 ns) extracted after detailed route, before the ECO; the ECO's first round repaired to +10.0 ps against that extraction (runs/post_route_eco.rst) | make route, make eco in a clean clone | 399f82e, 200e2e0 (ECO routing crashed) |
-| Hold, both corners and modes | met | clean build: +5.5 ps at global route; -80.9 ps extracted after detailed route (the shift-mode hold of the reset inputs), +10.0 ps after the ECO's first repair | make route, make eco in a clean clone | 399f82e, 200e2e0 (ECO routing crashed) |
-| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 53.4 ps worst at SS, 0 pins over, placement parasitics | scripts/measure_clocks.tcl on 12_cts.odb | 3ff1c7f |
-| Clock insertion and skew, clk at SS | no target | 297.5 / 355.6 / 428.1 ps (min, mean, max), skew 130.5 ps, 99.6 ps over the 492 registers on port paths | scripts/measure_clocks.tcl on 12_cts.odb | 3ff1c7f |
-| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff --only bench (test=latency, test=workload) | 56ec6a1 |
-| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff --only bench (test=workload) | 56ec6a1 |
-| Cells | about 50,000 (estimate) | 57,308 at synthesis; 63,594 logic cells after global route (6,035 hold buffers, 811 clock buffers, 3,963 other repair buffers) | make synth; scripts/measure_cells.py on 13_groute.odb | 3ff1c7f |
-| SLVT share | at most 25% of cells | 4.81% of logic cells after global route | scripts/measure_cells.py on 13_groute.odb | 3ff1c7f |
-| Starting utilization | 50% | 49.9% (56.95% after global route) | make floorplan; scripts/measure_cells.py | 3ff1c7f |
-| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order | scripts/check_register_sites.py on 13_groute.odb (before detailed route) | 3ff1c7f |
-| Scan chains | at most about 400 flops, all flushed | 20 chains (52 hclk flops, 354 to 356 clk flops), flush PASS on the placed and clock-tree netlists | scripts/check_scan_flush.sh (runs/scan_flush.rst) | 0cab31c |
-| Static IR drop | at most 3% per rail | 2.19% (15.3 mV) on the working build's routed layout | signoff run (whole) | 6209b6b |
+| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | -33.0 ps, 272 of 14,554 endpoints, TNS -1.98 ns (extracted, after one ECO round) | signoff run --record (clean build) | ea55eff |
+| Hold, both corners and modes | met | -4.9 ps at FF in func and shift, 6 endpoints; met at SS and TT | signoff run --record (clean build) | ea55eff |
+| Liberty slew | at most 0.32 ns | 68 pins over at SS (worst 0.3375 ns), 66 at TT, 75 at FF | signoff run --record (clean build) | ea55eff |
+| Port skew | at most 50 ps | 54.8 ps at SS in func (1 of 492 port registers) | signoff run --record (clean build) | ea55eff |
+| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 64.1 ps worst at SS, 3 pins over (2 at TT and FF) | scripts/measure_clocks.tcl on final.odb (clean build) | ea55eff |
+| Clock insertion and skew, clk at SS | no target | 328.0 / 372.6 / 502.8 ps (min, mean, max), skew 174.8 ps, 97.4 ps over the 492 registers on port paths | scripts/measure_clocks.tcl on final.odb (clean build) | ea55eff |
+| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals), clean build | ea55eff |
+| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals), clean build | ea55eff |
+| Cells | about 50,000 (estimate) | 57,376 at synthesis; 63,513 logic cells in the final layout (5,864 hold buffers, 833 clock buffers, 3,865 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb (clean build) | ea55eff |
+| SLVT share | at most 25% of cells | 22.8% of logic cells (20.2% of their area) | scripts/measure_cells.py on final.odb (clean build) | ea55eff |
+| Starting utilization | 50% | 49.9% (56.6% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, ea55eff |
+| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb (clean build) | ea55eff |
+| Scan chains | at most about 400 flops, all flushed | 20 chains (52 hclk flops, 357 to 360 clk flops), flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v (clean build) | ea55eff |
+| Static IR drop | at most 3% per rail | 2.19% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record (clean build) | ea55eff |
+| Power | no target | 75.1 mW (sign-off's workload activity) | signoff run --record (clean build) | ea55eff |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 15 of 20 caught | signoff --only mutants (runs/mutant_survivors.rst) | 56ec6a1 |
 | Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff --only coverage | 56ec6a1 |
 
-Closed: the function against the reference model (twelve bench runs, bit-exact, each result also held to the
-schedule's cycle count), the bench figures, the mutant and coverage bars, the four-state reset check, the
-constraints of both modes (early sign-off), the floorplan, macro row, pins, power grid, scan, register sites and
-placement. On the working build's routed layout the whole sign-off run passed gatesim, equiv, structure,
-crossings, drc, lvs, ir, power, routing, placement, grid, macros, bench, coverage, mutants and goals.
+Closed: in the clean build's whole run (`signoff run --record`, commit ea55eff files) 25 groups pass: lock,
+design, bench, coverage, mutants, gatesim of the final netlist, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and
+goals. The own checks pass on the final layout: four-state reset, scan flush of all 20 chains, register sites
+and the cell count with its SLVT share.
 
-Clean build (commit 399f82e files, eight threads): synthesis, placement, clock tree, global route with no
-overflow, and detailed route with 0 violations after seven passes in 3.5 hours (runs/clean_build.rst). The
-post-route ECO's first round (commit 200e2e0 files) repaired the extracted misses against the extraction
-(setup -46.5 ps to +10.0 ps, the shift-mode reset hold -80.9 ps to +10.0 ps, 99 slew and capacitance misses,
-four clock pins over 60 ps, 151 unbuffered ports), and then crashed in its detailed route (signal 11 after
-76 minutes; runs/post_route_eco.rst). So no routed layout of the clean build has passed the ECO yet.
-
-Open, each in signoff/pending with its figure: setup, hold, slew, port buffers and port skew on a routed
-layout after the ECO, which needs the ECO's routing pass to run through; the own clock measurement on that
-layout; a complete `make signoff` from a clean checkout; and the recorded run (runs/signoff.csv).
+Open, each in signoff/pending with its figure: setup (-33.0 ps) and hold (-4.9 ps at FF) in the slack group,
+68 slew misses in electrical, port skew 54.8 ps in clocks, and 3 clock pins over 60 ps in the own clock
+measurement. The layout has had one ECO round; its routing pass re-routes every net (2.7 hours), so the wires
+that its repair saw moved, and the second round (`make ECO_ROUNDS=2`) has not run (runs/post_route_eco.rst).
+The record group failed in that run only because the pending list still held a row for it, now removed; the
+run wrote runs/signoff.csv. Not applicable in the run: frozen, antenna (the kit has none), rebuilt, levels (one flat level, so nothing is
+timed flat across levels) and faults.
 
 LANES is 32. Sixteen lanes come nearer the cell estimate but miss the 1,300-cycle latency limit
 (runs/lanes_choice.rst).
@@ -91,7 +93,8 @@ and its GDS, and then runs side by side: `signoff run signoff/pdec.toml --record
 Liberty and SPEF for SS, TT and FF, the resolved SDC of both modes, and the netlist in build/flow/views), the
 four-state reset check, the scan flush of the final netlist, the clock measurement, the register sites and the
 cell count. Each writes its exit status to build/flow/status, and the target fails at the end if any of them
-failed.
+failed. From an empty build folder it takes about 7.8 hours at eight threads, 6.2 of them in the two detailed
+routes (runs/clean_build.rst).
 
 ## Layout of the repository
 
