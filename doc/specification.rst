@@ -810,6 +810,11 @@ on the routed database, each in three sessions:
 
 For that reason the build runs the first round only; ``make ECO_ROUNDS=2`` adds the second.
 
+The port buffers of the first round put each port on a new net and leave the port's name on the inner net.
+A netlist names a port's net after the port, so the final stage (flow/final.tcl) swaps the two names before it
+writes the database and the netlist, and stops if any port is left on a net of another name; the wires stay
+as routed.
+
 The second round repairs only if its own extraction finds a setup, hold, slew or capacitance miss left by the
 first, whose new nets had no extracted parasitics while it repaired; otherwise its database passes through
 unchanged. Sign-off's own extraction judges the result.
