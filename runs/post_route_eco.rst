@@ -196,3 +196,25 @@ What the misses show (read from the reports, not yet acted on):
   (0.332 ns), is the load of place6815 on that worst path; the nets of the others were not traced.
 - The detailed route of the round re-routed every net, so wires that the repair had seen moved; a second round
   extracts the routed result and repairs it, at the cost of another routing pass (about 2.7 hours).
+
+Second round, repair only
+-------------------------
+
+After the whole run, the second round's extraction and repair ran on 15_eco.odb (``make ECO_ROUNDS=2
+build/flow/16_eco_groute.odb``, commit ea55eff files; 16_extract and 16_eco). Its own extraction read
+exactly what sign-off had read on the same layout:
+
+.. code-block:: text
+
+   eco: eco_round2_start setup -33.0 ps (TNS -1983.3 ps), hold -4.9 ps, 89 slew or capacitance misses
+   eco: 2 clock buffers added for slew
+   [INFO RSZ-0094] Found 533 endpoints with setup violations.
+       final |  0 |  88 |  0 |  8 |  0 | +0.0% |  9.118 | ... | u_core.u_psum.g_column\[1\].psum_reg\[264\]/D
+   [INFO RSZ-0051] Resized 88 instances: 47 up, 0 up match, 0 down, 41 VT
+   [INFO RSZ-0032] Inserted 46 hold buffers.
+   eco: 125 new or resized cells to legalize
+   eco: 274 nets changed, 215 routed ones cleared
+
+So the round repairs setup to +9.1 ps against the extraction (10 ps asked) with 88 resizes and 8 clones, and
+hold with 46 buffers. Its detailed route (about 2.7 hours) did not run in this session, so these are the
+repair's own figures, not a routed result.
