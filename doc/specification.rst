@@ -783,7 +783,7 @@ Post-route ECO
 Timing repair before routing works on estimated wires. On the first routed layout, sign-off's extraction showed
 setup 51 ps short at SS and 138 pins over the Liberty slew limit, where global-route parasitics had shown
 +8.5 ps and no slew miss; four clock-tree pins were over the 60 ps clock slew limit, four port registers were
-clocked more than 50 ps before the mean arrival, and 127 ports met logic directly. Two rounds therefore work
+clocked more than 50 ps before the mean arrival, and 127 ports met logic directly. Up to two rounds therefore work
 on the routed database, each in three sessions:
 
 * extraction (flow/extract.tcl; stages 15_extract and 16_extract) with the platform's extraction rules and via
