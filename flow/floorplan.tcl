@@ -28,9 +28,11 @@ puts [format "floorplan: standard cells %.1f um2, macros %.1f um2" $cell_area $m
 puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# Leave four rows of margin for the pins and the grid edge
-set die [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
-set core [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+# Leave four rows of margin north and south for the pins and the grid edge, and 60 sites east and west, so
+# that the die is the 3:1 strip
+set die [list 0 0 [expr {$core_width + 2 * $core_margin_x}] [expr {$core_height + 2 * $core_margin_y}]]
+set core [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+puts [format "floorplan: die %.3f x %.3f um" [lindex $die 2] [lindex $die 3]]
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
 

@@ -4,7 +4,10 @@
 # The outline is fixed at RTL freeze: 50% starting utilization of the synthesized area at 3:1.
 set core_width 240.570
 set core_height 80.190
-set core_margin 1.080
+# The die is the 3:1 strip of 247.05 x 82.35 um: 1.080 um (four rows) north and south for the pins and the
+# grid edge, 3.240 um (60 sites) east and west, where no pins stand.
+set core_margin_x 3.240
+set core_margin_y 1.080
 
 # Macro row
 set macro_halo_x 1.080

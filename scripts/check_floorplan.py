@@ -102,6 +102,16 @@ else:
     fail(f"chain limit {settings['chain_limit']} is over 400 flops")
 
 # Outline and utilization
+# The die must be the locked 3:1 strip.
+goals = {goal["figure"]: goal for goal in limits.get("goal", [])}
+die_width, die_height = um(die[2] - die[0]), um(die[3] - die[1])
+for figure, value in (("die_width_um", die_width), ("die_height_um", die_height), ("die_area_um2", die_width * die_height)):
+    if figure not in goals:
+        fail(f"the limits hold no {figure}")
+    elif goals[figure].get("min", value) <= value <= goals[figure].get("max", value):
+        passed(f"{figure} {value:.3f} within its limits")
+    else:
+        fail(f"{figure} {value:.3f} outside {goals[figure].get('min', '-')} to {goals[figure].get('max', '-')}")
 width, height = core[2] - core[0], core[3] - core[1]
 aspect = width / height
 if abs(aspect - 3.0) <= 0.03:

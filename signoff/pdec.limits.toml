@@ -82,3 +82,19 @@ max = 2000
 [[goal]]
 figure = "bench_max_first_pass_latency_cycles"
 max = 1300
+
+# Outline, fixed at RTL freeze: a 3:1 strip around the 240.570 x 80.190 um core of 50% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 20345.0                  # 247.05 x 82.35 um
+
+[[goal]]
+figure = "die_width_um"
+min = 247.04
+max = 247.06
+
+[[goal]]
+figure = "die_height_um"
+min = 82.34
+max = 82.36
