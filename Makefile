@@ -92,11 +92,11 @@ INPUTS_10_scan_stitch := flow/scan_stitch.tcl $(COMMON) $(FLOW_SDC)
 $(BUILD)/10_scan_stitch.odb: $(BUILD)/9_global_place.odb $(SIG)/10_scan_stitch.sig
 	$(call run_stage,10_scan_stitch,flow/scan_stitch.tcl)
 
-INPUTS_11_repair := flow/repair.tcl $(COMMON) $(FLOW_SDC)
+INPUTS_11_repair := flow/repair.tcl flow/ports.tcl flow/closure_settings.tcl $(COMMON) $(FLOW_SDC)
 $(BUILD)/placed.odb: $(BUILD)/10_scan_stitch.odb $(SIG)/11_repair.sig
 	$(call run_stage,11_repair,flow/repair.tcl)
 
-INPUTS_12_cts := flow/cts.tcl $(ROUTE_COMMON) $(FLOW_SDC)
+INPUTS_12_cts := flow/cts.tcl flow/clock_balance.tcl $(ROUTE_COMMON) $(FLOW_SDC)
 $(BUILD)/12_cts.odb: $(BUILD)/placed.odb $(SIG)/12_cts.sig
 	$(call run_stage,12_cts,flow/cts.tcl)
 
@@ -125,7 +125,7 @@ INPUTS_15_extract := flow/extract.tcl flow/settings.tcl flow/corners.tcl
 $(BUILD)/15_eco.spef: $(BUILD)/14_droute.odb $(SIG)/15_extract.sig
 	$(call run_extract,15_extract)
 
-INPUTS_15_eco := flow/eco.tcl $(ROUTE_COMMON) $(SDC)
+INPUTS_15_eco := flow/eco.tcl flow/ports.tcl $(ROUTE_COMMON) $(SDC)
 $(BUILD)/15_eco_groute.odb: export ECO_ROUND := 1
 $(BUILD)/15_eco_groute.odb: export IN_SPEF := $(BUILD)/15_eco.spef
 $(BUILD)/15_eco_groute.odb: $(BUILD)/14_droute.odb $(BUILD)/15_eco.spef $(SIG)/15_eco.sig
@@ -140,7 +140,7 @@ INPUTS_16_extract := $(INPUTS_15_extract)
 $(BUILD)/16_eco.spef: $(BUILD)/15_eco.odb $(SIG)/16_extract.sig
 	$(call run_extract,16_extract)
 
-INPUTS_16_eco := flow/eco.tcl $(ROUTE_COMMON) $(SDC)
+INPUTS_16_eco := flow/eco.tcl flow/ports.tcl $(ROUTE_COMMON) $(SDC)
 $(BUILD)/16_eco_groute.odb: export ECO_ROUND := 2
 $(BUILD)/16_eco_groute.odb: export IN_SPEF := $(BUILD)/16_eco.spef
 $(BUILD)/16_eco_groute.odb: $(BUILD)/15_eco.odb $(BUILD)/16_eco.spef $(SIG)/16_eco.sig

@@ -630,10 +630,13 @@ from the floorplan stage's measurement of that synthesis.
    * - Core at 50% utilization and 3:1
      - 240.57 x 80.19 um (297 rows of 0.27 um, 4,455 sites of 0.054 um), 49.9% starting utilization
    * - Die
-     - 242.73 x 82.35 um, with a 1.08 um margin around the core
+     - 247.05 x 82.35 um (3.00:1), with margins of 1.08 um north and south and 3.24 um east and west
 
 The core height is sqrt(19,265 / 3) = 80.1 um rounded to whole rows, and the width is three times the height
-rounded to the 0.054 um site. flow/settings.tcl holds the outline as ``core_width`` and ``core_height``, and the
+rounded to the 0.054 um site. The die that the modem floorplan sees is the 3:1 strip itself: four rows (1.08 um)
+north and south hold the pins and the grid edge, and 60 sites (3.24 um) east and west, where no pins stand,
+bring the die to 247.05 x 82.35 um on the site and row grid. The limits hold the die's width, height and area,
+and scripts/check_floorplan.py checks them on the placed database. flow/settings.tcl holds the outline as ``core_width`` and ``core_height``, and the
 floorplan stage no longer derives it, so a later netlist changes only the utilization.
 
 Macro row
@@ -719,7 +722,8 @@ the column's full height, after placement repair of commit 7608814.
 Pins and power
 --------------
 
-Ingress pins and ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` are on the south edge. Egress,
+Ingress pins and ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` are on the south edge, ``clk`` at
+the middle of the edge below the centre column, so that its tree reaches both ends of the strip equally. Egress,
 AHB-Lite, ``hclk``, ``hresetn`` and ``scan_out`` are on the north edge. The east and west edges carry no pins.
 Signal pins are on M5 at a spacing of 0.384 um. Signals route on M2 to M7.
 
@@ -767,15 +771,24 @@ The trees are built after placement (flow/cts.tcl) in this order:
 2. The clock gates, which the wrapper instantiates as ICGx1, are sized to ICGx4.
 3. The SRAM clock pins are taken off the tree builder, which would otherwise give them a tree of their own.
 4. The builder makes the trees of LVT buffers (BUFx16f root, BUFx4 to BUFx12 below), with sink clusters of at
-   most 16 registers within 30 um.
+   most 16 registers within 30 um, the same number of buffer levels above every sink (``-balance_levels``) and
+   its own delay buffers between gated and ungated branches.
 5. Each SRAM gets a BUFx16f beside its clock pins, fed from the net that feeds the leaf buffer of its nearest
    register, so the macro is clocked one buffer level down like the registers that launch its inputs and
    capture its read data.
-6. Clock wires over 40 um are rebuffered.
+6. Clock wires over 40 um are rebuffered with LVT buffers of BUFx5 and up.
+7. Steps 5 and 6 unbalance what the builder balanced, so a pass of the project's own (flow/clock_balance.tcl)
+   balances the latencies again on placement parasitics at SS. It reads every sink's clock arrival, and top
+   down delays each subtree whose latest sink is at least one delay cell (BUFx2) earlier than the clock's
+   latest sink by a chain in front of its driver, so that one chain serves the whole subtree. A leaf net whose
+   sinks spread over more than a delay cell has its early sinks moved to a copy of its driver, which the next
+   pass can delay on its own. Each pass measures the delay that the previous chains gave, and the next chains
+   fall short of their room rather than over it. The design target is the clock's latest sink, about 470 ps
+   from the port, and a skew of at most 35 ps on placement parasitics.
 
 The SDC holds every pin of the clock trees to 60 ps of slew at every corner. The SDC is then read again, so that
-the port budgets follow the built tree, and setup and hold are repaired at both corners with 10 ps of margin.
-The figures of the routed trees are in the README.
+the port budgets follow the built tree, and setup and hold are repaired at both corners, with the shift-mode
+hold checks of the reset inputs added. The figures of the routed trees are in the README.
 
 Post-route ECO
 --------------

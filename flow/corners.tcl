@@ -29,3 +29,18 @@ proc set_flow_rc {} {
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R}
 }
+
+# Hold of the reset inputs in shift mode
+# In shift mode test_mode bypasses the reset synchronizers and the tester drives rst_n and hresetn like any
+# other input, with 0 ps of hold at the mean clock arrival (constraints/pdec_shift.sdc). The synchronizers'
+# first stages then see a hold check that the functional constraints leave out, since there the resets are
+# asynchronous. Every stage that repairs hold sets the same check on top of the functional constraints, with
+# the budget helper that the constraints use, so that its hold repair serves both modes; sign-off times the
+# shift mode itself. The clock trees must be built, since the budget follows their mean arrival.
+proc add_shift_reset_hold_checks {} {
+  foreach {port clock} {rst_n clk hresetn hclk} {
+    unset_path_exceptions -hold -from [get_ports $port]
+    set_input_delay -min 0 {*}[at_mean_arrival $clock] [get_ports $port]
+  }
+  puts "corners: shift-mode hold checks of rst_n and hresetn added"
+}

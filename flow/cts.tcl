@@ -3,6 +3,7 @@ source flow/corners.tcl
 source flow/checks.tcl
 source flow/settings.tcl
 source flow/closure_settings.tcl
+source flow/clock_balance.tcl
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 read_constraints constraints/pdec_func.sdc
@@ -19,7 +20,7 @@ repair_tie_fanout -separation 0 */TIELOx1_ASAP7_75t_L/L
 # unbuffered. They switch on the tester, so they are buffered here with the case analysis lifted.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_constraints constraints/pdec_func.sdc
 detailed_placement
 
@@ -109,6 +110,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -balance_levels \
   -repair_clock_nets
 
 # Give each SRAM a clock buffer beside its pins
@@ -143,7 +145,11 @@ foreach {iterm register} $macro_pins {
 }
 
 # Rebuffer long clock wires
+# With LVT buffers of the tree's own sizes: small or SLVT buffers on long clock wires are slow and leaky.
+set_dont_use {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* *_ASAP7_75t_SL}
 repair_clock_nets -max_wire_length $clock_wire_length
+unset_dont_use {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* *_ASAP7_75t_SL}
+set_flow_dont_use
 
 # Legalize the tree buffers
 detailed_placement
@@ -155,14 +161,23 @@ read_constraints constraints/pdec_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance the latencies that the SRAM buffers and the rebuffering changed (flow/clock_balance.tcl)
+report_clock_skew > $::env(REPORTS)/cts_skew_before_balance.rpt
+foreach clock {clk hclk} {
+  puts "cts: $clock [balance_clock_latency $clock $clock_delay_cell $clock_delay_step $clock_balance_passes] delay cells"
+}
+detailed_placement
+estimate_parasitics -placement
+
 set reports $::env(REPORTS)
 report_clock_skew > $reports/cts_skew_before_repair.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup, then hold at both corners
-repair_design
+# Repair setup, then hold at both corners, with the shift-mode checks of the reset inputs
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
+add_shift_reset_hold_checks
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 check_placement -verbose

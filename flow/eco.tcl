@@ -11,6 +11,7 @@ source flow/corners.tcl
 source flow/checks.tcl
 source flow/settings.tcl
 source flow/closure_settings.tcl
+source flow/ports.tcl
 
 # Round settings
 # Margins below the limits (ps), and distances (um)
@@ -24,7 +25,6 @@ set eco_port_leaf_distance 20.0
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set eco_clock_delay_per_buffer 20.0
 set eco_setup_margin 10
-set port_buffer_cell BUFx4_ASAP7_75t_L
 set eco_hold_margin 10
 # Ports that carry no budget in the functional constraints: the resets are bounded, the test controls held.
 set unbudgeted_ports {rst_n hresetn scan_en test_mode}
@@ -104,16 +104,8 @@ proc centre {inst} {
 }
 
 
-# Hold of the reset inputs in shift mode
-# In shift mode test_mode bypasses the reset synchronizers and the tester drives rst_n and hresetn like any
-# other input, with 0 ps of hold at the mean clock arrival (constraints/pdec_shift.sdc). The synchronizers'
-# first stages then see a hold check that the functional constraints leave out, since there the resets are
-# asynchronous. The same check is set here for those two inputs, with the budget helper that the constraints
-# use, so that the hold repair of this stage serves both modes; sign-off times the shift mode itself.
-foreach {port clock} {rst_n clk hresetn hclk} {
-  unset_path_exceptions -hold -from [get_ports $port]
-  set_input_delay -min 0 {*}[at_mean_arrival $clock] [get_ports $port]
-}
+# Hold of the reset inputs in shift mode (flow/corners.tcl)
+add_shift_reset_hold_checks
 lassign [report_round ${tag}_round${::env(ECO_ROUND)}_start] setup hold misses
 
 # Rounds
@@ -335,45 +327,9 @@ if {$round == 1} {
   }
 
   # Port buffers
-  # Each data port gets a buffer of its own beside its pin, so that no port meets logic directly and the
-  # neighbour's load or drive stays off the logic. Ports already met only by buffers keep them; the clock
-  # ports have theirs from the clock tree.
-  set port_master [[ord::get_db] findMaster $port_buffer_cell]
-  set core [$block getCoreArea]
-  set count 0
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name in {clk hclk}} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-    if {[llength $cells] == 0} continue
-    set logic 0
-    foreach cell $cells {
-      if {![string match BUF* $cell]} {
-        set logic 1
-      }
-    }
-    if {!$logic && [llength $cells] == 1} continue
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
-    set buffer [odb::dbInst_create $block $port_master eco_port_buffer_$count]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set pin_net [odb::dbNet_create $block eco_port_net_$count]
-    $bterm disconnect
-    $bterm connect $pin_net
-    if {[$bterm getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $pin_net
-      [$buffer findITerm Y] connect $net
-    } else {
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $pin_net
-    }
-    incr count
-  }
-  puts "eco: $count ports buffered"
+  # The placement repair stage buffers the ports (flow/ports.tcl); this is its guard, and finds none to add
+  # unless a repair removed one.
+  puts "eco: [buffer_ports_at_pins $port_buffer_cell eco_port_buffer] ports buffered"
 
 }
 

@@ -61,9 +61,13 @@ set channel [macro_centre fakeregfile_128x64]
 place_group [concat [ports s_axis_tvalid] [ports s_axis_tready] [ports s_axis_tlast] [ports s_axis_tdata*]] \
   south $channel $spacing
 
-# Clock, reset and test controls on the south edge, west of the ingress bus
+# Decoder clock on the south edge at the middle of the strip, below the centre column, so that the trunk of its
+# tree reaches both ends equally
+place_group [ports clk] south [expr {([$die xMin] + [$die xMax]) / 2}] $spacing
+
+# Reset and test controls on the south edge, west of the ingress bus
 set west_of_ingress [expr {$channel - 70 * $spacing}]
-place_group [concat [ports clk] [ports rst_n] [ports scan_en] [ports test_mode]] south $west_of_ingress $spacing
+place_group [concat [ports rst_n] [ports scan_en] [ports test_mode]] south $west_of_ingress $spacing
 
 # Egress and AHB-Lite on the north edge, on either side of the centre column
 set history [macro_centre fakeram7_256x32]

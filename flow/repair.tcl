@@ -1,15 +1,22 @@
 # Repair and legalize
 source flow/libraries.tcl
 source flow/checks.tcl
+source flow/settings.tcl
+source flow/closure_settings.tcl
+source flow/ports.tcl
 read_db $::env(IN_DB)
 read_constraints constraints/pdec_func.sdc
 check_constraints
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R}
 
+# Buffer the data ports beside their pins
+puts "repair: [buffer_ports_at_pins $port_buffer_cell port_buffer] ports buffered"
+
 # Buffer long and heavily loaded nets
+# The margins keep room for the difference between placement estimates and extracted wires.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Legalize around the fixed macros and register sites
 detailed_placement

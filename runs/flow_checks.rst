@@ -69,3 +69,17 @@ On the database with B3 turned, the script exits 1:
 
 On the undamaged database it passes every item but the chain lengths, which the first placement record explains.
 Each check exited with status 1.
+
+Die outline
+-----------
+
+check_floorplan also holds the die to the width, height and area limits. On the placed database of the previous
+outline (242.73 x 82.35 um, core with a 1.08 um margin on every side) it exits 1:
+
+.. code-block:: text
+
+   check_floorplan: FAIL die_width_um 242.730 outside 247.04 to 247.06
+   check_floorplan: ok   die_height_um 82.350 within its limits
+   check_floorplan: ok   die_area_um2 19988.815 within its limits
+
+On the placed database of the 247.05 x 82.35 um strip all three pass (die_area_um2 20344.568).
