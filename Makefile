@@ -220,7 +220,7 @@ check-scan-flush: $(BUILD)/placed.v
 coverage:
 	$(SIGNOFF) --only coverage --out $(BUILD)/coverage
 
-ci: model-tests bench mutants coverage check-reset-x place constraints check-floorplan check-scan-flush early
+ci: model-tests bench mutants coverage check-reset-x place constraints check-floorplan check-scan-flush early check-sites-map
 
 # Whole sign-off from a clean build
 # Every check runs, each writing its exit status, and the target fails at the end if any of them failed. The
@@ -272,3 +272,19 @@ measure-cells: $(BUILD)/final.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Register-site mapping of a synthesized netlist
+# The stages that decide what the site script sees (rows, macros, taps and scan flops) run again in a folder of
+# their own, and the script maps and places the registers there without writing a database. SITES_NETLIST
+# names another netlist's database.
+SITES_NETLIST ?= $(BUILD)/1_synth.odb
+SITES_MAP := $(BUILD)/sites_map
+.PHONY: check-sites-map
+check-sites-map: $(SITES_NETLIST)
+	@rm -rf $(SITES_MAP)
+	@mkdir -p $(SITES_MAP)
+	input=$<; for stage in floorplan macros taps scan_swap; do \
+		IN_DB=$$input OUT_DB=$(SITES_MAP)/$$stage.odb $(OPENROAD) flow/$$stage.tcl -log $(SITES_MAP)/$$stage.log || exit 1; \
+		input=$(SITES_MAP)/$$stage.odb; \
+	done
+	IN_DB=$(SITES_MAP)/scan_swap.odb SITES_MAP_ONLY=1 $(OPENROAD) flow/sites.tcl -log $(SITES_MAP)/sites.log

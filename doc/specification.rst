@@ -716,6 +716,59 @@ the column's full height, after placement repair of commit 7608814.
      - 120
      - 41.2%
 
+Register sites
+--------------
+
+The site script maps each scripted register bit to its column and bit from the flop's instance name. A netlist
+that is flattened before its flops are named can give an output or metric register the name of a port that it
+drives unchanged, so the script also reads those port names. Every name form can carry the cell-type suffix
+that Yosys adds when it names a flop after its wire (``$_DFF_P_``). In the table, q is the lane group and n the
+bit of the named vector, with W = 8 LANES / 4 bits to a lane group's output word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Name in the netlist
+     - Column and bit
+   * - operand_a, operand_b
+     - ``u_core.g_group[q].u_group.operand_a_reg[n]``, ``operand_b_reg[n]``
+     - q, n
+   * - output
+     - ``u_core.g_group[q].u_group.output_reg[n]`` or ``output_word[n]``
+     - q, n
+   * - output
+     - ``u_core.output_word[n]``
+     - n / W, n mod W
+   * - output
+     - ``u_core.g_bank[i].write_data[n]`` or ``u_core.g_bank[i].u_bank.write_data[n]``
+     - i / 2, n mod W
+   * - output
+     - ``u_core.u_leaf_pair.llr_a[n]``, ``llr_b[n]``
+     - 0, n and 0, 8 + n
+   * - metric
+     - ``u_core.u_path_ctrl.metric_reg[n]``, ``u_sorter.metric[n]`` or ``u_traceback.metric[n]``
+     - n / 12, n mod 12
+   * - psum
+     - ``u_core.u_psum.g_column[q].psum_reg[n]``
+     - q, n (slice n / 4)
+
+The script stops with an error when a flop looks like a scripted register but matches no form, when an expected
+bit is missing, when two flops map to one bit or a flop to a bit without a site, and when a register finds no
+free site. At LANES = 32 it expects
+2,860 registers. scripts/check_register_sites.py reads the same forms after routing.
+
+To check a new netlist before you run the flow on it, give its synthesized database to the mapping target:
+
+.. code-block:: text
+
+   make check-sites-map SITES_NETLIST=path/to/1_synth.odb
+
+The target runs the floorplan, macro, tap and scan-swap stages again in build/flow/sites_map and then the site
+script with ``SITES_MAP_ONLY=1``, which maps and places every register and writes nothing. It takes about half a
+minute and ends with a line such as ``sites: 2860 registers, 2860 found, 2860 placed, 0 left over``. Without
+SITES_NETLIST it reads build/flow/1_synth.odb, and ``make ci`` runs it that way.
+
 Pins and power
 --------------
 

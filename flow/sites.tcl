@@ -3,37 +3,54 @@ read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set lanes_per_group [expr {$::env(LANES) / 4}]
 
-# Index the flops by register bit
-# Names are compared without the escapes that the database puts before brackets.
+# Strip the escapes that the database puts before brackets
 proc plain {name} {
   return [string map {\\ {}} $name]
 }
-set patterns {
-  operand_a  {^u_core\.g_group\[(\d)\]\.u_group\.operand_a_reg\[(\d+)\]$}
-  operand_b  {^u_core\.g_group\[(\d)\]\.u_group\.operand_b_reg\[(\d+)\]$}
-  output     {^u_core\.g_group\[(\d)\]\.u_group\.output_reg\[(\d+)\]$}
-  metric     {^u_core\.u_path_ctrl\.metric_reg\[(\d+)\]$}
-  psum       {^u_core\.u_psum\.g_column\[(\d)\]\.psum_reg\[(\d+)\]$}
+
+# Name rules
+# A netlist that is flattened before its flops are named can give a register the name of a port that it
+# drives unchanged (a lane group's output_reg becomes a bank's write_data), and Yosys can append the flop's
+# cell type ($_DFF_P_). Each rule therefore lists a name form with the column and bit that its two numbers
+# give, and any cell-type suffix is accepted.
+set word_bits [expr {8 * $lanes_per_group}]
+set rules {
+  operand_a {^u_core\.g_group\[(\d)\]\.u_group\.operand_a_reg\[(\d+)\]} {$a} {$b}
+  operand_b {^u_core\.g_group\[(\d)\]\.u_group\.operand_b_reg\[(\d+)\]} {$a} {$b}
+  output    {^u_core\.g_group\[(\d)\]\.u_group\.output_(?:reg|word)\[(\d+)\]} {$a} {$b}
+  output    {^u_core\.output_word\[(\d+)\]} {$a / $word_bits} {$a % $word_bits}
+  output    {^u_core\.g_bank\[(\d)\]\.(?:u_bank\.)?write_data\[(\d+)\]} {$a / 2} {$b % $word_bits}
+  output    {^u_core\.u_leaf_pair\.llr_a\[(\d+)\]} {0} {$a}
+  output    {^u_core\.u_leaf_pair\.llr_b\[(\d+)\]} {0} {8 + $a}
+  metric    {^u_core\.u_path_ctrl\.(?:metric_reg|u_sorter\.metric|u_traceback\.metric)\[(\d+)\]} {$a / 12} {$a % 12}
+  psum      {^u_core\.u_psum\.g_column\[(\d)\]\.psum_reg\[(\d+)\]} {$a} {$b}
 }
-set scripted {\.(operand_a_reg|operand_b_reg|output_reg|metric_reg|psum_reg)\[}
+set suffix {(?:\$[^.\[\]]*)?$}
+set scripted {\.(operand_a_reg|operand_b_reg|output_reg|output_word|metric_reg|psum_reg)\[}
+
+# Index the flops by register bit
+set unmatched {}
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
-  if {![regexp $scripted $name]} continue
   set matched 0
-  foreach {kind pattern} $patterns {
-    if {[regexp $pattern $name -> first second]} {
-      if {$kind eq "metric"} {
-        set second [expr {$first % 12}]
-        set first [expr {$first / 12}]
-      }
-      set flop($kind,$first,$second) $inst
-      set matched 1
+  foreach {kind pattern column_rule bit_rule} $rules {
+    if {![regexp $pattern$suffix $name -> a b]} continue
+    set key $kind,[expr $column_rule],[expr $bit_rule]
+    if {[info exists flop($key)]} {
+      error "sites: $name and [plain [$flop($key) getName]] both map to $key"
     }
+    set flop($key) $inst
+    set matched 1
+    break
   }
-  if {!$matched} {
-    error "sites: $name looks like a scripted register but matches no site rule"
+  if {!$matched && [regexp $scripted $name]} {
+    lappend unmatched $name
   }
 }
+if {[llength $unmatched]} {
+  error "sites: [llength $unmatched] flops look like scripted registers but match no site rule, first [lrange $unmatched 0 4]"
+}
+puts "sites: [array size flop] flops match a site rule"
 
 # Count the partial-sum slices of each column as the RTL lays them out
 # A stage s has ceil(2^s / LPG) chunks of min(2^s, LPG) bits, and chunk m belongs to column m mod 4.
@@ -52,37 +69,41 @@ proc column_slices {column lanes_per_group} {
   return $slices
 }
 
-# Stop on any expected register bit that the netlist lacks
+# Stop on any expected register bit that the netlist lacks, or a mapped flop without a site
 set expected 0
 set missing {}
 for {set q 0} {$q < 4} {incr q} {
-  set counts [list operand_a 64 operand_b 64 output [expr {8 * $lanes_per_group}] \
-    psum [expr {4 * [column_slices $q $lanes_per_group]}]]
+  set counts [list operand_a 64 operand_b 64 output $word_bits psum [expr {4 * [column_slices $q $lanes_per_group]}] \
+    metric 12]
   foreach {kind bits} $counts {
     for {set bit 0} {$bit < $bits} {incr bit} {
       incr expected
+      set site($kind,$q,$bit) 1
       if {![info exists flop($kind,$q,$bit)]} {
         lappend missing "$kind $q $bit"
       }
     }
   }
-  for {set bit 0} {$bit < 12} {incr bit} {
-    incr expected
-    if {![info exists flop(metric,$q,$bit)]} {
-      lappend missing "metric $q $bit"
-    }
+}
+set extra {}
+foreach key [lsort -dictionary [array names flop]] {
+  if {![info exists site($key)]} {
+    lappend extra [plain [$flop($key) getName]]
   }
 }
+set found [expr {$expected - [llength $missing]}]
+puts "sites: $found of $expected register bits found, [llength $missing] missing, [llength $extra] without a site"
 if {[llength $missing]} {
   error "sites: [llength $missing] register bits are missing from the netlist, first [lrange $missing 0 4]"
 }
-if {[array size flop] != $expected} {
-  error "sites: [array size flop] scripted flops for $expected sites"
+if {[llength $extra]} {
+  error "sites: [llength $extra] flops match a rule but have no site, first [lrange $extra 0 4]"
 }
-puts "sites: $expected register bits found"
 
 # Find the macros of each bank pair
+# Flops can carry a bank's name too (its write data), so only macros are looked at.
 foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
   if {[regexp {g_bank\[(\d+)\]} [plain [$inst getName]] -> index]} {
     set bank($index) $inst
   }
@@ -186,6 +207,25 @@ for {set q 0} {$q < 4} {incr q} {
     place_flop $flop(metric,$q,$bit) [expr {$west + $width / 4}] $above 1
   }
   puts "sites: column $q placed, $slices partial-sum slices"
+}
+
+# Stop on any register that is left unplaced
+set placed 0
+foreach key [array names flop] {
+  if {[$flop($key) isPlaced]} {
+    incr placed
+  }
+}
+set left [expr {$expected - $placed}]
+puts "sites: $expected registers, $found found, $placed placed, $left left over"
+if {$left} {
+  error "sites: $left registers are left unplaced"
+}
+
+# Stop here when only the mapping is checked
+if {[info exists ::env(SITES_MAP_ONLY)]} {
+  puts "sites: mapping checked, nothing written"
+  exit
 }
 
 # Record each site for the check after routing

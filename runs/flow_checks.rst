@@ -69,3 +69,34 @@ On the database with B3 turned, the script exits 1:
 
 On the undamaged database it passes every item but the chain lengths, which the first placement record explains.
 Each check exited with status 1.
+
+Register bit missing from the netlist
+-------------------------------------
+
+The register-site script stops when a bit that its name forms should find is missing. A copy of the synthesized
+database of the committed synthesis (LANES = 32), with ``u_core.u_psum.g_column[2].psum_reg[17]`` renamed to
+``psum_bit[17]``, was given to ``make check-sites-map SITES_NETLIST=...``:
+
+.. code-block:: text
+
+   sites: 2859 flops match a site rule
+   sites: 2859 of 2860 register bits found, 1 missing, 0 without a site
+   Error: sites.tcl, 98 sites: 1 register bits are missing from the netlist, first {psum 2 17}
+   make: *** [Makefile:287: check-sites-map] Error 1
+
+The make target exited with status 2. The same renamed register in a copy of the scan-swapped database stopped
+the script in the same way. The undamaged database passes with 2,860 found, 2,860 placed and none left over
+(register_site_mapping).
+
+Register without a free site
+----------------------------
+
+A copy of the scan-swapped database of the same synthesis, with every row that crosses x = 20 to 40 um removed
+(all of column 0), given to the site script with ``SITES_MAP_ONLY=1``:
+
+.. code-block:: text
+
+   sites: 2860 of 2860 register bits found, 0 missing, 0 without a site
+   Error: sites.tcl, 210 sites: no free site for u_core.g_group\[0\].u_group.operand_a_reg\[0\] near (11600, 27276)
+
+OpenROAD exited with status 1.

@@ -177,6 +177,16 @@ standard cells and macros of the netlist or the database.
      - 0
      - 0 (drc, routing pass)
      - 8,413 (cells)
+   * - LANES = 32, register-site mapping of the committed, area and flat netlists
+     - register_site_mapping
+     - register sites (mapping only), 2,860 of 2,860 found and placed in each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,658, 9,391 and 9,640
 
-The damaged databases that show the flow's stops and check_floorplan failing are described in flow_checks.
+The damaged databases that show the flow's stops, the register-site script's stops and check_floorplan failing
+are described in flow_checks.
 The four-state reset check, and its run on a damaged copy of the RTL, are in reset_x_check.

@@ -15,14 +15,25 @@ REPORTS = os.environ.get("REPORTS", "build/measure")
 TOLERANCE_UM = 2.0
 
 # Name rules of flow/sites.tcl
-SCRIPTED = re.compile(r"\.(operand_a_reg|operand_b_reg|output_reg|metric_reg|psum_reg)\[")
-KINDS = {
-    "operand_a": re.compile(r"^u_core\.g_group\[(\d)\]\.u_group\.operand_a_reg\[(\d+)\]$"),
-    "operand_b": re.compile(r"^u_core\.g_group\[(\d)\]\.u_group\.operand_b_reg\[(\d+)\]$"),
-    "output": re.compile(r"^u_core\.g_group\[(\d)\]\.u_group\.output_reg\[(\d+)\]$"),
-    "metric": re.compile(r"^u_core\.u_path_ctrl\.metric_reg\[(\d+)\]$"),
-    "psum": re.compile(r"^u_core\.u_psum\.g_column\[(\d)\]\.psum_reg\[(\d+)\]$"),
-}
+# Each rule gives the column and bit from the one or two numbers of its name form.
+if "LANES" not in os.environ:
+    sys.exit("check_register_sites: FAIL LANES is not set")
+WORD_BITS = 8 * int(os.environ["LANES"]) // 4
+SCRIPTED = re.compile(r"\.(operand_a_reg|operand_b_reg|output_reg|output_word|metric_reg|psum_reg)\[")
+SUFFIX = r"(?:\$[^.\[\]]*)?$"
+RULES = [
+    ("operand_a", r"^u_core\.g_group\[(\d)\]\.u_group\.operand_a_reg\[(\d+)\]", lambda a, b: (a, b)),
+    ("operand_b", r"^u_core\.g_group\[(\d)\]\.u_group\.operand_b_reg\[(\d+)\]", lambda a, b: (a, b)),
+    ("output", r"^u_core\.g_group\[(\d)\]\.u_group\.output_(?:reg|word)\[(\d+)\]", lambda a, b: (a, b)),
+    ("output", r"^u_core\.output_word\[(\d+)\]", lambda a, b: (a // WORD_BITS, a % WORD_BITS)),
+    ("output", r"^u_core\.g_bank\[(\d)\]\.(?:u_bank\.)?write_data\[(\d+)\]", lambda a, b: (a // 2, b % WORD_BITS)),
+    ("output", r"^u_core\.u_leaf_pair\.llr_a\[(\d+)\]", lambda a, b: (0, a)),
+    ("output", r"^u_core\.u_leaf_pair\.llr_b\[(\d+)\]", lambda a, b: (0, 8 + a)),
+    ("metric", r"^u_core\.u_path_ctrl\.(?:metric_reg|u_sorter\.metric|u_traceback\.metric)\[(\d+)\]",
+     lambda a, b: (a // 12, a % 12)),
+    ("psum", r"^u_core\.u_psum\.g_column\[(\d)\]\.psum_reg\[(\d+)\]", lambda a, b: (a, b)),
+]
+KINDS = [(kind, re.compile(pattern + SUFFIX), place) for kind, pattern, place in RULES]
 
 faults = []
 
@@ -38,14 +49,12 @@ def plain(name):
 
 def classify(name):
     """Return (kind, column, slice) of a scripted register, or None."""
-    for kind, pattern in KINDS.items():
+    for kind, pattern, place in KINDS:
         found = pattern.match(name)
         if not found:
             continue
-        if kind == "metric":
-            bit = int(found[1])
-            return kind, bit // 12, bit % 12
-        column, bit = int(found[1]), int(found[2])
+        numbers = [int(group) for group in found.groups()] + [0]
+        column, bit = place(numbers[0], numbers[1])
         # The four copies of a partial-sum bit form one slice
         return kind, column, bit // 4 if kind == "psum" else bit
     return None
@@ -102,10 +111,9 @@ scale = block.getDbUnitsPerMicron()
 registers = {}
 for inst in block.getInsts():
     name = plain(inst.getName())
-    if not SCRIPTED.search(name):
-        continue
     if classify(name) is None:
-        fail(f"{name} looks like a scripted register but matches no rule")
+        if SCRIPTED.search(name):
+            fail(f"{name} looks like a scripted register but matches no rule")
         continue
     registers[name] = inst
 print(f"check_register_sites: {len(registers)} scripted registers in the netlist")

@@ -81,7 +81,10 @@ platform ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilo
 
 It runs, four jobs at a time, the model's tests, `signoff run signoff/pdec.toml --only lock,design,bench`, the mutants, coverage, the
 four-state reset check, the flow through global placement with its own checks, the scan flush of the placed
-netlist, `signoff run --early` on the placed database, and the floorplan and scan check. `.ci/run` installs
+netlist, `signoff run --early` on the placed database, the floorplan and scan check, and the register-site
+mapping of the synthesized netlist (`make check-sites-map`, about half a minute). The mapping stops on any scripted
+register that it doesn't find or can't place, and the specification's Register sites section shows how to run it
+on another netlist (runs/register_site_mapping.rst). `.ci/run` installs
 pytest if missing and calls it. Run one job at a time, the command took 42 minutes in CI (commit 55c3f73):
 timing-driven global placement took 12 of them and the mutants 11. With four jobs the sign-off items run
 beside the flow; a clean clone of commit 6a4b2ec with an empty HOME passed in 30 minutes (1,805 s) while a
