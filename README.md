@@ -46,6 +46,7 @@ runs/signoff.csv. Commit 4cc6c2f changed only a comment in flow/eco_route.tcl af
 | SLVT share | at most 25% of cells | 22.8% of logic cells (20.2% of their area) | scripts/measure_cells.py on final.odb (clean build) | ea55eff |
 | Starting utilization | 50% | 49.9% (56.6% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, ea55eff |
 | Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb (clean build) | ea55eff |
+| Register-site mapping of new netlists | every scripted register mapped, none unplaced | 2,860 of 2,860 found and placed, none left over, in each of three netlists (committed, ABC area script, flattened with opt -full) | make check-sites-map (runs/register_site_mapping.rst) | b3091c2 |
 | Scan chains | at most about 400 flops, all flushed | 20 chains (52 hclk flops, 357 to 360 clk flops), flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v (clean build) | ea55eff |
 | Static IR drop | at most 3% per rail | 2.19% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record (clean build) | ea55eff |
 | Power | no target | 75.1 mW (sign-off's workload activity) | signoff run --record (clean build) | ea55eff |
