@@ -272,3 +272,21 @@ measure-cells: $(BUILD)/final.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Hand-off view checks
+# Both read the views that make views wrote from the final database, and rebuild nothing but those views.
+.PHONY: check-lef check-liberty pin-table
+check-lef: $(VIEWS)/pdec.lef $(BUILD)/final.gds
+	openroad -exit -no_splash -python scripts/check_lef.py --lef $(VIEWS)/pdec.lef --odb $(BUILD)/final.odb \
+		--gds $(BUILD)/final.gds
+
+check-liberty: $(VIEWS)/pdec.lef
+	@mkdir -p $(BUILD)/reports
+	status=0; for corner in SS TT FF; do \
+		openroad -threads 4 -exit -no_init -no_splash -python scripts/check_liberty.py --odb $(BUILD)/final.odb \
+			--views $(VIEWS) --corner $$corner --report $(BUILD)/reports/liberty_$$corner.tsv || status=1; \
+	done; exit $$status
+
+# Write the pin table of the abstract into the integration notes
+pin-table: $(VIEWS)/pdec.lef
+	python3 scripts/lef_pins.py $(VIEWS)/pdec.lef --doc doc/integration.rst

@@ -69,3 +69,77 @@ On the database with B3 turned, the script exits 1:
 
 On the undamaged database it passes every item but the chain lengths, which the first placement record explains.
 Each check exited with status 1.
+
+Hand-off view checks
+====================
+
+scripts/check_lef.py and scripts/check_liberty.py hold the views of ``make views`` to the final layout, and
+check_liberty also holds the resolved SDC of both modes to standing alone. The layout on the locked
+247.05 x 82.35 um die was not yet built, so both were tried on the clean build's complete layout on the
+previous die (242.73 x 82.35 um, commit ea55eff files), and on damaged copies of its views. Neither script was
+run through its make target, because the build folder holds no final database yet.
+
+check_lef
+---------
+
+On the clean build's abstract, database and GDS the script exits 1 on the die width alone, because that
+layout predates the locked die:
+
+.. code-block:: text
+
+   check_lef: ok   SIZE 242.730 BY 82.350 equals the die
+   check_lef: FAIL die_width_um 242.730 outside 247.04 to 247.06
+   check_lef: ok   die_height_um 82.350 within 82.34 to 82.36
+   check_lef: ok   326 signal pins match the layout's ports, on their edges and on M5
+   check_lef: ok   VSS: 11 pin shapes on M9, as in the layout
+   check_lef: ok   M3: obstructions cover every drawn shape (240.570 x 82.210 um of metal)
+   check_lef: FAIL (1 faults)
+
+A copy of the abstract with ``clk`` moved by one pin pitch (0.384 um) and the M3 obstruction deleted adds
+three faults:
+
+.. code-block:: text
+
+   check_lef: FAIL clk: abstract [('M5', (74352, 0, 74376, 192))], layout [('M5', (73968, 0, 73992, 192))]
+   check_lef: FAIL 1 of 326 signal pins differ from the layout or the plan
+   check_lef: FAIL M3: 886273 drawn areas outside the obstructions, within (1.080, 0.043) to (241.650, 82.253)
+   check_lef: FAIL (4 faults)
+
+A copy cut off after 1,500 lines stops at once:
+
+.. code-block:: text
+
+   check_lef: FAIL .../pdec_truncated.lef: PIN s_axis_tdata[14] is not closed
+
+The supply pins of the abstract are on M9 only. M8 carries the grid's straps and is not brought out, so the
+script accepts supply pins on M8, M9 or both, and compares them with the database's supply pins.
+
+check_liberty
+-------------
+
+On the clean build's views the script passes at SS, TT and FF. Of 918 figures per corner, setup and hold agree
+with the extracted layout within 0.1 ps. The model's clock-to-output lies late by 3.9 to 15.6 ps at SS, 2.7
+to 10.0 ps at TT and 2.0 to 7.0 ps at FF, never early, against the 20 ps allowed. No port figure passes through
+an SRAM macro.
+
+.. code-block:: text
+
+   check_liberty: ok   SS AHB-Lite clock to output: 68 figures, worst ahb_hrdata[8] rise model 306.6 ps, layout 291.4 ps; ...
+   check_liberty: no port figure passes through an SRAM macro, so none rests on the typical-only SRAM views
+   check_liberty: PASS (SS, 918 figures)
+
+The first comparison read each clock-to-output table at the SDC's 5 fF alone and found the model up to 25 ps
+early on ``ahb_hrdata[14]``, whose pin carries 14.8 fF of wire. A chip timer adds the model's pin capacitance to
+the load, so the script now reads the table there.
+
+A copy of the views with the SS setup time of ``s_axis_tdata[5]`` raised by 25 ps and a ``source`` line added
+to the functional SDC fails on both:
+
+.. code-block:: text
+
+   check_liberty: FAIL pdec_func_SS.sdc: command source
+   check_liberty: FAIL pdec_func_SS.sdc: file or variable in 'source /opt/signoff/sdc.tcl'
+   check_liberty: FAIL SS ingress setup: 260 figures, worst s_axis_tdata[5] rise model -28.5 ps, layout -53.5 ps; ...
+   check_liberty: FAIL (3 faults)
+
+Each check exited with status 1. The insertion arcs of ``clk`` and ``hclk`` in the models are not compared.

@@ -96,6 +96,11 @@ cell count. Each writes its exit status to build/flow/status, and the target fai
 failed. From an empty build folder it takes about 7.8 hours at eight threads, 6.2 of them in the two detailed
 routes (runs/clean_build.rst).
 
+`make check-lef` and `make check-liberty` hold the hand-off views to the final layout: the abstract's size,
+pins and obstructions, and each corner's Liberty setup, hold and clock-to-output against the extracted
+layout, with the resolved SDC of both modes standing alone (runs/flow_checks.rst). `make pin-table` writes
+the abstract's pin table into doc/integration.rst.
+
 ## Layout of the repository
 
 | Folder | Contents |
