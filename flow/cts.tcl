@@ -5,6 +5,9 @@ source flow/settings.tcl
 source flow/closure_settings.tcl
 source flow/clock_balance.tcl
 read_db $::env(IN_DB)
+
+# Keep a free site beside every cell that legalization moves
+set_placement_padding -global -left $place_padding -right $place_padding
 set block [ord::get_db_block]
 read_constraints constraints/pdec_func.sdc
 set_flow_rc

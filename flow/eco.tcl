@@ -30,6 +30,9 @@ set eco_hold_margin 10
 set unbudgeted_ports {rst_n hresetn scan_en test_mode}
 
 read_db $::env(IN_DB)
+
+# Keep a free site beside every cell that legalization moves
+set_placement_padding -global -left $place_padding -right $place_padding
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 set tag eco

@@ -4,6 +4,9 @@ source flow/checks.tcl
 source flow/settings.tcl
 source flow/closure_settings.tcl
 read_db $::env(IN_DB)
+
+# Keep a free site beside every cell that legalization moves
+set_placement_padding -global -left $place_padding -right $place_padding
 set ::clock_tree_built 1
 read_constraints constraints/pdec_func.sdc
 set_propagated_clock [all_clocks]

@@ -5,6 +5,9 @@ source flow/settings.tcl
 source flow/closure_settings.tcl
 source flow/ports.tcl
 read_db $::env(IN_DB)
+
+# Keep a free site beside every cell that legalization moves
+set_placement_padding -global -left $place_padding -right $place_padding
 read_constraints constraints/pdec_func.sdc
 check_constraints
 source $platform/setRC.tcl

@@ -131,8 +131,9 @@ foreach inst [$block getInsts] {
 # The flop is packed next to what its row already holds, moving in the given direction. A full row
 # passes it to the nearest rows above and below.
 proc place_flop {inst x y direction} {
-  global rows used row_height site_width row_base keep_out
+  global rows used row_height site_width row_base keep_out place_padding
   set width [[$inst getMaster] getWidth]
+  set gap [expr {$place_padding * $site_width}]
   set base [expr {$row_base + ($y - $row_base) / $row_height * $row_height}]
   foreach step {0 1 -1 2 -2 3 -3 4 -4} {
     set row_y [expr {$base + $step * $row_height}]
@@ -146,7 +147,7 @@ proc place_flop {inst x y direction} {
       while {$site_x >= $row_x0 && $site_x + $width <= $row_x1} {
         set free 1
         foreach taken [expr {[info exists used($row_y)] ? $used($row_y) : {}}] {
-          if {$site_x < [lindex $taken 1] && [lindex $taken 0] < $site_x + $width} {
+          if {$site_x - $gap < [lindex $taken 1] && [lindex $taken 0] < $site_x + $width + $gap} {
             set free 0
             break
           }
