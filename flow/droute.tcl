@@ -10,8 +10,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 if {![grt::have_routes]} {
   error "droute: the database holds no global routes"
 }
+# Keep each pass's markers for the marker map (scripts/drc_map.py)
 detailed_route \
   -output_drc $reports/droute_drc.rpt \
+  -drc_report_iter_step 1 \
   -droute_end_iter $droute_iterations \
   -verbose 1
 

@@ -1,19 +1,4 @@
-"""Map of the detailed router's violation markers
-
-Run with OpenROAD's Python:
-    DB=<routed or global-routed database> DRC=<router's DRC report> [OUT=<table>] \
-        openroad -exit -no_splash -python scripts/drc_map.py
-
-Bins every marker of the report by layer and by region of the floorplan, and prints a coarse map of the
-strip with the marker count of each 10 x 10 um bin. The regions are, in order of precedence:
-  psum columns     the partial-sum register stacks, the bounding box of each column's scripted psum registers
-  operand stacks   the operand and output register stacks beside the bank pins
-  bank pin edges   2 um in front of each macro's pin edge
-  centre           the centre column between the channel buffer and the history macro
-  power straps     within 0.2 um of an M5 or M6 supply strap, for markers on M4 to M7
-  elsewhere
-Exits non-zero if the report is missing, holds no marker, or has a line that it cannot read.
-"""
+"""Detailed-route marker map"""
 import collections
 import os
 import re
@@ -79,7 +64,11 @@ with open(DRC) as report:
 if not markers:
     stop(f"{DRC} holds no marker")
 
-# Regions
+# Bin regions, first match wins
+# The psum columns are the hulls of each column's scripted registers, the operand stacks the operand and output
+# registers, the bank pin edges 2 um in front of each macro's pin side, and the centre the column between the
+# channel buffer and the history macro. A marker on M4 to M7 within 0.2 um of an M5 or M6 supply strap counts
+# for the straps, whose area overlaps the other regions.
 regions = []
 psum = collections.defaultdict(list)
 stacks = []
@@ -185,8 +174,8 @@ named_area = 0.0
 for name, boxes in regions:
     named_area += area(boxes)
 for name in [r[0] for r in regions] + ["power straps", "elsewhere"]:
-    boxes = dict(regions).get(name)
-    size = area(boxes) if boxes else (core_area - named_area if name == "elsewhere" else 0.0)
+    boxes = straps if name == "power straps" else dict(regions).get(name)
+    size = area(boxes) if boxes else core_area - named_area
     density = f"{100 * by_region[name] / size:.1f}" if size > 0 else "-"
     counts = "\t".join(str(by_region_layer[(name, layer)]) for layer in sorted(by_layer))
     lines.append(f"{name}\t{by_region[name]}\t{size:.0f}\t{density}\t{counts}")
