@@ -1,4 +1,5 @@
 # Register sites
+source flow/settings.tcl
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set lanes_per_group [expr {$::env(LANES) / 4}]
