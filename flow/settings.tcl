@@ -21,7 +21,8 @@ set pin_spacing 0.384
 set supply_pin_layer M9
 
 # Placement
-# One free site beside every cell, the scripted registers included, gives the router room to reach the M1 pins.
+# A free site on each side of every cell, so two sites between neighbours, the scripted registers included,
+# gives the router room to reach the M1 pins.
 # Without it the first detailed routing pass left 2.5 times as many markers per area in the partial-sum stacks
 # as elsewhere, mostly M2 end-of-line keep-outs (runs/detailed_route_time.rst).
 set place_density 0.60

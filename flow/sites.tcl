@@ -134,7 +134,8 @@ foreach inst [$block getInsts] {
 proc place_flop {inst x y direction} {
   global rows used row_height site_width row_base keep_out place_padding
   set width [[$inst getMaster] getWidth]
-  set gap [expr {$place_padding * $site_width}]
+  # Keep the gap that two padded neighbours keep
+  set gap [expr {2 * $place_padding * $site_width}]
   set base [expr {$row_base + ($y - $row_base) / $row_height * $row_height}]
   foreach step {0 1 -1 2 -2 3 -3 4 -4} {
     set row_y [expr {$base + $step * $row_height}]
