@@ -52,8 +52,9 @@ proc is_clock_sink {iterm} {
 # Delay early subtrees of a clock's tree, top down
 # The target is the clock's latest sink. A subtree whose latest sink is at least STEP earlier gets a chain of
 # CELL in front of its driver, so that one chain serves all of its sinks. The chains are one cell short of the
-# room rather than one over it, and each pass measures the delay that the last pass's chains gave.
-proc balance_clock_latency {clock cell step passes} {
+# room rather than one over it, and each pass measures the delay that the last pass's chains gave. REFRESH
+# brings the parasitics up to date after a pass's changes, and TAG starts the names of the new cells and nets.
+proc balance_clock_latency {clock cell step passes refresh tag} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
@@ -162,13 +163,13 @@ proc balance_clock_latency {clock cell step passes} {
         incr x [$box xMin]
         incr y [$box yMin]
       }
-      set copy [odb::dbInst_create $block [$inst getMaster] clock_split_${clock}_${pass}_$split]
+      set copy [odb::dbInst_create $block [$inst getMaster] ${tag}_split_${clock}_${pass}_$split]
       if {$copy eq "NULL"} {
-        error "clock_balance: cannot create clock_split_${clock}_${pass}_$split"
+        error "clock_balance: cannot create ${tag}_split_${clock}_${pass}_$split"
       }
       $copy setLocation [expr {$x / [llength $early]}] [expr {$y / [llength $early]}]
       $copy setPlacementStatus PLACED
-      set leaf [odb::dbNet_create $block clock_split_net_${clock}_${pass}_$split]
+      set leaf [odb::dbNet_create $block ${tag}_split_net_${clock}_${pass}_$split]
       $leaf setSigType CLOCK
       [$copy findITerm A] connect [[$inst findITerm A] getNet]
       [$copy findITerm Y] connect $leaf
@@ -204,16 +205,16 @@ proc balance_clock_latency {clock cell step passes} {
         set box [$inst getBBox]
         set chain $feed
         for {set i 0} {$i < $count} {incr i} {
-          set buffer [odb::dbInst_create $block $master clock_delay_${clock}_${pass}_$added]
+          set buffer [odb::dbInst_create $block $master ${tag}_delay_${clock}_${pass}_$added]
           if {$buffer eq "NULL"} {
-            error "clock_balance: cannot create clock_delay_${clock}_${pass}_$added"
+            error "clock_balance: cannot create ${tag}_delay_${clock}_${pass}_$added"
           }
           if {$i == 0} {
             lappend chains $buffer $input $count
           }
           $buffer setLocation [expr {[$box xMin] - 600 * ($i + 1)}] [$box yMin]
           $buffer setPlacementStatus PLACED
-          set next [odb::dbNet_create $block clock_delay_net_${clock}_${pass}_$added]
+          set next [odb::dbNet_create $block ${tag}_delay_net_${clock}_${pass}_$added]
           $next setSigType CLOCK
           [$buffer findITerm A] connect $chain
           [$buffer findITerm Y] connect $next
@@ -237,7 +238,7 @@ proc balance_clock_latency {clock cell step passes} {
     }
     puts "clock_balance: $clock pass $pass inserted $inserted delay cells"
     if {$inserted == 0 && $split == 0} break
-    estimate_parasitics -placement
+    {*}$refresh
   }
   return $added
 }

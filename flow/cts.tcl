@@ -167,7 +167,9 @@ estimate_parasitics -placement
 # Balance the latencies that the SRAM buffers and the rebuffering changed (flow/clock_balance.tcl)
 report_clock_skew > $::env(REPORTS)/cts_skew_before_balance.rpt
 foreach clock {clk hclk} {
-  puts "cts: $clock [balance_clock_latency $clock $clock_delay_cell $clock_delay_step $clock_balance_passes] delay cells"
+  set added [balance_clock_latency $clock $clock_delay_cell $clock_delay_step $clock_balance_passes \
+    {estimate_parasitics -placement} cts_clock]
+  puts "cts: $clock $added delay cells"
 }
 detailed_placement
 estimate_parasitics -placement

@@ -29,10 +29,16 @@ yosys rename -wire -move-to-cell t:\$_*DFF*
 tee -q -o $::env(REPORTS_DIR)/synth_modules.txt stat
 
 # Flatten and name the flops that drive module ports
+# Flops are kept while the flattened design is optimized, because opt_merge would otherwise merge the equal
+# registers of different modules: it merged the four lane groups' operand_pick registers into one in lane group 3,
+# whose output then crossed the strip to the other three groups in the same cycle (-38.5 ps at global route).
+setattr -set keep 1 t:\$_*DFF*
 flatten
 opt -purge
 splitnets
 yosys rename -wire -move-to-cell t:\$_*DFF*
+setattr -unset keep t:\$_*DFF*
+opt_dff
 opt_clean -purge
 
 # Map flip-flops
