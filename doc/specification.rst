@@ -836,8 +836,14 @@ The trees are built after placement (flow/cts.tcl) in this order:
    latest sink by a chain in front of its driver, so that one chain serves the whole subtree. A leaf net whose
    sinks spread over more than a delay cell has its early sinks moved to a copy of its driver, which the next
    pass can delay on its own. Each pass measures the delay that the previous chains gave, and the next chains
-   fall short of their room rather than over it. The design target is the clock's latest sink, about 470 ps
-   from the port, and a skew of at most 35 ps on placement parasitics.
+   fall short of their room rather than over it. The design target is the clock's latest sink, about 440 to
+   470 ps from the port on placement parasitics, and a skew of at most 35 ps.
+
+Placement parasitics put every clock wire on M5, and the global routes spread the same tree over 77 ps. The
+same balancing run again on the global routes' parasitics, routing the changed nets after each pass, brought
+that spread to 34 ps at about 510 to 545 ps of insertion in a trial on an unpadded placement. The trial's next
+step, repair_design, then stopped with ``[ERROR EST-0104] inconsistent parasitics state``, so the global route
+stage does not balance yet.
 
 The SDC holds every pin of the clock trees to 60 ps of slew at every corner. The SDC is then read again, so that
 the port budgets follow the built tree, and setup and hold are repaired at both corners, with the shift-mode

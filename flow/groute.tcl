@@ -3,7 +3,6 @@ source flow/corners.tcl
 source flow/checks.tcl
 source flow/settings.tcl
 source flow/closure_settings.tcl
-source flow/clock_balance.tcl
 read_db $::env(IN_DB)
 
 # Keep a free site beside every cell that legalization moves
@@ -20,26 +19,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
-
-# Balance the clock latencies again on the global routes
-# The tree was balanced on placement estimates, which put every clock wire on M5. The routed tree spread from
-# 394 to 515 ps at SS where the estimate had 440 to 473 ps.
-estimate_parasitics -global_routing
-report_clock_skew > $reports/groute_skew_before_balance.rpt
-proc refresh_routes {} {
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
-global_route -start_incremental
-foreach clock {clk hclk} {
-  set added [balance_clock_latency $clock $clock_delay_cell $clock_delay_step $clock_balance_passes \
-    refresh_routes groute_clock]
-  puts "groute: $clock $added delay cells"
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_clock_balance.rpt
 
 # Repair with the global routes' parasitics
 estimate_parasitics -global_routing
