@@ -528,6 +528,17 @@ cycles at LANES = 32 (8 lanes per group).
 Stage vectors of 32 LLRs and fewer are held in each group's stage registers: 32 + 16 + 8 + 4 LLRs,
 480 flops per group and 1,920 in total. The stage-1 pair stays in the output registers.
 
+Channel-buffer reads
+--------------------
+
+Half h of the channel buffer holds words 64h to 64h + 63, and word 64h + w holds channel LLRs 8w to
+8w + 7 of its candidate with the frozen flags of leaves 8w to 8w + 7. Each of the two top-stage
+operations of a pass reads the N/8 words of the candidate once. The frozen flags are fetched a word at a
+time ahead of the leaves, in cycles that no top-stage beat uses, and every word is fetched once per pass.
+A pass therefore reads each word of its candidate exactly three times and reads no other word, and the
+channel buffer is not read between passes. The testbench counts the reads in the macro model and holds
+every stretch of traffic between two idle points without a decoder reset to these totals.
+
 SC pass
 -------
 
