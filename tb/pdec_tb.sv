@@ -152,12 +152,16 @@ module pdec_tb;
   endfunction
 
   task automatic end_run();
+    if (u_streams.idle())
+      u_streams.check_reads();
     if (u_streams.latency_count > 0)
       $display("FIGURE first_pass_latency_cycles %0d", u_streams.worst_latency);
     $display({"%s: %0d results checked, %0d on the schedule, %0d dropped by resets, %0d AHB accesses, ",
               "%0d ERROR (%0d required), %0d errors"},
              test_name, u_streams.results_checked, u_streams.schedules_checked, u_streams.results_dropped,
              u_ahb_checker.accesses, u_ahb_checker.error_responses, u_ahb_checker.forced_errors, error_count());
+    $display("%s: channel-buffer reads checked against %0d passes in %0d spans without a decoder reset", test_name,
+             u_streams.passes_checked, u_streams.read_spans_checked);
     if (u_streams.decoder_resets > 1)
       $display("%s: %0d decoder resets, %0d beats offered while the ports were closed, none taken", test_name,
                u_streams.decoder_resets, u_axis_checker.refused_beats);

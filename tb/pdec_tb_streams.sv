@@ -73,6 +73,14 @@ module pdec_tb_streams
   int latency_count;
   int schedules_checked;
 
+  // channel-buffer reads since the last idle point, against the passes that the results show
+  int unsigned reads_before [128];
+  int reads_wanted [64];
+  bit reads_unknown;
+  int span_passes;
+  int read_spans_checked;
+  longint passes_checked;
+
   // reset as the design sees it, synchronized or in test mode straight from the port
   logic sync_first;
   logic sync_second;
@@ -116,6 +124,14 @@ module pdec_tb_streams
     worst_latency = -1;
     latency_count = 0;
     schedules_checked = 0;
+    reads_unknown = 0;
+    span_passes = 0;
+    read_spans_checked = 0;
+    passes_checked = 0;
+    foreach (reads_before[i])
+      reads_before[i] = pdec_channel_reads::count[i];
+    foreach (reads_wanted[i])
+      reads_wanted[i] = 0;
     sync_first = 0;
     sync_second = 0;
     closed_before = 1;
@@ -191,13 +207,26 @@ module pdec_tb_streams
     return result;
   endfunction
 
-  // cycles from the last LLR beat to the last result beat under a ladder value
-  function automatic int record_latency(int record, logic [1:0] ladder);
+  // reruns that a ladder value starts, bit 0 list 2 and bit 1 list 4
+  function automatic logic [1:0] record_reruns(int record, logic [1:0] ladder);
     bit list_2_ran;
     bit list_4_ran;
     list_2_ran = record_class(record) != 0 && ladder[0];
     list_4_ran = record_class(record) != 0 && !(list_2_ran && record_class(record) == 1) && ladder[1];
-    return result_latency(record_n(record), record_k(record), list_2_ran, list_4_ran);
+    return {list_4_ran, list_2_ran};
+  endfunction
+
+  // cycles from the last LLR beat to the last result beat under a ladder value
+  function automatic int record_latency(int record, logic [1:0] ladder);
+    logic [1:0] reruns;
+    reruns = record_reruns(record, ladder);
+    return result_latency(record_n(record), record_k(record), reruns[0], reruns[1]);
+  endfunction
+
+  function automatic int record_passes(int record, logic [1:0] ladder);
+    if (record_malformed(record))
+      return 0;
+    return 1 + $countones(record_reruns(record, ladder));
   endfunction
 
   function automatic bit valid_record(int record);
@@ -316,6 +345,7 @@ module pdec_tb_streams
       $display("[%0.1f ns] decoder reset: %0d candidates in flight dropped, partial result of %0d beats dropped",
                $realtime, expected.size(), result_beats.size());
     results_dropped += expected.size();
+    reads_unknown = 1;
     expected.delete();
     result_beats.delete();
     tally = '0;
@@ -384,6 +414,55 @@ module pdec_tb_streams
       tally[COUNT_PASS_SC + header_list(header)]++;
   endfunction
 
+  // Channel-buffer reads
+
+  // Add three reads of each of the candidate's N/8 words for every pass that its result shows.
+  function automatic void add_passes(candidate_t candidate, int chosen);
+    int passes;
+    if (chosen < 0) begin
+      reads_unknown = 1;
+      return;
+    end
+    passes = record_passes(candidate.record, 2'(chosen));
+    for (int value = 0; value < 4; value++)
+      if (candidate.ladders[value] && result_equals(ladder_result(candidate.record, 2'(value)))
+          && record_passes(candidate.record, 2'(value)) != passes)
+        reads_unknown = 1;
+    if (record_malformed(candidate.record))
+      return;
+    for (int w = 0; w < (1 << record_n(candidate.record)) / 8; w++)
+      reads_wanted[w] += 3 * passes;
+    span_passes += passes;
+  endfunction
+
+  // Compare the reads of each word, both halves together, with the passes since the last idle point.
+  // A decoder reset or a result of uncertain ladder leaves the span unchecked.
+  function automatic void check_reads();
+    int seen;
+    int wrong;
+    wrong = 0;
+    if (!reads_unknown) begin
+      for (int w = 0; w < 64; w++) begin
+        seen = int'(pdec_channel_reads::count[w] - reads_before[w])
+               + int'(pdec_channel_reads::count[64 + w] - reads_before[64 + w]);
+        if (seen != reads_wanted[w]) begin
+          if (wrong < 4)
+            report_error($sformatf("channel-buffer word %0d of a half read %0d times, %0d passes read it %0d times",
+                                   w, seen, reads_wanted[w] / 3, reads_wanted[w]));
+          wrong++;
+        end
+      end
+      read_spans_checked++;
+      passes_checked += span_passes;
+    end
+    foreach (reads_before[i])
+      reads_before[i] = pdec_channel_reads::count[i];
+    foreach (reads_wanted[i])
+      reads_wanted[i] = 0;
+    span_passes = 0;
+    reads_unknown = 0;
+  endfunction
+
   function automatic void check_result();
     candidate_t candidate;
     logic [63:0] header;
@@ -423,6 +502,7 @@ module pdec_tb_streams
       results_either++;
 
     count_result(header);
+    add_passes(candidate, chosen);
     results_checked++;
     last_result_cycle = cycle;
     activity++;
@@ -555,6 +635,7 @@ module pdec_tb_streams
         return;
       end
     end
+    check_reads();
   endtask
 
 endmodule
