@@ -26,7 +26,7 @@ ROUTE_COMMON := flow/settings.tcl flow/closure_settings.tcl flow/checks.tcl flow
 export THREADS
 
 .PHONY: all synth floorplan place cts groute route eco final gds views early lockdesign bench mutants coverage model-tests \
-	check-reset-x check-floorplan check-scan-flush measure measure-clocks check-register-sites measure-cells constraints ci signoff \
+	check-reset-x prove-drain prove-drain-miter check-floorplan check-scan-flush measure measure-clocks check-register-sites measure-cells constraints ci signoff \
 	signoff-run signoff-views signoff-reset-x signoff-scan-flush clean FORCE
 
 all: gds
@@ -209,6 +209,14 @@ model-tests:
 
 check-reset-x:
 	scripts/check_reset_x.sh $(BUILD)/reset_x
+
+# Proofs for mutant 104, outside CI
+# The miter has not finished within 30 minutes, so prove-drain-miter fails on its time-out.
+prove-drain:
+	tests/formal/prove_drain.sh lemma $(BUILD)/formal/lemma
+
+prove-drain-miter:
+	PROOF_SECONDS=1800 tests/formal/prove_drain.sh miter $(BUILD)/formal/miter
 
 # Scan flush of the placed netlist
 $(BUILD)/placed.v: $(BUILD)/placed.odb

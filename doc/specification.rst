@@ -608,6 +608,12 @@ and 2,214 cycles at list 4 for K = 164. The traceback in path control adds K + 2
 pass takes 2,316 cycles and a list-4 pass 2,380 cycles from pass_start to the verdict. All four
 figures were measured in the core simulation.
 
+After the issue of the last leaf the scheduler drains for 8 cycles when that leaf is an information
+leaf of a list pass, and for 4 cycles otherwise, before it raises pass_end. The 8 cycles are the 4
+pipeline stages that carry the leaf to path control and the 4 sorter stages, so the sorter is busy in
+each of the four cycles before pass_end. The traceback starts only when the sorter is idle, at pass_end or
+later. tests/formal/prove_drain.sh proves the sorter part on the ladder, scheduler and path control.
+
 Sustained mix
 -------------
 
