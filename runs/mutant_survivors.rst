@@ -1,6 +1,13 @@
 Mutant survivors
 ================
 
+Every run of ``signoff run signoff/pdec.toml --only mutants`` on this RTL draws the same 150 mutants. Two
+rounds of testbench work answered the survivors. The second round caught three of the last six and proved the
+main step of the argument for a fourth. Three remain survivors in the tool's count.
+
+First round
+-----------
+
 ``signoff run signoff/pdec.toml --only mutants -j 4`` was run before and after the testbench changes of
 commit 56ec6a1. Both runs drew the same 150 mutants.
 
@@ -61,5 +68,122 @@ The six survivors left change no value or cycle at the ports. Each was run with 
      - A pass starts with two entries present and the queue refills faster than leaf pairs pop, so no pop
        exceeds the queue.
 
-These reasons come from reading the RTL and from the runs with the mutants on. None of them was proved
-formally.
+These reasons came from reading the RTL and from the runs with the mutants on. None of them was proved
+formally in this round.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Before (commit 42e1411)
+     - After (commit 29dec54)
+   * - all modules
+     - 26 of 30
+     - 29 caught, survivor 5
+     - 30 caught
+   * - control logic
+     - 14 of 20
+     - 15 caught, survivors 90, 91, 92, 99, 104
+     - 17 caught, survivors 91, 99, 104
+
+.. code-block:: text
+
+   before: PASS  mutants      2 of 2 items passed, 753 s
+           all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+           control  75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+   after:  PASS  mutants      2 of 2 items passed, 804 s
+           all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+           control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Both runs used ``-j 3``. The bench passed on the RTL of commit 29dec54
+(``signoff run signoff/pdec.toml --only lock,design,bench -j 3``), and ``scripts/check_reset_x.sh`` passed
+with the changed channel-buffer model.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 142 s
+   figures: bench_first_pass_latency_cycles=1052 bench_cycles_per_candidate=1371.2
+
+Channel-buffer reads
+~~~~~~~~~~~~~~~~~~~~
+
+Mutants 5, 90 and 92 add frozen-bit reads that fetch a word again or fetch one past the candidate. The data
+read is the same or unused, so no port sees them. The specification now states how often a pass reads the
+channel buffer (Decoder schedule, Channel-buffer reads): every word of the candidate exactly three times, no
+other word, and nothing between passes. The channel-buffer model counts its reads by word in the package
+``pdec_channel_reads``. The testbench adds three reads per word of the candidate for every pass that a result
+shows, and at every idle point compares the two halves together with the counts. A span that holds a decoder
+reset, or a result whose ladder value is uncertain, is not compared. On the RTL every run passes, for
+example:
+
+.. code-block:: text
+
+   list: channel-buffer reads checked against 220 passes in 8 spans without a decoder reset
+   corner: channel-buffer reads checked against 88 passes in 8 spans without a decoder reset
+   workload: channel-buffer reads checked against 105 passes in 3 spans without a decoder reset
+
+The two decoder-reset runs check no pass, because every span of theirs holds a reset. Each of the three
+mutants fails the malformed run, which the tool runs first:
+
+.. code-block:: text
+
+   5:  ERROR: [8749.5 ns] channel-buffer word 1 of a half read 76 times, 19 passes read it 57 times
+   90: ERROR: [8749.5 ns] channel-buffer word 1 of a half read 200 times, 19 passes read it 57 times
+   92: ERROR: [8749.5 ns] channel-buffer word 7 of a half read 62 times, 19 passes read it 57 times
+
+Drain length, mutant 104
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ends every list pass 4 cycles after its last leaf instead of 8, so pass_end comes 4 cycles early.
+The specification now states the drain and why it is 8 cycles (Decoder schedule, List passes).
+``tests/formal/prove_drain.sh lemma`` (``make prove-drain``) reads the ladder, the scheduler and path control,
+with every other input free except that a good descriptor has n from 6 to 9, as the ingress ensures. It
+proves that after the last information leaf of a list pass the sorter is busy in each of the four cycles
+before pass_end. Both engines prove it in about 30 s:
+
+.. code-block:: text
+
+   [lemma_lemma_induction] summary: successful proof by k-induction.
+   [lemma_lemma_induction] DONE (PASS, rc=0)
+   [lemma_lemma_pdr] summary: engine_0 (abc pdr) returned PASS
+
+With the fourth sorter stage taken out of the busy flag (``CHANGE`` set to line 206 of ``pdec_sorter.sv``)
+the proof fails, and the script exits 1:
+
+.. code-block:: text
+
+   engine_0.induction: ##   0:00:30  Temporal induction failed!
+   engine_0.induction: ##   0:00:30  Assert failed in pdec_drain_lemma: tests/formal/drain_lemma.sv:118.9-118.29
+   [lemma_lemma_induction] DONE (UNKNOWN, rc=4)
+   prove_drain: FAIL
+
+The rest of the argument is by reading. The early pass_end of the mutant only sets end_pending in path
+control and moves the ladder to its verdict state. The traceback waits for an idle sorter, which the lemma
+keeps busy until the original pass_end, so both designs start the traceback in the same cycle. The ladder
+leaves its verdict state only on result_valid, which stays low until the traceback ends, and its outputs are
+the same in both states. The frozen-bit prefetch and the issue logic are idle during the drain in both.
+
+``tests/formal/prove_drain.sh miter`` (``make prove-drain-miter``) tries the whole claim instead: the
+original scope against the mutant's, every output and history-macro pin compared. abc pdr reached frame 25
+without a verdict and was stopped at its 30-minute time-out, so this proof counts as failed. Mutant 104
+therefore stays a survivor.
+
+Left unkilled
+~~~~~~~~~~~~~
+
+Mutant 91 moves the partial-sum clear of a frozen leaf to the operations before it (see the first round).
+The cleared stages are not read before the leaf, and no macro pin sees the partial sums, so no test can
+catch it. A proof would need the partial-sum registers and the lanes that read them in one scope, which was
+not tried.
+
+Mutant 99 changes the kept-index queue only when a pop exceeds the entries held. The ingress accepts a mask
+only with exactly K zeros, so a pass has as many information leaves as the queue supplies, and the queue
+refills faster than leaf pairs pop. Nothing reaches that state, and nothing outside path control could see
+it. A proof would need the mask held in the channel buffer, which was not tried.
+
+Not run in this round: coverage, the gate-level simulations and the scan flush. The last two need the
+netlists of a flow build, and the scan flush also compiles the changed channel-buffer model.

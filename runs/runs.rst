@@ -177,6 +177,16 @@ standard cells and macros of the netlist or the database.
      - 0
      - 0 (drc, routing pass)
      - 8,413 (cells)
+   * - Mutants, testbench of commit 29dec54, bench and mutants only
+     - mutant_survivors
+     - mutants: 30 of 30 and 17 of 20 caught (29 and 15 before), survivors 91, 99 and 104
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The damaged databases that show the flow's stops and check_floorplan failing are described in flow_checks.
-The four-state reset check, and its run on a damaged copy of the RTL, are in reset_x_check.
+The four-state reset check, and its run on a damaged copy of the RTL, are in reset_x_check. The drain proofs
+for mutant 104, and the lemma's run on a damaged sorter, are in mutant_survivors.

@@ -49,7 +49,7 @@ runs/signoff.csv. Commit 4cc6c2f changed only a comment in flow/eco_route.tcl af
 | Scan chains | at most about 400 flops, all flushed | 20 chains (52 hclk flops, 357 to 360 clk flops), flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v (clean build) | ea55eff |
 | Static IR drop | at most 3% per rail | 2.19% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record (clean build) | ea55eff |
 | Power | no target | 75.1 mW (sign-off's workload activity) | signoff run --record (clean build) | ea55eff |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 15 of 20 caught | signoff --only mutants (runs/mutant_survivors.rst) | 56ec6a1 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught | signoff --only mutants (runs/mutant_survivors.rst) | 29dec54 |
 | Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff --only coverage | 56ec6a1 |
 
 Closed: in the clean build's whole run (`signoff run --record`, commit ea55eff files) 25 groups pass: lock,
@@ -73,7 +73,8 @@ LANES is 32. Sixteen lanes come nearer the cell estimate but miss the 1,300-cycl
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7
 platform ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout with its Python module
-($PYTHON_EXE) for the GDS and the pictures, Python 3.11 with pytest, and GNU make.
+($PYTHON_EXE) for the GDS and the pictures, Python 3.11 with pytest, and GNU make. The drain proofs outside CI
+(`make prove-drain`, `make prove-drain-miter`) need SymbiYosys with yosys-abc, yosys-smtbmc and Yices.
 
 ## Test command
 
@@ -104,7 +105,7 @@ routes (runs/clean_build.rst).
 | models/ | behavioural models of the three SRAM macros |
 | tb/ | self-checking top-level testbench |
 | model/ | Python reference model and TS 38.212 encoder |
-| tests/ | case generator, generated cases (tests/cases), model tests, four-state reset check |
+| tests/ | case generator, generated cases (tests/cases), model tests, four-state reset check, drain proofs (tests/formal) |
 | constraints/ | SDC of the func and shift modes |
 | flow/ | synthesis script and the Tcl stages of the flow |
 | scripts/ | own checks and measurements, GDS streaming, stage signatures and layout pictures |
