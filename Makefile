@@ -211,9 +211,10 @@ check-reset-x:
 	scripts/check_reset_x.sh $(BUILD)/reset_x
 
 # Proofs for mutant 104, outside CI
-# The miter has not finished within 30 minutes, so prove-drain-miter fails on its time-out.
+# The plain miter has not finished within 30 minutes, so prove-drain-miter fails on its time-out.
 prove-drain:
 	tests/formal/prove_drain.sh lemma $(BUILD)/formal/lemma
+	tests/formal/prove_drain.sh relation $(BUILD)/formal/relation
 
 prove-drain-miter:
 	PROOF_SECONDS=1800 tests/formal/prove_drain.sh miter $(BUILD)/formal/miter

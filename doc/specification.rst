@@ -612,7 +612,8 @@ After the issue of the last leaf the scheduler drains for 8 cycles when that lea
 leaf of a list pass, and for 4 cycles otherwise, before it raises pass_end. The 8 cycles are the 4
 pipeline stages that carry the leaf to path control and the 4 sorter stages, so the sorter is busy in
 each of the four cycles before pass_end. The traceback starts only when the sorter is idle, at pass_end or
-later. tests/formal/prove_drain.sh proves the sorter part on the ladder, scheduler and path control.
+later. tests/formal/prove_drain.sh proves the sorter part on the ladder, scheduler and path control, and
+that a drain of 4 cycles after an information leaf as well would change nothing at their outputs.
 
 Sustained mix
 -------------

@@ -5,9 +5,9 @@ cd "$(dirname "$0")/../.."
 
 mode=${1:-}
 case $mode in
-    lemma|miter) ;;
+    lemma|miter|relation) ;;
     *)
-        echo "usage: tests/formal/prove_drain.sh lemma|miter [BUILD_FOLDER]"
+        echo "usage: tests/formal/prove_drain.sh lemma|miter|relation [BUILD_FOLDER]"
         echo "prove_drain: FAIL (arguments)"
         exit 1
         ;;
@@ -22,9 +22,9 @@ for tool in yosys sby yosys-abc yosys-smtbmc yices-smt2; do
 done
 
 # Copy the RTL of the scope and apply the change, FILE:LINE:SED
-# The miter's default change is mutant 104 of the mutant run: every list pass drains 4 cycles instead of 8.
+# The default change of both miters is mutant 104 of the mutant run: every list pass drains 4 cycles instead of 8.
 mutant_104="rtl/pdec_walker.sv:152:s/(list_mode \&\& !frozen_now\[0\])/(list_mode \&\& !1'b1)/"
-if [ "$mode" = miter ]; then
+if [ "$mode" != lemma ]; then
     change=${CHANGE:-$mutant_104}
 else
     change=${CHANGE:-}
@@ -100,6 +100,47 @@ miter -equiv -flatten -make_assert gold gate miter
 hierarchy -top miter
 clk2fflogic
 setundef -zero -init
+write_rtlil $out/$mode.il
+YOSYS
+}
+
+# Build the miter with every register of the two copies compared, but the five that the change moves
+# The checker relates those five and gives the lemma's steps, so that k-induction closes.
+relation_script() {
+    for copy in gold gate; do
+        if [ $copy = gold ]; then read_scope rtl; else read_scope "$out/rtl"; fi
+        cat <<YOSYS
+expose -dff w:* w:*running %d w:*drain %d w:*drain_count %d w:*end_pending %d w:u_ladder.state %d
+expose w:clk w:*enable_latched
+rename pdec_end_of_pass $copy
+design -stash $copy
+YOSYS
+    done
+    cat <<YOSYS
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+miter -equiv -flatten -make_assert gold gate miter
+expose w:gold.clk w:gold.u_scheduler.u_walker.running w:gold.u_scheduler.u_walker.drain \
+    w:gold.u_scheduler.u_walker.drain_count w:gold.u_scheduler.u_walker.started w:gold.u_path_ctrl.end_pending \
+    w:gold.u_ladder.state w:gate.u_scheduler.u_walker.running w:gate.u_scheduler.u_walker.drain \
+    w:gate.u_scheduler.u_walker.drain_count w:gate.u_path_ctrl.end_pending w:gate.u_ladder.state \
+    w:gold.u_scheduler.u_walker.stages w:gold.pass_n w:gold.u_scheduler.u_walker.list_mode \
+    w:gold.u_path_ctrl.list_mode w:gold.u_path_ctrl.sorter_busy w:gold.u_scheduler.r_valid w:gold.u_scheduler.r_kind \
+    w:gold.u_scheduler.r_frozen w:gold.u_scheduler.x_valid w:gold.u_scheduler.x_kind w:gold.u_scheduler.x_frozen \
+    w:gold.u_scheduler.e_valid w:gold.u_scheduler.e_kind w:gold.u_scheduler.e_frozen w:gold.leaf_valid \
+    w:gold.leaf_frozen w:gold.u_path_ctrl.u_sorter.leaf_stage_valid w:gold.u_path_ctrl.u_sorter.leaf_stage_frozen \
+    w:gold.u_path_ctrl.u_sorter.child_stage_valid w:gold.u_path_ctrl.u_sorter.compare_stage_valid \
+    w:gold.u_path_ctrl.u_sorter.surv_valid_reg w:gold.u_path_ctrl.result_valid_reg \
+    w:gold.u_path_ctrl.u_traceback.choose_stage w:gold.u_path_ctrl.u_traceback.reading \
+    w:gold.u_path_ctrl.u_traceback.data_valid
+read_verilog -sv -formal tests/formal/drain_relation.sv
+hierarchy -top pdec_drain_relation
+proc
+flatten
+setundef -undriven -anyseq
+clk2fflogic
+setundef -zero -init
+opt_clean
 write_rtlil $out/$mode.il
 YOSYS
 }
