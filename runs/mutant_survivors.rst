@@ -2,8 +2,8 @@ Mutant survivors
 ================
 
 Every run of ``signoff run signoff/pdec.toml --only mutants`` on this RTL draws the same 150 mutants. Two
-rounds of testbench work answered the survivors. The second round caught three of the last six and proved the
-main step of the argument for a fourth. Three remain survivors in the tool's count.
+rounds of testbench work answered the survivors. The second round caught three of the last six and proved a
+fourth equivalent. Three remain survivors in the tool's count.
 
 First round
 -----------
@@ -139,20 +139,41 @@ Drain length, mutant 104
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant ends every list pass 4 cycles after its last leaf instead of 8, so pass_end comes 4 cycles early.
-The specification now states the drain and why it is 8 cycles (Decoder schedule, List passes).
-``tests/formal/prove_drain.sh lemma`` (``make prove-drain``) reads the ladder, the scheduler and path control,
-with every other input free except that a good descriptor has n from 6 to 9, as the ingress ensures. It
-proves that after the last information leaf of a list pass the sorter is busy in each of the four cycles
-before pass_end. Both engines prove it in about 30 s:
+The specification now states the drain and why it is 8 cycles (Decoder schedule, List passes). Only the ladder
+and path control read pass_end, so ``tests/formal/prove_drain.sh`` takes the ladder, the scheduler and path
+control as its scope (``tests/formal/pdec_end_of_pass.sv``). Every other input of the scope is free, except
+that a good descriptor has n from 6 to 9, as the ingress ensures. The history macro is cut out: its pins are
+outputs and its read data is a free input. The scope toggles its own clock, and the clock gates run on a
+behavioural model of the ASAP7 ICG (``tests/formal/icg_cell.sv``).
+
+``make prove-drain`` runs two proofs, both of which pass:
+
+- ``lemma``: on the original RTL alone, after the last information leaf of a list pass the sorter is busy in
+  each of the four cycles before pass_end. k-induction (smtbmc with Yices, depth 30) and abc pdr both prove
+  it in about 30 s.
+- ``relation``: the original scope against the scope with mutant 104, both started from zeros with reset in
+  the first cycle. Every output, every history-macro pin and every register of the two copies is asserted
+  equal in every cycle, except the walker's running, drain and drain count, path control's end_pending and
+  the ladder state. For these five the checker (``tests/formal/drain_relation.sv``) states how the mutant
+  runs 4 cycles ahead inside such a drain, with the lemma's steps. k-induction at depth 12 proves all of it
+  in 6.4 minutes.
 
 .. code-block:: text
 
    [lemma_lemma_induction] summary: successful proof by k-induction.
-   [lemma_lemma_induction] DONE (PASS, rc=0)
    [lemma_lemma_pdr] summary: engine_0 (abc pdr) returned PASS
+   [relation_relation_induction] engine_0.induction: ##   0:06:07  Status: passed
+   [relation_relation_induction] DONE (PASS, rc=0)
+   prove_drain: relation_induction says PASS 0 384
 
-With the fourth sorter stage taken out of the busy flag (``CHANGE`` set to line 206 of ``pdec_sorter.sv``)
-the proof fails, and the script exits 1:
+Because the scope's outputs and macro pins are equal for any inputs, and the rest of the design is the same,
+mutant 104 changes nothing at any port of the block from the same start. The range of n rests on the ingress
+check (Interfaces, Malformed candidates), which the proof does not cover. The tool still counts 104 as a
+survivor, since its own prover gives up after about a minute.
+
+Each proof was seen to fail on a bad input. With the fourth sorter stage taken out of the busy flag (line 206
+of ``pdec_sorter.sv``) the lemma fails, and with a list drain of 2 cycles in place of the mutant the relation
+fails on the checker's count of the changed drain, in the induction step:
 
 .. code-block:: text
 
@@ -161,16 +182,14 @@ the proof fails, and the script exits 1:
    [lemma_lemma_induction] DONE (UNKNOWN, rc=4)
    prove_drain: FAIL
 
-The rest of the argument is by reading. The early pass_end of the mutant only sets end_pending in path
-control and moves the ladder to its verdict state. The traceback waits for an idle sorter, which the lemma
-keeps busy until the original pass_end, so both designs start the traceback in the same cycle. The ladder
-leaves its verdict state only on result_valid, which stays low until the traceback ends, and its outputs are
-the same in both states. The frozen-bit prefetch and the issue logic are idle during the drain in both.
+   engine_0.induction: ##   0:02:54  Assert failed in pdec_drain_relation: tests/formal/drain_relation.sv:146.9-146.87
+   [relation_relation_induction] DONE (UNKNOWN, rc=4)
+   prove_drain: relation_induction says UNKNOWN 4 197
+   prove_drain: FAIL
 
-``tests/formal/prove_drain.sh miter`` (``make prove-drain-miter``) tries the whole claim instead: the
-original scope against the mutant's, every output and history-macro pin compared. abc pdr reached frame 25
-without a verdict and was stopped at its 30-minute time-out, so this proof counts as failed. Mutant 104
-therefore stays a survivor.
+``make prove-drain-miter`` tries the plain miter of the two scopes with abc pdr, with only the outputs and
+macro pins compared. It reached frame 25 without a verdict and was stopped at its 30-minute time-out, so it
+fails. It stays as a listed miss.
 
 Left unkilled
 ~~~~~~~~~~~~~
@@ -185,5 +204,7 @@ only with exactly K zeros, so a pass has as many information leaves as the queue
 refills faster than leaf pairs pop. Nothing reaches that state, and nothing outside path control could see
 it. A proof would need the mask held in the channel buffer, which was not tried.
 
-Not run in this round: coverage, the gate-level simulations and the scan flush. The last two need the
-netlists of a flow build, and the scan flush also compiles the changed channel-buffer model.
+Coverage was run on the testbench of commit 29dec54 (``signoff run signoff/pdec.toml --only coverage -j 3``)
+and stays at 1,008 of 1,008 lines and 410 of 410 branches. Not run in this round: the gate-level simulations
+and the scan flush, which need the netlists of a flow build. The scan flush compiles the changed
+channel-buffer model in Icarus, which was seen to read it only through the four-state reset check.

@@ -179,7 +179,8 @@ standard cells and macros of the netlist or the database.
      - 8,413 (cells)
    * - Mutants, testbench of commit 29dec54, bench and mutants only
      - mutant_survivors
-     - mutants: 30 of 30 and 17 of 20 caught (29 and 15 before), survivors 91, 99 and 104
+     - mutants: 30 of 30 and 17 of 20 caught (29 and 15 before), survivors 91, 99 and 104; 104 proved
+       equivalent by make prove-drain
      - n/a
      - n/a
      - n/a
@@ -189,4 +190,4 @@ standard cells and macros of the netlist or the database.
 
 The damaged databases that show the flow's stops and check_floorplan failing are described in flow_checks.
 The four-state reset check, and its run on a damaged copy of the RTL, are in reset_x_check. The drain proofs
-for mutant 104, and the lemma's run on a damaged sorter, are in mutant_survivors.
+for mutant 104, and their runs on damaged copies, are in mutant_survivors.
