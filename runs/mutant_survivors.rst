@@ -166,6 +166,8 @@ behavioural model of the ASAP7 ICG (``tests/formal/icg_cell.sv``).
    [relation_relation_induction] DONE (PASS, rc=0)
    prove_drain: relation_induction says PASS 0 384
 
+``make prove-drain`` was run again on the files of commit 2538cab and passed both proofs (relation in 380 s).
+
 Because the scope's outputs and macro pins are equal for any inputs, and the rest of the design is the same,
 mutant 104 changes nothing at any port of the block from the same start. The range of n rests on the ingress
 check (Interfaces, Malformed candidates), which the proof does not cover. The tool still counts 104 as a

@@ -49,7 +49,7 @@ runs/signoff.csv. Commit 4cc6c2f changed only a comment in flow/eco_route.tcl af
 | Scan chains | at most about 400 flops, all flushed | 20 chains (52 hclk flops, 357 to 360 clk flops), flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v (clean build) | ea55eff |
 | Static IR drop | at most 3% per rail | 2.19% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record (clean build) | ea55eff |
 | Power | no target | 75.1 mW (sign-off's workload activity) | signoff run --record (clean build) | ea55eff |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught | signoff --only mutants (runs/mutant_survivors.rst) | 29dec54 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught; survivor 104 proved equivalent, 91 and 99 open | signoff --only mutants, make prove-drain (runs/mutant_survivors.rst) | 29dec54, 2538cab |
 | Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff --only coverage | 56ec6a1 |
 
 Closed: in the clean build's whole run (`signoff run --record`, commit ea55eff files) 25 groups pass: lock,
