@@ -528,6 +528,17 @@ cycles at LANES = 32 (8 lanes per group).
 Stage vectors of 32 LLRs and fewer are held in each group's stage registers: 32 + 16 + 8 + 4 LLRs,
 480 flops per group and 1,920 in total. The stage-1 pair stays in the output registers.
 
+Channel-buffer reads
+--------------------
+
+Half h of the channel buffer holds words 64h to 64h + 63, and word 64h + w holds channel LLRs 8w to
+8w + 7 of its candidate with the frozen flags of leaves 8w to 8w + 7. Each of the two top-stage
+operations of a pass reads the N/8 words of the candidate once. The frozen flags are fetched a word at a
+time ahead of the leaves, in cycles that no top-stage beat uses, and every word is fetched once per pass.
+A pass therefore reads each word of its candidate exactly three times and reads no other word, and the
+channel buffer is not read between passes. The testbench counts the reads in the macro model and holds
+every stretch of traffic between two idle points without a decoder reset to these totals.
+
 SC pass
 -------
 
@@ -596,6 +607,13 @@ which gives, from pass_start to pass_end with the start and drain cycles, 2,150 
 and 2,214 cycles at list 4 for K = 164. The traceback in path control adds K + 2 cycles, so a list-2
 pass takes 2,316 cycles and a list-4 pass 2,380 cycles from pass_start to the verdict. All four
 figures were measured in the core simulation.
+
+After the issue of the last leaf the scheduler drains for 8 cycles when that leaf is an information
+leaf of a list pass, and for 4 cycles otherwise, before it raises pass_end. The 8 cycles are the 4
+pipeline stages that carry the leaf to path control and the 4 sorter stages, so the sorter is busy in
+each of the four cycles before pass_end. The traceback starts only when the sorter is idle, at pass_end or
+later. tests/formal/prove_drain.sh proves the sorter part on the ladder, scheduler and path control, and
+that a drain of 4 cycles after an information leaf as well would change nothing at their outputs.
 
 Sustained mix
 -------------

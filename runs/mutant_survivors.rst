@@ -1,6 +1,13 @@
 Mutant survivors
 ================
 
+Every run of ``signoff run signoff/pdec.toml --only mutants`` on this RTL draws the same 150 mutants. Two
+rounds of testbench work answered the survivors. The second round caught three of the last six and proved a
+fourth equivalent. Three remain survivors in the tool's count.
+
+First round
+-----------
+
 ``signoff run signoff/pdec.toml --only mutants -j 4`` was run before and after the testbench changes of
 commit 56ec6a1. Both runs drew the same 150 mutants.
 
@@ -61,5 +68,145 @@ The six survivors left change no value or cycle at the ports. Each was run with 
      - A pass starts with two entries present and the queue refills faster than leaf pairs pop, so no pop
        exceeds the queue.
 
-These reasons come from reading the RTL and from the runs with the mutants on. None of them was proved
-formally.
+These reasons came from reading the RTL and from the runs with the mutants on. None of them was proved
+formally in this round.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Before (commit 42e1411)
+     - After (commit 29dec54)
+   * - all modules
+     - 26 of 30
+     - 29 caught, survivor 5
+     - 30 caught
+   * - control logic
+     - 14 of 20
+     - 15 caught, survivors 90, 91, 92, 99, 104
+     - 17 caught, survivors 91, 99, 104
+
+.. code-block:: text
+
+   before: PASS  mutants      2 of 2 items passed, 753 s
+           all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+           control  75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+   after:  PASS  mutants      2 of 2 items passed, 804 s
+           all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+           control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Both runs used ``-j 3``. The bench passed on the RTL of commit 29dec54
+(``signoff run signoff/pdec.toml --only lock,design,bench -j 3``), and ``scripts/check_reset_x.sh`` passed
+with the changed channel-buffer model.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 142 s
+   figures: bench_first_pass_latency_cycles=1052 bench_cycles_per_candidate=1371.2
+
+Channel-buffer reads
+~~~~~~~~~~~~~~~~~~~~
+
+Mutants 5, 90 and 92 add frozen-bit reads that fetch a word again or fetch one past the candidate. The data
+read is the same or unused, so no port sees them. The specification now states how often a pass reads the
+channel buffer (Decoder schedule, Channel-buffer reads): every word of the candidate exactly three times, no
+other word, and nothing between passes. The channel-buffer model counts its reads by word in the package
+``pdec_channel_reads``. The testbench adds three reads per word of the candidate for every pass that a result
+shows, and at every idle point compares the two halves together with the counts. A span that holds a decoder
+reset, or a result whose ladder value is uncertain, is not compared. On the RTL every run passes, for
+example:
+
+.. code-block:: text
+
+   list: channel-buffer reads checked against 220 passes in 8 spans without a decoder reset
+   corner: channel-buffer reads checked against 88 passes in 8 spans without a decoder reset
+   workload: channel-buffer reads checked against 105 passes in 3 spans without a decoder reset
+
+The two decoder-reset runs check no pass, because every span of theirs holds a reset. Each of the three
+mutants fails the malformed run, which the tool runs first:
+
+.. code-block:: text
+
+   5:  ERROR: [8749.5 ns] channel-buffer word 1 of a half read 76 times, 19 passes read it 57 times
+   90: ERROR: [8749.5 ns] channel-buffer word 1 of a half read 200 times, 19 passes read it 57 times
+   92: ERROR: [8749.5 ns] channel-buffer word 7 of a half read 62 times, 19 passes read it 57 times
+
+Drain length, mutant 104
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ends every list pass 4 cycles after its last leaf instead of 8, so pass_end comes 4 cycles early.
+The specification now states the drain and why it is 8 cycles (Decoder schedule, List passes). Only the ladder
+and path control read pass_end, so ``tests/formal/prove_drain.sh`` takes the ladder, the scheduler and path
+control as its scope (``tests/formal/pdec_end_of_pass.sv``). Every other input of the scope is free, except
+that a good descriptor has n from 6 to 9, as the ingress ensures. The history macro is cut out: its pins are
+outputs and its read data is a free input. The scope toggles its own clock, and the clock gates run on a
+behavioural model of the ASAP7 ICG (``tests/formal/icg_cell.sv``).
+
+``make prove-drain`` runs two proofs, both of which pass:
+
+- ``lemma``: on the original RTL alone, after the last information leaf of a list pass the sorter is busy in
+  each of the four cycles before pass_end. k-induction (smtbmc with Yices, depth 30) and abc pdr both prove
+  it in about 30 s.
+- ``relation``: the original scope against the scope with mutant 104, both started from zeros with reset in
+  the first cycle. Every output, every history-macro pin and every register of the two copies is asserted
+  equal in every cycle, except the walker's running, drain and drain count, path control's end_pending and
+  the ladder state. For these five the checker (``tests/formal/drain_relation.sv``) states how the mutant
+  runs 4 cycles ahead inside such a drain, with the lemma's steps. k-induction at depth 12 proves all of it
+  in 6.4 minutes.
+
+.. code-block:: text
+
+   [lemma_lemma_induction] summary: successful proof by k-induction.
+   [lemma_lemma_pdr] summary: engine_0 (abc pdr) returned PASS
+   [relation_relation_induction] engine_0.induction: ##   0:06:07  Status: passed
+   [relation_relation_induction] DONE (PASS, rc=0)
+   prove_drain: relation_induction says PASS 0 384
+
+``make prove-drain`` was run again on the files of commit 2538cab and passed both proofs (relation in 380 s).
+
+Because the scope's outputs and macro pins are equal for any inputs, and the rest of the design is the same,
+mutant 104 changes nothing at any port of the block from the same start. The range of n rests on the ingress
+check (Interfaces, Malformed candidates), which the proof does not cover. The tool still counts 104 as a
+survivor, since its own prover gives up after about a minute.
+
+Each proof was seen to fail on a bad input. With the fourth sorter stage taken out of the busy flag (line 206
+of ``pdec_sorter.sv``) the lemma fails, and with a list drain of 2 cycles in place of the mutant the relation
+fails on the checker's count of the changed drain, in the induction step:
+
+.. code-block:: text
+
+   engine_0.induction: ##   0:00:30  Temporal induction failed!
+   engine_0.induction: ##   0:00:30  Assert failed in pdec_drain_lemma: tests/formal/drain_lemma.sv:118.9-118.29
+   [lemma_lemma_induction] DONE (UNKNOWN, rc=4)
+   prove_drain: FAIL
+
+   engine_0.induction: ##   0:02:54  Assert failed in pdec_drain_relation: tests/formal/drain_relation.sv:146.9-146.87
+   [relation_relation_induction] DONE (UNKNOWN, rc=4)
+   prove_drain: relation_induction says UNKNOWN 4 197
+   prove_drain: FAIL
+
+``make prove-drain-miter`` tries the plain miter of the two scopes with abc pdr, with only the outputs and
+macro pins compared. It reached frame 25 without a verdict and was stopped at its 30-minute time-out, so it
+fails. It stays as a listed miss.
+
+Left unkilled
+~~~~~~~~~~~~~
+
+Mutant 91 moves the partial-sum clear of a frozen leaf to the operations before it (see the first round).
+The cleared stages are not read before the leaf, and no macro pin sees the partial sums, so no test can
+catch it. A proof would need the partial-sum registers and the lanes that read them in one scope, which was
+not tried.
+
+Mutant 99 changes the kept-index queue only when a pop exceeds the entries held. The ingress accepts a mask
+only with exactly K zeros, so a pass has as many information leaves as the queue supplies, and the queue
+refills faster than leaf pairs pop. Nothing reaches that state, and nothing outside path control could see
+it. A proof would need the mask held in the channel buffer, which was not tried.
+
+Coverage was run on the testbench of commit 29dec54 (``signoff run signoff/pdec.toml --only coverage -j 3``)
+and stays at 1,008 of 1,008 lines and 410 of 410 branches. Not run in this round: the gate-level simulations
+and the scan flush, which need the netlists of a flow build. The scan flush compiles the changed
+channel-buffer model in Icarus, which was seen to read it only through the four-state reset check.

@@ -180,6 +180,11 @@ standard cells and macros of the netlist or the database.
    * - LANES = 32, register-site mapping of the committed, area and flat netlists
      - register_site_mapping
      - register sites (mapping only), 2,860 of 2,860 found and placed in each
+   * - Mutants, testbench of commit 29dec54, bench and mutants only
+     - mutant_survivors
+     - mutants: 30 of 30 and 17 of 20 caught (29 and 15 before), survivors 91, 99 and 104; 104 proved
+       equivalent by make prove-drain
+     - n/a
      - n/a
      - n/a
      - n/a
@@ -190,3 +195,7 @@ standard cells and macros of the netlist or the database.
 The damaged databases that show the flow's stops, the register-site script's stops and check_floorplan failing
 are described in flow_checks.
 The four-state reset check, and its run on a damaged copy of the RTL, are in reset_x_check.
+
+The damaged databases that show the flow's stops and check_floorplan failing are described in flow_checks.
+The four-state reset check, and its run on a damaged copy of the RTL, are in reset_x_check. The drain proofs
+for mutant 104, and their runs on damaged copies, are in mutant_survivors.
