@@ -97,3 +97,69 @@ The SRAM clock buffers are BUFx16f. The routed figures are in the record of the 
      - 27
      - not recorded
      - 5,065
+
+Sixth build: latency balancing
+------------------------------
+
+The clean build's routed tree (scripts/measure_clocks.tcl on its final layout, commit ea55eff files) spread clk
+from 328.0 to 502.8 ps at SS, 174.8 ps of skew, and its worst setup path lost 194 ps to it (launch at 502.8 ps
+on the sorter's surv_valid_reg, capture at 308.5 ps in partial-sum column 2). Tracing that launch clock showed
+why. The builder had balanced the gated and ungated branches with 37 delay buffers of its own, and then the
+steps after it changed them. The rebuffering of long clock wires put BUFx3 and BUFx4f SLVT cells on the sorter
+branch (wire9424, wire9425, max_length9426), which took it from 260 ps at its clock gate to 466 ps at its leaf.
+
+The clock pin now stands at the middle of the south edge, the builder keeps the same number of levels above
+every sink (``-balance_levels``), the rebuffering may use only LVT buffers of BUFx5 and up, and a balancing pass
+of the project's own (flow/clock_balance.tcl) runs after the SRAM clock buffers and the rebuffering. It reads the
+arrival of every sink and delays early subtrees top down with chains of BUFx2 in front of their drivers, and it
+moves the early sinks of a leaf that spreads over more than one delay cell onto a copy of the leaf's driver.
+Each pass measures the delay that the last pass's chains gave (19 to 37 ps a cell at SS).
+
+.. code-block:: text
+
+   clock_balance: clk pass 1, latency 313.3 to 447.7 ps, skew 134.4 ps
+   clock_balance: clk pass 1 inserted 163 delay cells
+   clock_balance: clk pass 2 inserted 138 delay cells
+   ...
+   clock_balance: clk pass 8, latency 405.6 to 436.7 ps, skew 31.2 ps
+   cts: clk 385 delay cells
+
+All figures below are at SS in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build and parasitics
+     - clk latency (ps)
+     - clk skew (ps)
+     - Delay cells
+     - Hold buffers at the clock tree
+   * - Clean build, previous outline, extracted final layout
+     - 328.0 to 502.8
+     - 174.8
+     - 37 (builder's own)
+     - 4,901
+   * - New outline, no padding, placement parasitics, before and after balancing
+     - 299.3 to 485.3, then 440.1 to 472.9
+     - 186.0, then 32.8
+     - 464
+     - 6,697 (15 ps margin)
+   * - Padded placement, placement parasitics
+     - 313.3 to 447.7, then 405.6 to 436.7
+     - 134.4, then 31.2
+     - 385
+     - 5,142 (10 ps margin)
+   * - Padded placement with the registers of each lane group kept apart, placement parasitics
+     - 319.0 to 474.4, then 426.3 to 459.2
+     - 155.4, then 32.9
+     - not recorded
+     - not recorded
+
+The balance holds on placement parasitics, which put every clock wire on M5, but not on the global routes: on
+the unpadded build the same tree read 437.6 to 514.9 ps (77.3 ps) with the global routes' parasitics, and on
+the padded build the worst setup path at global route lost 74 ps to skew (launch 439.4 ps, capture 365.3 ps).
+A trial that ran the balancing again on the global routes, routing the changed nets after each pass, brought
+the spread to 34.2 ps at 509 to 544 ps, and then ``repair_design`` stopped with
+``[ERROR EST-0104] inconsistent parasitics state``. A second trial runs the balancing after ``repair_design``
+instead; until one works, the global route stage does not balance, and the routed skew is not yet measured on
+the new outline. hclk spreads 2.4 ps on the padded build and needs no delay cells.
