@@ -860,8 +860,10 @@ The trees are built after placement (flow/cts.tcl) in this order:
 Placement parasitics put every clock wire on M5, and the global routes spread the same tree over 77 ps. The
 same balancing run again on the global routes' parasitics, routing the changed nets after each pass, brought
 that spread to 34 ps at about 510 to 545 ps of insertion in a trial on an unpadded placement. The trial's next
-step, repair_design, then stopped with ``[ERROR EST-0104] inconsistent parasitics state``, so the global route
-stage does not balance yet.
+step, repair_design, then stopped with ``[ERROR EST-0104] inconsistent parasitics state``. A second trial, which
+balanced after repair_design, stopped in its first incremental route with ``[ERROR GRT-0116] Global routing
+finished with congestion``. The global route stage therefore does not balance yet, and the tree that reaches
+detailed route is balanced on placement parasitics only.
 
 The SDC holds every pin of the clock trees to 60 ps of slew at every corner. The SDC is then read again, so that
 the port budgets follow the built tree, and setup and hold are repaired at both corners, with the shift-mode

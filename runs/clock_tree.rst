@@ -152,14 +152,15 @@ All figures below are at SS in the functional mode.
    * - Padded placement with the registers of each lane group kept apart, placement parasitics
      - 319.0 to 474.4, then 426.3 to 459.2
      - 155.4, then 32.9
-     - not recorded
-     - not recorded
+     - 439
+     - 5,225 (10 ps margin)
 
 The balance holds on placement parasitics, which put every clock wire on M5, but not on the global routes: on
 the unpadded build the same tree read 437.6 to 514.9 ps (77.3 ps) with the global routes' parasitics, and on
 the padded build the worst setup path at global route lost 74 ps to skew (launch 439.4 ps, capture 365.3 ps).
 A trial that ran the balancing again on the global routes, routing the changed nets after each pass, brought
 the spread to 34.2 ps at 509 to 544 ps, and then ``repair_design`` stopped with
-``[ERROR EST-0104] inconsistent parasitics state``. A second trial runs the balancing after ``repair_design``
-instead; until one works, the global route stage does not balance, and the routed skew is not yet measured on
-the new outline. hclk spreads 2.4 ps on the padded build and needs no delay cells.
+``[ERROR EST-0104] inconsistent parasitics state``. A second trial, which balanced after ``repair_design``,
+stopped in its first incremental route after 124 delay cells with ``[ERROR GRT-0116] Global routing finished
+with congestion``. The global route stage therefore does not balance, and the routed skew is not yet measured
+on the new outline. hclk spreads 2.4 ps on the padded build and needs no delay cells.

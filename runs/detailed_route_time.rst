@@ -40,3 +40,47 @@ The flow placed every cell abutted: the scripted registers were packed side by s
 placement nor legalization kept any space between cells. The placement now keeps one free site beside every
 cell (``place_padding`` in flow/settings.tcl): global placement pads each cell by a site on each side, every
 legalization keeps that padding, and the register-site script leaves a site between the registers that it packs.
+
+First pass with the padding
+---------------------------
+
+The padded build (new outline, commit 144c816 files: port buffers at placement, 10% slew margins, balanced
+clock tree on placement parasitics, merged lane-group registers not yet kept apart) reached global route at
++15.6 ps setup and +8.2 ps hold with no overflow (746,709 um of global routes, against 698,638 um unpadded).
+Its detailed route, at eight threads beside other jobs, gave:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 27533.
+   eolKeepOut   M2 9015   M3 1167   M4 972
+   Recheck      M2 2715   M3 1790
+   Short        M2 2544   M3 695    M4 540
+   [INFO DRT-0267] cpu time = 05:00:10, elapsed time = 00:38:47, memory = 18862.10 (MB), peak = 20547.91 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - First-pass markers
+     - First pass (min)
+     - M2 end-of-line keep-outs
+     - Peak memory (GB)
+   * - Clean build, previous outline, no padding
+     - 29,227
+     - 46
+     - 9,768
+     - 20.2
+   * - New outline, one free site on each side of every cell
+     - 27,533
+     - 39
+     - 9,015
+     - 20.5
+
+The padding cut the first pass by 6% in markers and 16% in time, far from the 10,000 aimed at, and the mix of
+markers is unchanged: the M2 end-of-line keep-outs are still a third of them. So the first pass's markers are
+not mainly a matter of cell spacing. The later passes, which took most of the clean build's time, were not
+reached in this session; the route was stopped when the session's work was recorded, so neither its total
+time nor its pass-1 map on the new outline is known. What is left to try, in order: the pass-1 map of the padded
+build, the via and pin-access settings of the router for the M1 pins (``-min_access_points``, the via-in-pin
+layers), and a lower density in the lane-group bands of the macro row, where the densest bins stay at 0.83 to
+0.86 of their area after padding (0.90 without).

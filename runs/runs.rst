@@ -180,6 +180,12 @@ standard cells and macros of the netlist or the database.
    * - LANES = 32, register-site mapping of the committed, area and flat netlists
      - register_site_mapping
      - register sites (mapping only), 2,860 of 2,860 found and placed in each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,658, 9,391 and 9,640
    * - Mutants, testbench of commit 29dec54, bench and mutants only
      - mutant_survivors
      - mutants: 30 of 30 and 17 of 20 caught (29 and 15 before), survivors 91, 99 and 104; 104 proved
@@ -190,7 +196,34 @@ standard cells and macros of the netlist or the database.
      - n/a
      - n/a
      - n/a
-     - 9,658, 9,391 and 9,640
+   * - New outline 247.05 x 82.35 um, ports buffered at placement, clock tree balanced on placement
+       parasitics, 25 ps setup and 15 ps hold margins (commit 48626e2 files)
+     - global_route_timing, clock_tree
+     - global route
+     - -38.5
+     - -2.65
+     - +12.6
+     - 0
+     - n/a
+     - 11,155
+   * - Same, one free site beside every cell, 10 ps hold margin (commit 144c816 files)
+     - global_route_timing, detailed_route_time
+     - global route; detailed route first pass 27,533 markers in 39 min, then stopped
+     - +15.6
+     - 0
+     - +8.2
+     - 0
+     - 27,533 (first pass)
+     - 10,987
+   * - Same, with registers of different modules kept apart in synthesis (commit 6abaf55 files)
+     - global_route_timing
+     - global route
+     - +10.1
+     - 0
+     - +5.9
+     - 0
+     - n/a
+     - 11,069
 
 The damaged databases that show the flow's stops, the register-site script's stops and check_floorplan failing
 are described in flow_checks.

@@ -18,21 +18,35 @@ keep. It is drawn by scripts/layout_picture.py from the placed database of commi
 
 ## Status
 
-The block is **not signed off**. RTL freeze is declared at commit 7608814, the last change to rtl/: from
-commit 3ff1c7f on, the outline is fixed at 240.570 x 80.190 um (50% starting utilization at 3:1) and an RTL
-change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/. The flow
-runs through clock tree, global route, detailed route, a post-route ECO on extracted parasitics (one round in
-the build, a second with `make ECO_ROUNDS=2`; flow/extract.tcl, flow/eco.tcl, flow/eco_route.tcl), fill, GDS
-and hand-off views.
+The block is **not signed off**, and no whole sign-off run exists yet on its locked outline. The limits now fix
+the die at the 3:1 strip of 247.05 x 82.35 um: the 240.570 x 80.190 um core of RTL freeze (commit 7608814) with
+margins of 1.08 um north and south and 3.24 um east and west (commit 42e1411). The last whole run, recorded in
+runs/signoff.csv, is of the previous die (242.73 x 82.35 um, core with a 1.08 um margin on every side) and of a
+clean build of commit ea55eff files. Its routed figures stand in the table below as the latest routed figures;
+against the new limits its die would fail the width goal.
 
-Figures of record come from a build of a clean clone only (runs/clean_build.rst): the working build that
-produced the first routed layout (commit 6209b6b run) had a synthesis netlist that the committed files do not
-give. The clean clone ran `make -j4 signoff` once, stage by stage, from an empty build folder to the whole
-sign-off run; the stages after detailed route used the files of commits f320ece (ECO) and ea55eff (final
-stage and checks), and every earlier stage's signature matched them. Its whole run is the one recorded in
-runs/signoff.csv. Commit 4cc6c2f changed only a comment in flow/eco_route.tcl after that run.
+The flow runs through clock tree, global route, detailed route, a post-route ECO on extracted parasitics (one
+round in the build, a second with `make ECO_ROUNDS=2`, none with `make ECO_ROUNDS=0`), fill, GDS and hand-off
+views. On the new outline three builds were taken to global route in this round of closure work
+(runs/global_route_timing.rst, runs/clock_tree.rst, runs/detailed_route_time.rst):
 
-| Target | Specification | Measured | Run | Commit |
+| Change | Stage | Effect measured | Commit |
+|---|---|---|---|
+| Ports buffered at placement repair (230 ports), dont_touch pin nets | placement | the ECO's port buffering is a guard | 48626e2 |
+| 10% slew and capacitance margins, shift-mode reset hold checks in every hold repair, 25 ps setup margin | placement, clock tree, global route | no slew or hold miss at global route | 48626e2, 144c816 |
+| Clock latency balancing after the tree (flow/clock_balance.tcl), clk pin at the middle of the south edge | clock tree | clk skew 134.4 to 31.2 ps on placement parasitics (385 delay cells); 74 ps again on global routes | 48626e2 |
+| One free site beside every cell and between scripted registers | placement | detailed route's first pass 27,533 markers in 39 min (29,227 in 46 min before) | 144c816 |
+| Registers of different modules kept apart in synthesis | synthesis | worst global-route path -38.5 ps (operand_pick across the strip) gone; +10.1 ps | 6abaf55 |
+
+The padded build's detailed route was stopped after its first pass, so the new outline has no routed layout,
+no extraction and no sign-off run yet.
+
+Figures of record come from a build of a clean clone only (runs/clean_build.rst). The clean clone of the
+previous outline ran `make -j4 signoff` once, stage by stage, from an empty build folder to the whole sign-off
+run; the stages after detailed route used the files of commits f320ece (ECO) and ea55eff (final stage and
+checks), and every earlier stage's signature matched them.
+
+| Target | Specification | Measured (previous outline unless said) | Run | Commit |
 |---|---|---|---|---|
 | Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | -33.0 ps, 272 of 14,554 endpoints, TNS -1.98 ns (extracted, after one ECO round) | signoff run --record (clean build) | ea55eff |
 | Hold, both corners and modes | met | -4.9 ps at FF in func and shift, 6 endpoints; met at SS and TT | signoff run --record (clean build) | ea55eff |
@@ -44,6 +58,7 @@ runs/signoff.csv. Commit 4cc6c2f changed only a comment in flow/eco_route.tcl af
 | Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals), clean build | ea55eff |
 | Cells | about 50,000 (estimate) | 57,376 at synthesis; 63,513 logic cells in the final layout (5,864 hold buffers, 833 clock buffers, 3,865 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb (clean build) | ea55eff |
 | SLVT share | at most 25% of cells | 22.8% of logic cells (20.2% of their area) | scripts/measure_cells.py on final.odb (clean build) | ea55eff |
+| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 (new outline) | scripts/check_floorplan.py on placed.odb (padded build) | 144c816 |
 | Starting utilization | 50% | 49.9% (56.6% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, ea55eff |
 | Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb (clean build) | ea55eff |
 | Register-site mapping of new netlists | every scripted register mapped, none unplaced | 2,860 of 2,860 found and placed, none left over, in each of three netlists (committed, ABC area script, flattened with opt -full) | make check-sites-map (runs/register_site_mapping.rst) | b3091c2 |
@@ -53,19 +68,29 @@ runs/signoff.csv. Commit 4cc6c2f changed only a comment in flow/eco_route.tcl af
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught; survivor 104 proved equivalent, 91 and 99 open | signoff --only mutants, make prove-drain (runs/mutant_survivors.rst) | 29dec54, 2538cab |
 | Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff --only coverage | 56ec6a1 |
 
-Closed: in the clean build's whole run (`signoff run --record`, commit ea55eff files) 25 groups pass: lock,
-design, bench, coverage, mutants, gatesim of the final netlist, size, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and
-goals. The own checks pass on the final layout: four-state reset, scan flush of all 20 chains, register sites
-and the cell count with its SLVT share.
+Closed on the previous outline: in the clean build's whole run (`signoff run --record`, commit ea55eff files)
+25 groups pass: lock (of the limits then locked), design, bench, coverage, mutants, gatesim of the final netlist,
+size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
+parasitics, sdc, constrained, exceptions and goals. The own checks pass on that layout: four-state reset, scan
+flush of all 20 chains, register sites and the cell count with its SLVT share. On the new outline,
+check_floorplan passes on the placed database of each build, die width, height and area included.
 
-Open, each in signoff/pending with its figure: setup (-33.0 ps) and hold (-4.9 ps at FF) in the slack group,
-68 slew misses in electrical, port skew 54.8 ps in clocks, and 3 clock pins over 60 ps in the own clock
-measurement. The layout has had one ECO round; its routing pass re-routes every net (2.7 hours), so the wires
-that its repair saw moved, and the second round (`make ECO_ROUNDS=2`) has not run (runs/post_route_eco.rst).
-The record group failed in that run only because the pending list still held a row for it, now removed; the
-run wrote runs/signoff.csv. Not applicable in the run: frozen, antenna (the kit has none), rebuilt, levels (one flat level, so nothing is
-timed flat across levels) and faults.
+Open, each in signoff/pending with its figure from the previous outline: setup (-33.0 ps) and hold (-4.9 ps at
+FF) in the slack group, 68 slew misses in electrical, port skew 54.8 ps in clocks, and 3 clock pins over 60 ps
+in the own clock measurement. Open on the new outline:
+
+- Detailed route time. The first pass still leaves 27,533 markers, a third of them M2 end-of-line keep-outs;
+  the later passes were not reached (runs/detailed_route_time.rst).
+- Clock skew on routed wires. The tree is balanced on placement parasitics only; balancing again at global
+  route stopped twice in trials, on EST-0104 and on GRT-0116 (runs/clock_tree.rst).
+- Setup from the sorter's surv_valid_reg, +10.1 ps at global route, which loses 74 ps to that skew
+  (runs/global_route_timing.rst).
+- The post-route ECO still re-routes every net (runs/post_route_eco.rst), and a clean build from an empty
+  folder to the whole sign-off run has not been timed on the new outline (7.8 hours on the previous one).
+- Mutants 91 and 99 survive without a test or proof (runs/mutant_survivors.rst).
+
+Not applicable in the previous outline's run: frozen, antenna (the kit has none), rebuilt, levels (one flat
+level, so nothing is timed flat across levels) and faults.
 
 LANES is 32. Sixteen lanes come nearer the cell estimate but miss the 1,300-cycle latency limit
 (runs/lanes_choice.rst).
