@@ -7,14 +7,19 @@ and the rerun ladder allows. Candidates arrive on a 128-bit AXI4-Stream, results
 and an AHB-Lite slave on the 400 MHz fabric clock sets the ladder and reads the counters. The block is one flat
 ASAP7 level (top module `pdec`) with ten SRAM macros, built for a 1.0 GHz decoder clock.
 
-![Routed layout](runs/routed_layout.png)
+![Placed layout of the new outline](runs/global_route_layout.png)
 
-The picture shows the signal metals M2 to M7 of the routed strip: final.gds of the clean build after the
-post-route ECO (commit ea55eff files), drawn by scripts/gds_picture.py. runs/placed_layout.png shows the placed strip (240.6 x 80.2 um core, north up): the ten macros in one row, the partial-sum
-slices stacked in four columns (green), the lane groups' operand, output and stage registers beside the bank
-pins (blue), path control (red), the scheduler (violet), ingress on the south edge (orange), egress (brown) and
-the fabric interface (pink) on the north edge. Grey cells are logic gates, whose names the flat netlist does not
-keep. It is drawn by scripts/layout_picture.py from the placed database of commit 7608814.
+The picture shows the 247.05 x 82.35 um strip at global route (build with registers kept apart, commit 6abaf55
+files), drawn by scripts/layout_picture.py from its database: the ten macros in one row (dark grey), the
+partial-sum slices stacked in four columns (green), the lane groups' operand, output and stage registers beside
+the bank pins (blue), path control (red), the scheduler (violet), ingress (orange), egress (brown) and the fabric
+interface (pink). Grey cells are logic gates and buffers. No layout of the new outline has been routed yet.
+
+![Routed layout of the previous outline](runs/routed_layout.png)
+
+The second picture shows the signal metals M2 to M7 of the routed strip of the previous outline: final.gds of
+the clean build after the post-route ECO (commit ea55eff files), drawn by scripts/gds_picture.py. runs/placed_layout.png shows the placed strip of the previous
+outline (commit 7608814) in the colours above.
 
 ## Status
 
