@@ -173,3 +173,43 @@ which the two detailed routes took 6.2. The target ended with exit status 2, as 
    measure-clocks 1
    check-register-sites 0
    measure-cells 0
+
+New outline, stages to the first detailed-route pass
+----------------------------------------------------
+
+The padded build of the 247.05 x 82.35 um strip (commit 144c816 files) ran at eight threads from a copied
+synthesis of the same RTL and synthesis script, beside other builds on the same machine, so its times are upper
+bounds. The build with registers kept apart (commit 6abaf55 files) ran its own synthesis: 4 min 8 s in Yosys
+and ABC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (s)
+     - Peak memory (MB)
+   * - 2_floorplan to 8_sites
+     - 71.6
+     - 868
+   * - 9_global_place
+     - 713.0
+     - 1,232
+   * - 10_scan_stitch
+     - 19.6
+     - 651
+   * - 11_repair
+     - 117.0
+     - 1,512
+   * - 12_cts (with eight passes of latency balancing)
+     - 1,152.2
+     - 2,412
+   * - 13_groute
+     - 791.6
+     - 3,590
+   * - 14_droute, first pass only (pin access, track assignment and pass 0)
+     - about 2,400
+     - 20,548
+
+Up to global route the stages took 48 minutes. The clock tree stage is 8 minutes longer than before because of
+the balancing passes. Detailed route was stopped after its first pass, so the time of a whole build on the new
+outline is not known; the previous outline's detailed route and ECO route took 6.2 of its 7.8 hours.
