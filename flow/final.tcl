@@ -35,8 +35,8 @@ if {$gap > 0.001} {
 
 # Give each port's net the port's name
 # A netlist names a port's net after the port, so a net that bears a port's name while the port sits on
-# another net shorts the two in the written Verilog. The ECO's port buffers (flow/eco.tcl) leave the port's
-# name on the inner net and put the port on a new one; the names are swapped here, the wires stay as routed.
+# another net shorts the two in the written Verilog. The port buffers of placement repair (flow/ports.tcl)
+# already keep the port's name on the pin side, so this is a guard; it swaps the names and keeps the wires.
 set renamed 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
