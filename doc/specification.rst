@@ -889,7 +889,8 @@ on the routed database, each in three sessions:
      the mean arrival to a leaf net of the same clock and gates within 20 um whose registers are clocked near
      the mean, or else clocks it through a chain of buffers (BUFx2, the last one of the leaf driver's size),
      shared by the port registers of one leaf;
-  3. (first round) gives each data port a BUFx4 of its own beside its pin;
+  3. (first round) gives a BUFx4 beside its pin to any data port that has lost the buffer of placement
+     repair, which normally finds none;
   4. repairs slew and capacitance, then setup with 10 ps of margin, then hold with 10 ps of margin, against
      the extracted parasitics;
   5. legalizes only the new and resized cells, with every other cell locked, clears the wires of every net
@@ -902,10 +903,11 @@ on the routed database, each in three sessions:
 
 For that reason the build runs the first round only; ``make ECO_ROUNDS=2`` adds the second.
 
-The port buffers of the first round put each port on a new net and leave the port's name on the inner net.
-A netlist names a port's net after the port, so the final stage (flow/final.tcl) swaps the two names before it
-writes the database and the netlist, and stops if any port is left on a net of another name; the wires stay
-as routed.
+Placement repair gives every data port a BUFx4 beside its pin (flow/ports.tcl) before it repairs the design,
+so the ports' loads and drives stay off the logic from the start. The net between the pin keeps the port's
+name, because a netlist names a port's net after the port, and it is marked dont_touch, so that no repair
+removes the buffer or puts a cell before it. The final stage (flow/final.tcl) still checks that every port sits
+on a net of its own name, swaps the names if not, and stops if any port is left on a net of another name.
 
 The second round repairs only if its own extraction finds a setup, hold, slew or capacitance miss left by the
 first, whose new nets had no extracted parasitics while it repaired; otherwise its database passes through
