@@ -904,7 +904,7 @@ on the routed database, each in three sessions:
 For that reason the build runs the first round only; ``make ECO_ROUNDS=2`` adds the second.
 
 Placement repair gives every data port a BUFx4 beside its pin (flow/ports.tcl) before it repairs the design,
-so the ports' loads and drives stay off the logic from the start. The net between the pin keeps the port's
+so the ports' loads and drives stay off the logic from the start. The net between the pin and the buffer keeps the port's
 name, because a netlist names a port's net after the port, and it is marked dont_touch, so that no repair
 removes the buffer or puts a cell before it. The final stage (flow/final.tcl) still checks that every port sits
 on a net of its own name, swaps the names if not, and stops if any port is left on a net of another name.
