@@ -119,9 +119,9 @@ register that it doesn't find or can't place, and the specification's Register s
 on another netlist (runs/register_site_mapping.rst). `.ci/run` installs
 pytest if missing and calls it. Run one job at a time, the command took 42 minutes in CI (commit 55c3f73):
 timing-driven global placement took 12 of them and the mutants 11. With four jobs the sign-off items run
-beside the flow; a clean clone of commit 6a4b2ec with an empty HOME passed in 30 minutes (1,805 s) while a
-detailed route ran on eight of the machine's fifteen cores. That is still over the 20 minutes aimed at: the
-flow's chain (synthesis, placement, its checks) is the critical path.
+beside the flow; a clean clone of commit 7cf94c0 with an empty HOME passed in 24 minutes (1,435 s) while a
+detailed route ran on eight of the machine's fifteen cores (30 minutes for commit 6a4b2ec). That is still over
+the 20 minutes aimed at: the flow's chain (synthesis, placement, its checks) is the critical path.
 
 `make -j4 signoff` builds the layout from a clean checkout to the routed, ECO-repaired and filled database
 and its GDS, and then runs side by side: `signoff run signoff/pdec.toml --record`, the hand-off views (LEF,
