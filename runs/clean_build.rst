@@ -211,5 +211,5 @@ and ABC.
      - 20,548
 
 Up to global route the stages took 48 minutes. The clock tree stage is 8 minutes longer than before because of
-the balancing passes. Detailed route was stopped after its first pass, so the time of a whole build on the new
+the balancing passes. Detailed route was stopped after its second pass (58 minutes), so the time of a whole build on the new
 outline is not known; the previous outline's detailed route and ECO route took 6.2 of its 7.8 hours.

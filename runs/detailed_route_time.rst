@@ -78,9 +78,47 @@ Its detailed route, at eight threads beside other jobs, gave:
 
 The padding cut the first pass by 6% in markers and 16% in time, far from the 10,000 aimed at, and the mix of
 markers is unchanged: the M2 end-of-line keep-outs are still a third of them. So the first pass's markers are
-not mainly a matter of cell spacing. The later passes, which took most of the clean build's time, were not
-reached in this session; the route was stopped when the session's work was recorded, so neither its total
-time nor its pass-1 map on the new outline is known. What is left to try, in order: the pass-1 map of the padded
-build, the via and pin-access settings of the router for the M1 pins (``-min_access_points``, the via-in-pin
-layers), and a lower density in the lane-group bands of the macro row, where the densest bins stay at 0.83 to
-0.86 of their area after padding (0.90 without).
+not mainly a matter of cell spacing. The second pass did better:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5367.
+   [INFO DRT-0267] cpu time = 07:31:37, elapsed time = 00:58:16, memory = 19377.63 (MB), peak = 22580.95 (MB)
+
+   region          markers  area_um2  per_100_um2  M2    M3   M4
+   psum column 0   211      551       38.3         100   75   25
+   psum column 1   191      456       41.9         104   59   24
+   psum column 2   263      456       57.7         134   95   28
+   psum column 3   162      456       35.5         86    59   13
+   operand stacks  97       280       34.7         25    47   14
+   bank pin edges  28       599       4.7          1     13   0
+   centre          643      2516      25.6         426   140  54
+   power straps    235      9045      2.6          0     0    207
+   elsewhere       3537     13978     25.3         2192  954  218
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Pass-1 markers
+     - Pass 1 (min)
+     - Partial-sum stacks (per 100 um2)
+     - Elsewhere (per 100 um2)
+   * - Clean build, previous outline, no padding
+     - 6,246
+     - 67
+     - 50 to 76
+     - 27.9
+   * - New outline, padded
+     - 5,367
+     - 58
+     - 36 to 58
+     - 25.3
+
+The partial-sum stacks lost a third of their marker density and are now 1.4 to 2.3 times the rest of the
+core rather than 1.8 to 2.7 times. The route was stopped after pass 1, when the session's work was recorded,
+so the later passes, the total time and the routed timing of the new outline are not known. What is left to
+try, in order: wider gaps inside the partial-sum stacks (each slice still packs four registers in one row),
+the router's pin-access settings for the M1 pins (``-min_access_points``, the via-in-pin layers), and a lower
+density in the lane-group bands of the macro row, where the densest bins stay at 0.83 to 0.86 of their area
+after padding (0.90 without).

@@ -208,12 +208,13 @@ standard cells and macros of the netlist or the database.
      - 11,155
    * - Same, one free site beside every cell, 10 ps hold margin (commit 144c816 files)
      - global_route_timing, detailed_route_time
-     - global route; detailed route first pass 27,533 markers in 39 min, then stopped
+     - global route; detailed route 27,533 and 5,367 markers after passes 0 and 1 (39 and 58 min), then
+       stopped
      - +15.6
      - 0
      - +8.2
      - 0
-     - 27,533 (first pass)
+     - 5,367 (pass 1)
      - 10,987
    * - Same, with registers of different modules kept apart in synthesis (commit 6abaf55 files)
      - global_route_timing

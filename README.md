@@ -40,10 +40,10 @@ views. On the new outline three builds were taken to global route in this round 
 | Ports buffered at placement repair (230 ports), dont_touch pin nets | placement | the ECO's port buffering is a guard | 48626e2 |
 | 10% slew and capacitance margins, shift-mode reset hold checks in every hold repair, 25 ps setup margin | placement, clock tree, global route | no slew or hold miss at global route | 48626e2, 144c816 |
 | Clock latency balancing after the tree (flow/clock_balance.tcl), clk pin at the middle of the south edge | clock tree | clk skew 134.4 to 31.2 ps on placement parasitics (385 delay cells); 74 ps again on global routes | 48626e2 |
-| One free site beside every cell and between scripted registers | placement | detailed route's first pass 27,533 markers in 39 min (29,227 in 46 min before) | 144c816 |
+| One free site beside every cell and between scripted registers | placement | detailed route's first pass 27,533 markers in 39 min (29,227 in 46 min before), second 5,367 in 58 min (6,246 in 67 min) | 144c816 |
 | Registers of different modules kept apart in synthesis | synthesis | worst global-route path -38.5 ps (operand_pick across the strip) gone; +10.1 ps | 6abaf55 |
 
-The padded build's detailed route was stopped after its first pass, so the new outline has no routed layout,
+The padded build's detailed route was stopped after its second pass, so the new outline has no routed layout,
 no extraction and no sign-off run yet.
 
 Figures of record come from a build of a clean clone only (runs/clean_build.rst). The clean clone of the
@@ -84,8 +84,8 @@ Open, each in signoff/pending with its figure from the previous outline: setup (
 FF) in the slack group, 68 slew misses in electrical, port skew 54.8 ps in clocks, and 3 clock pins over 60 ps
 in the own clock measurement. Open on the new outline:
 
-- Detailed route time. The first pass still leaves 27,533 markers, a third of them M2 end-of-line keep-outs;
-  the later passes were not reached (runs/detailed_route_time.rst).
+- Detailed route time. The first pass still leaves 27,533 markers, a third of them M2 end-of-line keep-outs,
+  and the second 5,367; the later passes were not reached (runs/detailed_route_time.rst).
 - Clock skew on routed wires. The tree is balanced on placement parasitics only; balancing again at global
   route stopped twice in trials, on EST-0104 and on GRT-0116 (runs/clock_tree.rst).
 - Setup from the sorter's surv_valid_reg, +10.1 ps at global route, which loses 74 ps to that skew
