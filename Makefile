@@ -25,7 +25,7 @@ COMMON := flow/settings.tcl flow/checks.tcl flow/libraries.tcl
 ROUTE_COMMON := flow/settings.tcl flow/closure_settings.tcl flow/checks.tcl flow/corners.tcl
 export THREADS
 
-.PHONY: all synth floorplan place cts groute route eco final gds views early lockdesign bench mutants coverage model-tests \
+.PHONY: all picture synth floorplan place cts groute route eco final gds views early lockdesign bench mutants coverage model-tests \
 	check-reset-x prove-drain prove-drain-miter check-floorplan check-scan-flush measure measure-clocks check-register-sites measure-cells constraints ci signoff \
 	signoff-run signoff-views signoff-reset-x signoff-scan-flush clean FORCE
 
@@ -109,7 +109,8 @@ $(BUILD)/14_droute.odb: $(BUILD)/13_groute.odb $(SIG)/14_droute.sig
 	$(call run_stage,14_droute,flow/droute.tcl)
 
 # Post-route ECO on extracted parasitics
-# Each round: extraction in a session of its own, repair and global route of the changed nets, detailed route.
+# Each round: extraction in a session of its own, a threshold-voltage swap that keeps every wire, repair and
+# global route of the changed nets, detailed route (skipped when no wire changed).
 # The detailed router routes every net again from the guides (about 3.3 hours here), so the build runs the
 # first round only. ECO_ROUNDS=2 adds the second round, which repairs and routes what the first left.
 # ECO_ROUNDS=0 takes the detailed route as it stands, to judge what routing alone gives.
@@ -126,10 +127,27 @@ INPUTS_15_extract := flow/extract.tcl flow/settings.tcl flow/corners.tcl
 $(BUILD)/15_eco.spef: $(BUILD)/14_droute.odb $(SIG)/15_extract.sig
 	$(call run_extract,15_extract)
 
+# The swap lists its changes in one session and applies them in a second (flow/eco_swap.tcl).
+define run_swap
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	for phase in list apply; do \
+		SWAP_PHASE=$$phase SWAPS=$(BUILD)/reports/$(1).txt IN_DB=$< OUT_DB=$@ REPORTS=$(BUILD)/reports \
+			/usr/bin/time -f "$(1)_$$phase: %e s, %M kB" -a -o $(BUILD)/logs/times.txt \
+			$(OPENROAD) flow/eco_swap.tcl -log $(BUILD)/logs/$(1)_$$phase.log || exit 1; \
+	done
+	@tail -2 $(BUILD)/logs/times.txt
+endef
+
+INPUTS_15_swap := flow/eco_swap.tcl $(ROUTE_COMMON) $(SDC)
+$(BUILD)/15_swap.odb: export ECO_ROUND := 1
+$(BUILD)/15_swap.odb: export IN_SPEF := $(BUILD)/15_eco.spef
+$(BUILD)/15_swap.odb: $(BUILD)/14_droute.odb $(BUILD)/15_eco.spef $(SIG)/15_swap.sig
+	$(call run_swap,15_swap)
+
 INPUTS_15_eco := flow/eco.tcl flow/ports.tcl $(ROUTE_COMMON) $(SDC)
 $(BUILD)/15_eco_groute.odb: export ECO_ROUND := 1
 $(BUILD)/15_eco_groute.odb: export IN_SPEF := $(BUILD)/15_eco.spef
-$(BUILD)/15_eco_groute.odb: $(BUILD)/14_droute.odb $(BUILD)/15_eco.spef $(SIG)/15_eco.sig
+$(BUILD)/15_eco_groute.odb: $(BUILD)/15_swap.odb $(BUILD)/15_eco.spef $(SIG)/15_eco.sig
 	$(call run_stage,15_eco,flow/eco.tcl)
 
 INPUTS_15_eco_route := flow/eco_route.tcl $(ROUTE_COMMON)
@@ -141,10 +159,16 @@ INPUTS_16_extract := $(INPUTS_15_extract)
 $(BUILD)/16_eco.spef: $(BUILD)/15_eco.odb $(SIG)/16_extract.sig
 	$(call run_extract,16_extract)
 
+INPUTS_16_swap := $(INPUTS_15_swap)
+$(BUILD)/16_swap.odb: export ECO_ROUND := 2
+$(BUILD)/16_swap.odb: export IN_SPEF := $(BUILD)/16_eco.spef
+$(BUILD)/16_swap.odb: $(BUILD)/15_eco.odb $(BUILD)/16_eco.spef $(SIG)/16_swap.sig
+	$(call run_swap,16_swap)
+
 INPUTS_16_eco := flow/eco.tcl flow/ports.tcl $(ROUTE_COMMON) $(SDC)
 $(BUILD)/16_eco_groute.odb: export ECO_ROUND := 2
 $(BUILD)/16_eco_groute.odb: export IN_SPEF := $(BUILD)/16_eco.spef
-$(BUILD)/16_eco_groute.odb: $(BUILD)/15_eco.odb $(BUILD)/16_eco.spef $(SIG)/16_eco.sig
+$(BUILD)/16_eco_groute.odb: $(BUILD)/16_swap.odb $(BUILD)/16_eco.spef $(SIG)/16_eco.sig
 	$(call run_stage,16_eco,flow/eco.tcl)
 
 INPUTS_16_eco_route := flow/eco_route.tcl $(ROUTE_COMMON)
@@ -279,6 +303,11 @@ check-register-sites: $(BUILD)/final.odb
 measure-cells: $(BUILD)/final.odb
 	@mkdir -p $(STATUS)
 	IN_DB=$< REPORTS=$(MEASURE) openroad -exit -no_splash -python scripts/measure_cells.py; rc=$$?; echo $$rc > $(STATUS)/$@; exit $$rc
+
+# Picture of the final layout: units and register columns in colour over faint routing
+picture: $(BUILD)/final.gds
+	$${PYTHON_EXE:?PYTHON_EXE must name the Python that has the klayout module} scripts/layout_picture.py \
+		$(BUILD)/final.def $(BUILD)/final_layout.png --gds $(BUILD)/final.gds --sites $(BUILD)/reports/register_sites.tsv
 
 clean:
 	rm -rf $(BUILD)

@@ -876,11 +876,17 @@ Timing repair before routing works on estimated wires. On the first routed layou
 setup 51 ps short at SS and 138 pins over the Liberty slew limit, where global-route parasitics had shown
 +8.5 ps and no slew miss; four clock-tree pins were over the 60 ps clock slew limit, four port registers were
 clocked more than 50 ps before the mean arrival, and 127 ports met logic directly. Up to two rounds therefore work
-on the routed database, each in three sessions:
+on the routed database, each in four steps:
 
 * extraction (flow/extract.tcl; stages 15_extract and 16_extract) with the platform's extraction rules and via
   resistances, as sign-off extracts, writing only the SPEF. Extraction rewrites every net's wire in its own
   order, and the detailed router reads such wires as broken, so no session that extracts writes a database;
+* threshold-voltage swap (flow/eco_swap.tcl; stages 15_swap and 16_swap), which swaps cells on setup paths to
+  a faster threshold voltage (LVT to SLVT) until setup has 10 ps of margin. The cells of one function and size
+  differ between thresholds only in their implant layers, so a swap keeps every wire, and the extraction stays
+  exact. The resizer's swaps make the global router drop the wires of the swapped cells' nets, so one session
+  lists the swaps and a second applies them with the database's own master swap, which keeps the wires (on the
+  previous outline's routed layout, 81 swaps took setup from -46.5 to -30.8 ps with every net still routed);
 * repair (flow/eco.tcl; stages 15_eco and 16_eco), which reads the SPEF at both corners and then:
 
   1. cuts each clock wire whose far loads exceed the clock slew limit with a buffer of the leaf's size halfway
@@ -891,15 +897,17 @@ on the routed database, each in three sessions:
      shared by the port registers of one leaf;
   3. (first round) gives a BUFx4 beside its pin to any data port that has lost the buffer of placement
      repair, which normally finds none;
-  4. repairs slew and capacitance, then setup with 10 ps of margin, then hold with 10 ps of margin, against
-     the extracted parasitics;
-  5. legalizes only the new and resized cells, with every other cell locked, clears the wires of every net
-     whose pins changed or moved, and routes those nets globally;
+  4. repairs slew and capacitance, then setup with 10 ps of margin, then hold, against the extracted
+     parasitics. Hold is repaired with 10 ps of margin once the round has changed a wire, since the new wires
+     will differ from the extraction, and otherwise only where it misses;
+  5. legalizes only the new and resized cells, with every other cell (a swapped one included) locked, clears
+     the wires of every net whose pins changed or moved, and routes those nets globally;
 
 * detailed route (flow/eco_route.tcl; stages 15_eco_route and 16_eco_route). The router assigns tracks and
   routes every net again from the guides, not only the cleared ones: on the clean build its first pass took
   as long as the first detailed route's, so a round's routing takes about as long as detailed route itself
-  (3.3 hours at eight threads).
+  (3.3 hours at eight threads). A round whose swaps met every check has cleared no wire, and the router is
+  not run.
 
 For that reason the build runs the first round only; ``make ECO_ROUNDS=2`` adds the second.
 

@@ -69,18 +69,48 @@ proc report_round {name} {
   return [list $setup $hold $misses]
 }
 
+# Master name without its threshold voltage
+# The LVT, SLVT and RVT cells of one function and size differ only in their implant layers, so a swap between
+# them keeps every pin and wire where it was.
+proc layout_name {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {} name
+  return $name
+}
+
 # Snapshot of every cell and connection, to find what the round changes
 proc snapshot {} {
   set cells {}
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set cells [$inst getName] [list [layout_name [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
   }
   foreach net [[ord::get_db_block] getNets] {
     set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
     dict set nets [$net getName] [lsort $pins]
   }
   return [list $cells $nets]
+}
+
+# Nets whose pins changed or moved since a snapshot
+proc touched_nets {start_cells start_nets} {
+  set block [ord::get_db_block]
+  lassign [snapshot] end_cells end_nets
+  set touched {}
+  dict for {name cell} $end_cells {
+    if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne $cell} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  dict for {name pins} $end_nets {
+    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  return $touched
 }
 
 # The clock network's pins, from the clock ports through buffers and gates
@@ -117,8 +147,6 @@ lassign [report_round ${tag}_round${::env(ECO_ROUND)}_start] setup hold misses
 # extracts again and repairs what the first left, if anything.
 set round $::env(ECO_ROUND)
 set round_name ${tag}_round$round
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 if {$round > 1 && $setup >= 0 && $hold >= 0 && $misses == 0} {
   puts "eco: round $round has nothing to repair"
   write_db $::env(OUT_DB)
@@ -126,6 +154,8 @@ if {$round > 1 && $setup >= 0 && $hold >= 0 && $misses == 0} {
   exit
 }
 lassign [snapshot] start_cells start_nets
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
 
 # Clock pins over the clock slew limit
@@ -339,7 +369,15 @@ if {$round == 1} {
 # Repair slew and capacitance, then setup, then hold at both corners
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+
+# Repair hold with a margin only when the round routes anyway
+# Wires that a round routes again differ from the extraction that it repaired against. A round that has
+# changed no wire so far keeps the extraction exact and repairs only a hold miss.
+if {[dict size [touched_nets $start_cells $start_nets]] > 0 || [sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+} else {
+  puts "eco: no wire changed and hold is met, no hold repair"
+}
 
 # Legalize only the new and resized cells
 lassign [snapshot] end_cells end_nets
@@ -348,7 +386,7 @@ set locked {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed]} continue
   set name [$inst getName]
-  if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] eq [layout_name [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } else {
@@ -363,22 +401,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Route again every net whose pins changed or moved
-lassign [snapshot] end_cells end_nets
-set touched {}
-dict for {name cell} $end_cells {
-  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne $cell} {
-    foreach iterm [[$block findInst $name] getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set touched [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
-dict for {name pins} $end_nets {
-  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
+set touched [touched_nets $start_cells $start_nets]
 set rewired 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
