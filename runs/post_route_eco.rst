@@ -218,3 +218,64 @@ exactly what sign-off had read on the same layout:
 So the round repairs setup to +9.1 ps against the extraction (10 ps asked) with 88 resizes and 8 clones, and
 hold with 46 buffers. Its detailed route (about 2.7 hours) did not run in this session, so these are the
 repair's own figures, not a routed result.
+
+Threshold-voltage swap without routing
+--------------------------------------
+
+Every round so far routed every net again because its repair resized and added cells. A swap between LVT and
+SLVT cells of one function and size needs no routing at all: the platform's LEF views of the two differ only in
+the implant layers (LVTN and LVTP against SLVTN and SLVTP), and the pins and routing obstructions are the same.
+Each round therefore swaps first (flow/eco_swap.tcl), and its repair then starts from the swapped layout with
+the same extraction.
+
+Two trials on the previous outline's clean detailed route (14_droute.odb and its extraction, commit ea55eff
+files) found how the swap must be made. The resizer's swap inside the repair session crashed when the global
+router had not been started (``grt::GlobalRouter::addDirtyNet`` in ``odb::dbInst::swapMaster``, signal 11);
+with the router started, the swap reached the right figures but left 171 nets without wires:
+
+.. code-block:: text
+
+   eco_swap: eco_round1_swap_start setup -46.5 ps (TNS -6560.7 ps), hold -80.9 ps
+   [INFO RSZ-0051] Resized 81 instances: 0 up, 0 up match, 0 down, 81 VT
+   eco_swap: eco_round1_swapped setup -30.8 ps (TNS -1718.1 ps), hold -80.9 ps
+   [WARNING ODB-0232] Net _000023_ is not routed.
+   ...                                   (171 nets)
+
+A session that swapped three cells with the database's own ``swapMaster`` and no resizer kept every wire, so
+the global router's dirty-net handling drops them. The swap is now listed in one session and applied with
+``swapMaster`` in a second, which reads the same setup figure back with every net routed:
+
+.. code-block:: text
+
+   eco_swap: 81 swaps listed in build/flow/reports/15_swap.txt
+   eco_swap: 81 cells swapped to another threshold voltage
+   eco_swap: eco_round1_swapped setup -30.8 ps (TNS -1718.1 ps), hold -80.9 ps
+   eco_swap: wrote build/flow/15_swap.odb
+
+The two sessions took 328 s and 161 s at four threads. On that layout the swaps alone do not close setup (the
+worst paths already run on SLVT cells), and hold, slew and the clock pins still need cells, so its round would
+still route. The repair after the swap ran on the swapped layout through its resizing (37 up, 29 VT, 3 clones)
+and 136 hold buffers, and then stopped in legalization on the old layout's missing cell padding
+(``DPL-0011 Padding check failed``), which the padded new outline has. The repair now locks swapped cells with
+their wires, and it repairs hold with its 10 ps margin only once it has changed a wire; a round with no other
+change repairs only a hold miss, so that a round which the swaps close runs no router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Previous outline, routed, extracted
+     - Setup at SS (ps)
+     - TNS (ps)
+     - Nets left unrouted
+   * - Detailed route
+     - -46.5
+     - -6,560.7
+     - 0
+   * - After 81 swaps in the repair session
+     - -30.8
+     - -1,718.1
+     - 171
+   * - After the same 81 swaps applied with swapMaster
+     - -30.8
+     - -1,718.1
+     - 0
