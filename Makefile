@@ -26,7 +26,7 @@ ROUTE_COMMON := flow/settings.tcl flow/closure_settings.tcl flow/checks.tcl flow
 export THREADS
 
 .PHONY: all synth floorplan place cts groute route eco final gds views early lockdesign bench mutants coverage model-tests \
-	check-reset-x prove-drain prove-drain-miter check-floorplan check-scan-flush measure measure-clocks check-register-sites measure-cells constraints ci signoff \
+	check-reset-x prove-drain prove-drain-miter prove-clear prove-queue check-monitors check-floorplan check-scan-flush measure measure-clocks check-register-sites measure-cells constraints ci signoff \
 	signoff-run signoff-views signoff-reset-x signoff-scan-flush clean FORCE
 
 all: gds
@@ -220,6 +220,18 @@ prove-drain:
 prove-drain-miter:
 	PROOF_SECONDS=1800 tests/formal/prove_drain.sh miter $(BUILD)/formal/miter
 
+# Proofs for mutants 91 and 99, and the bench runs with monitors inside the design
+# prove-queue takes under a minute and runs in CI. prove-clear takes about ten minutes and its lemma runs to a
+# 40-minute time-out, and check-monitors about four, so both run outside CI.
+prove-clear:
+	tests/formal/prove_survivor.sh clear $(BUILD)/formal/clear
+
+prove-queue:
+	tests/formal/prove_survivor.sh queue $(BUILD)/formal/queue
+
+check-monitors:
+	tests/monitors/check_monitors.sh $(BUILD)/monitors
+
 # Scan flush of the placed netlist
 $(BUILD)/placed.v: $(BUILD)/placed.odb
 	IN_DB=$< OUT_NETLIST=$@ $(OPENROAD) flow/write_netlist.tcl
@@ -230,7 +242,7 @@ check-scan-flush: $(BUILD)/placed.v
 coverage:
 	$(SIGNOFF) --only coverage --out $(BUILD)/coverage
 
-ci: model-tests bench mutants coverage check-reset-x place constraints check-floorplan check-scan-flush early check-sites-map
+ci: model-tests bench mutants prove-queue coverage check-reset-x place constraints check-floorplan check-scan-flush early check-sites-map
 
 # Whole sign-off from a clean build
 # Every check runs, each writing its exit status, and the target fails at the end if any of them failed. The
