@@ -14,7 +14,7 @@ for tool in verilator python3; do
 done
 
 # Copy the RTL and apply an optional change, FILE:LINE:SED
-# A change shows that the monitors catch a fault; the runs then fail.
+# A change shows that the monitors catch a fault, and the runs then fail.
 mkdir -p "$out/rtl"
 cp rtl/*.sv "$out/rtl/"
 if [ -n "${CHANGE:-}" ]; then
