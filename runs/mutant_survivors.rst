@@ -3,7 +3,8 @@ Mutant survivors
 
 Every run of ``signoff run signoff/pdec.toml --only mutants`` on this RTL draws the same 150 mutants. Two
 rounds of testbench work answered the survivors. The second round caught three of the last six and proved a
-fourth equivalent. Three remain survivors in the tool's count.
+fourth equivalent. The third round proved a fifth, 99, equivalent at the ports and took 91 as far as a lemma
+that is still undecided. Three remain survivors in the tool's count.
 
 First round
 -----------
@@ -210,3 +211,201 @@ Coverage was run on the testbench of commit 29dec54 (``signoff run signoff/pdec.
 and stays at 1,008 of 1,008 lines and 410 of 410 branches. Not run in this round: the gate-level simulations
 and the scan flush, which need the netlists of a flow build. The scan flush compiles the changed
 channel-buffer model in Icarus, which was seen to read it only through the four-state reset check.
+
+Third round
+-----------
+
+Mutants 91 and 99 change only state that the ports cannot see, so this round answers them with proofs that the
+ports are unchanged, split into a relation between the two copies and lemmas about the original design. The
+lemmas take a few facts from the ingress and the channel buffer as assumptions, and a second build of the bench
+checks those facts with monitors bound inside the design. The tool's bench may not reach inside the design, so
+the monitors run in a target of their own, and the tool still counts both mutants as survivors.
+
+``tests/formal/prove_survivor.sh`` builds every proof from a copy of the RTL with the mutant applied, as the
+tool applies it, and renames the changed module so that both copies stand in one model. The lemmas run on a pass
+scope (``tests/formal/pdec_pass_scope.sv``), the drain proof's ladder, scheduler and path control with the
+ladder's verdict and the survivors' parents and decisions taken as free inputs. Any value covers what path
+control gives, and the CRC, traceback and sorter data drop out of the model. Every k-induction uses smtbmc with
+Yices, and no proof covers a 64-bit sum.
+
+Kept-index queue, mutant 99
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant drops the ``occupied`` term from ``fill[0]``, so entry 0 is refilled when a pop takes more entries than
+the queue holds, and only then. ``make prove-queue`` runs three proofs, each by k-induction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Scope and assumptions
+     - What it shows
+     - Time
+   * - ``queue_relation``
+     - Original and changed kept-index engine from zeros, no pop beyond the entries held
+     - Every output and register of the two copies equal
+     - 18 s
+   * - ``queue_rate``
+     - Pass scope, reset on the first edge
+     - A pop exceeds the entries held only once the producer has given every index of the pass
+     - 10 s
+   * - ``queue_count``
+     - Pass scope, at most K information leaves a pass, the rate lemma
+     - No pop ever exceeds the entries held
+     - 5 s
+
+The rate lemma closes with the steps that the earlier reasoning used: SC leaf pairs stand an even leaf apart
+and never in adjacent pipeline stages, so pops never come in adjacent cycles, and once the walker has started,
+a producer with indices left holds two or more. The count lemma closes on the sum of indices held, picked,
+unread and popped, which stays K, and on the information leaves handed to path control, which are popped or in
+the sort pipeline. Together the three show that mutant 99 changes no port, from the same start, for inputs
+whose good descriptors have n from 6 to 9 and whose passes have at most K information leaves. The whole target
+takes 18 s and runs in CI.
+
+Partial-sum clear, mutant 91
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant inverts ``e_kind == KIND_LEAF`` in the third branch of the partial-sum update. Every stage, top-stage
+and bank operation whose coming leaf is flagged frozen then clears the stages that the leaf would clear, and
+frozen list leaves no longer update. The update only opens the column clock gates, and the next value of every
+partial-sum register is the same in both copies, so the two differ only in when a clear is loaded.
+``tests/formal/clear_tracker.sv`` follows this per stage: whether the copies may differ, and whether the changed
+copy holds zero. ``make prove-clear`` runs six proofs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Method
+     - What it shows
+     - Result
+   * - ``clear_schedule``
+     - k-induction, two schedulers
+     - Every output but the partial-sum update and every register equal, and the changed update equal to the
+       form that the lemma uses
+     - PASS, 3 s
+   * - ``clear_column0`` to ``clear_column3``
+     - k-induction, two partial-sum blocks with free inputs, one column each
+     - Every slice holds to its stage's state, the column's words agree wherever the stage read agrees, and the
+       word selects agree
+     - PASS, about 3.5 min each, 14 min in sequence
+   * - ``clear_lemma``
+     - abc pdr on the pass scope
+     - Every g step reads a stage on which the copies agree
+     - undecided, FAIL
+
+The lemma is the step that needs the frozen flags of a leaf to be fetched before the operations above it, and
+the sort of an information leaf to finish before the next leaf's first operation. PDR gave no verdict in 11
+minutes on the drain proof's scope, in 20 minutes on the pass scope with the sorter data (836 latches after
+reduction), and in 70 minutes on the final pass scope (370 latches), where it was stopped. A bounded check
+(abc bmc3) of the final scope found no counterexample in 189 proof steps, 94 clock cycles, which is less than
+an SC pass and its list rerun at N = 64, so it shows little. Mutant 91 therefore stays unproved. The
+monitors run the same tracker in every bench run and find no g step that reads a stage on which the copies
+differ. The relations assume scan_en low, and leave out the lane registers that a reset cycle loads,
+which the specification lists among the data paths that every use overwrites first (Reset structure).
+
+Monitors
+~~~~~~~~
+
+``tb/pdec_tb_monitors.sv`` binds three monitors into the design and ``make check-monitors``
+(``tests/monitors/check_monitors.sh``) builds the bench with them and runs all 12 runs of design.json. In path
+control one checks every pop against the entries held and the information leaves of each pass against its K,
+one in the scheduler runs the tracker of mutant 91, and one in the ladder checks n of every good descriptor.
+All 12 runs pass:
+
+.. code-block:: text
+
+   check_monitors: built in 150 s
+   check_monitors: ran 12 runs in 75 s
+   check_monitors: test=list: BENCH PASS, 0 monitor errors
+       monitor: code sizes, 90 descriptor cycles checked, 0 errors
+       monitor: partial sums, 49384 g steps checked, 56952 updates of the changed copy alone, 0 errors
+       monitor: kept-index queue, 16921 pops and 220 passes checked, 0 errors
+   check_monitors: PASS
+
+Over the 12 runs they check 52,834 pops, 902 passes and 167,762 g steps. The target takes 3 min 46 s at two jobs,
+so it runs outside CI. The Verilator model is compiled without optimisation, because the bench's own thread is one
+C++ function of about 390,000 lines, whose compile at -O1 was stopped after 20 minutes.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Every proof and monitor was run once on a changed design and failed:
+
+.. code-block:: text
+
+   clear_schedule, line 393 changed to a clear on e_frozen[1]:
+     [survivors_clear_schedule] summary: engine_0 (smtbmc yices) returned FAIL for induction
+     failed assertion ... at tests/formal/clear_schedule.sv:148.5-150.101
+   clear_column3, pdec_psum.sv line 62 clearing without the !leaf[s] term:
+     [survivors_clear_column3] summary: engine_0 (smtbmc yices) returned FAIL for induction
+     failed assertion ... at tests/formal/clear_partial_sums.sv:129.5-129.111
+   queue_relation, the mutant applied to all four entries:
+     [survivors_queue_relation] summary: engine_0 (smtbmc yices) returned FAIL for induction
+     failed assertion ... at tests/formal/queue_relation.sv:75.5-75.85
+   queue_rate, a producer that picks every other cycle (pdec_kept_index.sv line 151):
+     [survivors_queue_rate] summary: engine_0 (smtbmc yices) returned FAIL for induction
+     failed assertion ... at tests/formal/queue_rate_lemma.sv:67.7-67.64
+   queue_count, a producer that gives K - 1 indices (line 160):
+     [survivors_queue_count] summary: engine_0 (smtbmc yices) returned FAIL for basecase
+     failed assertion ... at tests/formal/queue_count_lemma.sv:94.7-94.81 step 5
+   check-monitors, a producer that gives K - 1 indices (CHANGE on pdec_kept_index.sv line 160):
+     check_monitors: test=sc_sweep: BENCH FAIL, 45 monitor errors
+     MONITOR ERROR: [182.5 ns] pdec_tb.dut.u_core.u_path_ctrl.u_queue_monitor pops 2 kept indices while holding 0001
+   check-monitors, line 393 of pdec_scheduler.sv changed to a clear on e_frozen[1]:
+     check_monitors: test=sc_sweep: BENCH FAIL, 162 monitor errors
+     MONITOR ERROR: [857.5 ns] pdec_tb.dut.u_core.u_scheduler.u_clear_monitor: a g step reads stage 0, which the
+       changed update leaves different
+   clear_lemma, line 390 of pdec_scheduler.sv changed so that SC leaf pairs no longer update:
+     [survivors_clear_lemma] summary: engine_0 (abc pdr) returned FAIL
+     failed assertion ... at tests/formal/clear_lemma.sv:75.7-75.63 step 71
+
+Tool results
+~~~~~~~~~~~~
+
+.. code-block:: text
+
+   before (commit 6a9d2da): PASS  mutants      2 of 2 items passed, 533 s
+           all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+           control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   after  (this round):     PASS  mutants      2 of 2 items passed, 691 s
+           all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+           control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+           note: survivor 91 (control): rtl/pdec_scheduler.sv:393: 'e_kind == KIND_LEAF' inverted
+           note: survivor 99 (control): rtl/pdec_kept_index.sv:214: 'occupied[3'(i) + {1'b0, pop}]' stuck at 1
+
+   PASS  design       14 of 14 items passed, 13 s
+   PASS  bench        16 of 16 items passed, 208 s
+   figures: bench_first_pass_latency_cycles=1052 bench_cycles_per_candidate=1371.2
+
+The mutant runs used ``-j 4`` before and ``-j 3`` after, and the bench ``-j 2``. The tool's bench is unchanged, so
+its count is too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - After
+   * - 91
+     - Survivor, reason argued from the RTL
+     - Survivor. Schedule and partial-sum relations proved, the read lemma undecided (fail), its property held in
+       all 12 bench runs
+   * - 99
+     - Survivor, reason argued from the RTL
+     - Survivor in the tool's count, proved to change no port for inputs that the ingress passes, with the
+       assumptions held in all 12 bench runs
+   * - Tool count
+     - control 17 of 20, all 30 of 30
+     - control 17 of 20, all 30 of 30
+
+Failed or not run
+~~~~~~~~~~~~~~~~~
+
+- ``clear_lemma`` gave no verdict, so mutant 91 is not proved. ``make prove-clear`` fails on it.
+- ``make prove-clear`` was not run in one piece. Its tasks ran through the same script one group at a time: the
+  schedule, the four columns in sequence, and the lemma with a 90-minute limit, stopped after 70 minutes.
+- The first monitor run failed in the malformed and ahb runs (562 errors): the count compared a finished pass
+  with the K of the candidate that the ladder had already taken. The monitor now takes K when the pass starts.
+- The assumptions on the ingress (n and K information leaves a pass) are checked in simulation only.
+- Not run: coverage, the gate-level simulations, the scan flush and ``make prove-drain``, since no RTL changed.
