@@ -122,3 +122,64 @@ try, in order: wider gaps inside the partial-sum stacks (each slice still packs 
 the router's pin-access settings for the M1 pins (``-min_access_points``, the via-in-pin layers), and a lower
 density in the lane-group bands of the macro row, where the densest bins stay at 0.83 to 0.86 of their area
 after padding (0.90 without).
+
+Global-route layer adjustment
+-----------------------------
+
+The global route of the padded build (commit 6abaf55 files) loads the layers unevenly. M2, which also carries
+the pin access of every M1 pin, is the fullest layer, and M7 is almost empty:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              453516        260943           57.54%             0 /  0 /  0
+   M3              612270        294942           48.17%             0 /  0 /  0
+   M4              474352        226582           47.77%             0 /  0 /  0
+   M5              477723        131952           27.62%             0 /  0 /  0
+   M6              332535        155733           46.83%             0 /  0 /  0
+   M7              332616         17240            5.18%             0 /  0 /  0
+
+The stage uses one adjustment of 0.25 on M2 to M7. Two trials of the global-route stage on the same clock-tree
+database (four threads, beside the clean build's detailed route) raised it on the lower layers and lowered it
+above. With 0.55 on M2, 0.40 on M3, 0.25 on M4 and 0.15 on M5 to M7 the first route had no overflow (M2 demand
+171,816), but the incremental route after the slew repair stopped with ``[ERROR GRT-0116] Global routing
+finished with congestion``. With 0.45 on M2, 0.35 on M3, 0.25 on M4 and 0.15 above, the stage finished:
+
+.. code-block:: text
+
+   M2              325084        209185           64.35%             0 /  0 /  0
+   M3              510042        273202           53.56%             0 /  0 /  0
+   M5              535596        155322           29.00%             0 /  0 /  0
+   M7              381756         22819            5.98%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 764542 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment (M2, M3, M4, M5 to M7)
+     - M2 demand
+     - Wire length (um)
+     - Overflow
+     - Setup, hold at global route (ps)
+     - Stage (s)
+   * - 0.25 on all (build)
+     - 260,943
+     - 750,556
+     - 0
+     - +10.1, +5.9
+     - 1,099 (eight threads)
+   * - 0.55, 0.40, 0.25, 0.15
+     - 171,816
+     - 773,617
+     - stopped in the first incremental route
+     - not reached
+     - 869 (four threads)
+   * - 0.45, 0.35, 0.25, 0.15
+     - 209,185
+     - 764,542
+     - 0
+     - +5.2, +8.0
+     - 1,703 (four threads)
+
+So a fifth of the M2 demand can move up for 2% more wire and 5 ps of setup. Whether it shortens the detailed
+route is not known: no detailed route was run on that database, since two routes do not fit in memory together.
