@@ -183,3 +183,62 @@ finished with congestion``. With 0.45 on M2, 0.35 on M3, 0.25 on M4 and 0.15 abo
 
 So a fifth of the M2 demand can move up for 2% more wire and 5 ps of setup. Whether it shortens the detailed
 route is not known: no detailed route was run on that database, since two routes do not fit in memory together.
+
+First complete detailed route of the new outline
+------------------------------------------------
+
+The clean build of commit 6a9d2da (runs/clean_build.rst) routed the padded layout to the end at eight
+threads, beside other work on the machine (load 11 to 17 on 15 cores during its second and third passes):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 28470.
+   [INFO DRT-0267] cpu time = 05:38:43, elapsed time = 00:44:14, memory = 18835.18 (MB), peak = 20673.89 (MB)
+   ...
+   droute: 0 violations remain
+   14_droute: 13268.04 s, 23871080 kB
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers after it, new outline
+     - Time (min)
+     - Markers after it, previous outline
+     - Time (min)
+   * - 0
+     - 28,470
+     - 44
+     - 29,227
+     - 46
+   * - 1
+     - 5,148
+     - 66
+     - 6,246
+     - 67
+   * - 2
+     - 4,028
+     - 61
+     - 5,235
+     - 46
+   * - 3
+     - 127
+     - 31
+     - 162
+     - 31
+   * - 4 to 6
+     - 4, 4, 0
+     - 18
+     - 4, 4, 0
+     - 13
+   * - In all
+     - 0
+     - 221
+     - 0
+     - 210
+
+So the padding took a sixth of the markers off each early pass but none of the time: passes 1 and 2 cost an
+hour each whatever their count, and the route took 3.7 hours against the hour aimed at. Pass 2's 61 minutes
+against 46 may be partly the machine's load. Most of the markers of every pass before the third are M2
+end-of-line keep-outs spread over the whole core, which points at the M2 load of the global route (previous
+section) more than at the partial-sum stacks.
