@@ -213,3 +213,64 @@ and ABC.
 Up to global route the stages took 48 minutes. The clock tree stage is 8 minutes longer than before because of
 the balancing passes. Detailed route was stopped after its second pass (58 minutes), so the time of a whole build on the new
 outline is not known; the previous outline's detailed route and ECO route took 6.2 of its 7.8 hours.
+
+Clean build of the new outline to the whole run
+-----------------------------------------------
+
+``make THREADS=8 ECO_ROUNDS=0 signoff`` ran in a fresh clone of commit 6a9d2da with an empty build folder
+(commit 7eefed5, which adds only the post-route threshold-voltage swap and the layout picture, was pulled in
+before the stages that use them). Other work shared the machine, with a load of 11 to 17 on 15 cores during
+detailed route. When detailed route had finished, the build folder was copied and the same commands continued
+there as ``make THREADS=8 ECO_ROUNDS=swap signoff`` (commit c7c4a4f): extraction, the swap, then the final stage,
+GDS and the whole run on the swapped layout. The first ECO round's repair also ran there (15_eco, for its
+figures), and its detailed route was not started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (s)
+     - Peak memory (MB)
+   * - synthesis
+     - 254
+     - n/a
+   * - 2_floorplan to 8_sites
+     - 86.5
+     - 867
+   * - 9_global_place
+     - 567.8
+     - 1,225
+   * - 10_scan_stitch
+     - 16.0
+     - 651
+   * - 11_repair
+     - 118.7
+     - 1,511
+   * - 12_cts
+     - 1,315.1
+     - 2,517
+   * - 13_groute
+     - 1,099.1
+     - 3,502
+   * - 14_droute (seven passes)
+     - 13,268.0
+     - 23,871
+   * - 15_extract
+     - 70.3
+     - 999
+   * - 15_swap (list and apply)
+     - 514.4
+     - 2,780
+   * - 15_eco (repair only, for its figures; not in the swap build)
+     - 389.1
+     - 4,249
+   * - 17_final
+     - 121.4
+     - 1,907
+   * - 18_gds
+     - 21.9
+     - 891
+
+The stages from the empty folder to the GDS of the swapped layout took 4 hours 51 minutes, 3 hours 41 of them in detailed
+route; the whole sign-off run and the own checks come on top. The four hours aimed at are missed by the
+detailed route alone.

@@ -7,95 +7,95 @@ and the rerun ladder allows. Candidates arrive on a 128-bit AXI4-Stream, results
 and an AHB-Lite slave on the 400 MHz fabric clock sets the ladder and reads the counters. The block is one flat
 ASAP7 level (top module `pdec`) with ten SRAM macros, built for a 1.0 GHz decoder clock.
 
-![Placed layout of the new outline](runs/global_route_layout.png)
+![Final layout of the locked outline](runs/final_layout.png)
 
-The picture shows the 247.05 x 82.35 um strip at global route (build with registers kept apart, commit 6abaf55
-files), drawn by scripts/layout_picture.py from its database: the ten macros in one row (dark grey), the
-partial-sum slices stacked in four columns (green), the lane groups' operand, output and stage registers beside
-the bank pins (blue), path control (red), the scheduler (violet), ingress (orange), egress (brown) and the fabric
-interface (pink). Grey cells are logic gates and buffers. No layout of the new outline has been routed yet.
-
-![Routed layout of the previous outline](runs/routed_layout.png)
-
-The second picture shows the signal metals M2 to M7 of the routed strip of the previous outline: final.gds of
-the clean build after the post-route ECO (commit ea55eff files), drawn by scripts/gds_picture.py. runs/placed_layout.png shows the placed strip of the previous
-outline (commit 7608814) in the colours above.
+The picture shows the final layout of the 247.05 x 82.35 um strip (clean build of commit 6a9d2da files with the
+post-route threshold-voltage swap of commit c7c4a4f, drawn by `make picture`): the ten macros in one row (dark
+grey), the scripted register columns (black; the four partial-sum stacks and the operand and stage registers
+beside the bank pins), the lane groups' other registers (blue), path control (red), the scheduler (violet),
+ingress (orange), egress (brown) and the fabric interface (pink). Pale cells are logic gates and buffers, and
+the signal routing on M2 to M7 is drawn faintly beneath them. runs/global_route_layout.png and
+runs/routed_layout.png show earlier builds.
 
 ## Status
 
-The block is **not signed off**, and no whole sign-off run exists yet on its locked outline. The limits now fix
-the die at the 3:1 strip of 247.05 x 82.35 um: the 240.570 x 80.190 um core of RTL freeze (commit 7608814) with
-margins of 1.08 um north and south and 3.24 um east and west (commit 42e1411). The last whole run, recorded in
-runs/signoff.csv, is of the previous die (242.73 x 82.35 um, core with a 1.08 um margin on every side) and of a
-clean build of commit ea55eff files. Its routed figures stand in the table below as the latest routed figures;
-against the new limits its die would fail the width goal.
+The block is **not signed off**. The first whole sign-off run on the locked outline (`signoff run --record`
+on a clean build of commit 6a9d2da files, finished with the threshold-voltage swap of commit c7c4a4f, `make
+THREADS=8 ECO_ROUNDS=swap signoff`; runs/clean_build.rst) ends in SIGNOFF FAIL with 23 groups passed, setup met
+at every corner, and these misses:
 
-The flow runs through clock tree, global route, detailed route, a post-route ECO on extracted parasitics (one
-round in the build, a second with `make ECO_ROUNDS=2`, none with `make ECO_ROUNDS=0`), fill, GDS and hand-off
-views. On the new outline three builds were taken to global route in this round of closure work
-(runs/global_route_timing.rst, runs/clock_tree.rst, runs/detailed_route_time.rst):
+- Hold: -1.1 ps at FF in func and shift, one endpoint (a lane-group 3 stage register into the scan input of
+  operand_a_reg[0], with 58.5 ps of clock skew against it). The ECO's hold repair needs a buffer, and any
+  added cell needs a routing pass of every net (about 2.7 hours), which this build did not run.
+- Slew: 43 pins over the 0.32 ns Liberty limit at SS (worst 0.3368 ns), 8 at TT, 56 at FF.
+- Clock slew: 2 clock pins over 60 ps in sign-off's check at TT (80.9 ps at a lane-group 3 select register);
+  the project's own measurement at SS reads 89.0 ps there and 3 pins over. Port skew passes (clk 21.3 ps over
+  the 492 port registers against 50 ps).
+- Gate-level simulation: 20 of 24 items fail in both netlists. The testbench's channel-buffer read count
+  finds a few words read once too often in the first span after power-up, in runs whose initial register
+  values are random or all ones; the RTL bench and formal equivalence of both netlists pass. The cause is not
+  yet found (signoff/pending).
+- Build time: the stages from an empty folder to the GDS took 4 hours 51 minutes at eight threads, 3 hours
+  41 minutes of them in detailed route, against about four hours.
+
+The whole run's figures are in runs/signoff.csv, and the run table in runs/runs.rst.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | +10.1 ps worst setup slack (extracted, after 118 threshold-voltage swaps); -34.5 ps before the swap | signoff run --record (clean build) | c7c4a4f |
+| Hold, both corners and modes | met | -1.1 ps at FF in func and shift, 1 endpoint; met at SS and TT | signoff run --record (clean build) | c7c4a4f |
+| Liberty slew | at most 0.32 ns | 43 pins over at SS (worst 0.3368 ns), 8 at TT, 56 at FF | signoff run --record (clean build) | c7c4a4f |
+| Port skew | at most 50 ps | clk 21.3 ps (0 of 492 port registers over), hclk 3.8 ps at SS in func; the own measurement reads 37.1 ps and 6.8 ps | signoff run --record; scripts/measure_clocks.tcl | c7c4a4f |
+| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 89.0 ps worst at SS (3 pins over); sign-off's check: 80.9 ps at TT (2 pins) | scripts/measure_clocks.tcl on final.odb; signoff run (clean build) | c7c4a4f |
+| Clock insertion and skew, clk at SS | no target | 424.7 / 449.1 / 503.8 ps (min, mean, max), skew 79.1 ps | scripts/measure_clocks.tcl on final.odb (clean build) | c7c4a4f |
+| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals) | c7c4a4f |
+| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals) | c7c4a4f |
+| Cells | about 50,000 (estimate) | 57,079 at synthesis; 64,447 logic cells in the final layout (6,126 hold buffers, 1,311 clock buffers, 4,296 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb | c7c4a4f |
+| SLVT share | at most 25% of cells | 4.3% of logic cells (2,766 cells, 3.5% of their area) | scripts/measure_cells.py on final.odb | c7c4a4f |
+| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 | signoff run --record (goals) | c7c4a4f |
+| Starting utilization | 50% | 49.9% (57.0% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, c7c4a4f |
+| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb | c7c4a4f |
+| Register-site mapping of new netlists | every scripted register mapped, none unplaced | 2,860 of 2,860 found and placed, none left over, in each of three netlists (committed, ABC area script, flattened with opt -full) | make check-sites-map (runs/register_site_mapping.rst) | b3091c2 |
+| Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | c7c4a4f |
+| Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | c7c4a4f |
+| Power | no target | 75.4 mW (sign-off's workload activity) | signoff run --record | c7c4a4f |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught; 104 and 99 proved equivalent at the ports, 91's proof undecided | signoff --only mutants, make prove-drain, make prove-queue, make prove-clear (runs/mutant_survivors.rst) | 2538cab, e29c2f0 |
+| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | c7c4a4f |
+
+Passed in that run: lock, size, placement, structure, design, grid, crossings, equiv, bench, coverage, macros,
+parasitics, corners, lvs, drc, rtl, power, mutants, routing, ir, sdc, constrained and exceptions; goals passed
+every figure and failed only on the pending row of the die that it no longer needed. Not applicable: frozen,
+antenna (the kit has none), rebuilt, levels (one flat level), faults and record (figures written). The own
+checks on that layout: four-state reset PASS, scan flush of all 20 chains PASS, register sites PASS (2,860 of 2,860 at 0.000 um), cell count PASS (64,447 logic cells, SLVT 4.3%), and clock measurement FAIL (clk slew 89.0 ps at SS, 3 pins over 60 ps).
+
+The same build without the swap (`make ECO_ROUNDS=0`) read setup -34.5 ps (200 endpoints, TNS -1.76 ns) and the
+same hold; its sign-off run was stopped by the machine's out-of-memory killer while a second run shared the
+machine, so it has no record. The first ECO round's repair, run on the swapped layout for its figures, would
+add 3 clock buffers for slew, 6 slew buffers and 182 hold buffers and clear 188 routed nets
+(runs/post_route_eco.rst).
+
+Closure work since the previous outline, each judged where it acts:
 
 | Change | Stage | Effect measured | Commit |
 |---|---|---|---|
-| Ports buffered at placement repair (230 ports), dont_touch pin nets | placement | the ECO's port buffering is a guard | 48626e2 |
-| 10% slew and capacitance margins, shift-mode reset hold checks in every hold repair, 25 ps setup margin | placement, clock tree, global route | no slew or hold miss at global route | 48626e2, 144c816 |
-| Clock latency balancing after the tree (flow/clock_balance.tcl), clk pin at the middle of the south edge | clock tree | clk skew 134.4 to 31.2 ps on placement parasitics (385 delay cells); 74 ps again on global routes | 48626e2 |
-| One free site beside every cell and between scripted registers | placement | detailed route's first pass 27,533 markers in 39 min (29,227 in 46 min before), second 5,367 in 58 min (6,246 in 67 min) | 144c816 |
+| Ports buffered at placement repair (230 ports), dont_touch pin nets | placement | the ECO's port buffering is a guard (0 ports buffered in the round) | 48626e2 |
+| 10% slew and capacitance margins, shift-mode reset hold checks in every hold repair, 25 ps setup margin | placement, clock tree, global route | no slew or hold miss at global route; hold -1.1 ps extracted | 48626e2, 144c816 |
+| Clock latency balancing after the tree (flow/clock_balance.tcl), clk pin at the middle of the south edge | clock tree | clk skew 155.4 to 32.9 ps on placement parasitics; 79.1 ps extracted, port skew 21.3 ps | 48626e2 |
+| One free site beside every cell and between scripted registers | placement | detailed route 28,470 markers after pass 0 (29,227 before), 221 minutes in all (210 before) | 144c816 |
 | Registers of different modules kept apart in synthesis | synthesis | worst global-route path -38.5 ps (operand_pick across the strip) gone; +10.1 ps | 6abaf55 |
+| Post-route threshold-voltage swap in sessions of its own, no wire changed | ECO | setup -34.5 to +10.1 ps with 118 swaps and every net routed | 7eefed5 |
 
-The padded build's detailed route was stopped after its second pass, so the new outline has no routed layout,
-no extraction and no sign-off run yet.
+Open, besides the misses above:
 
-Figures of record come from a build of a clean clone only (runs/clean_build.rst). The clean clone of the
-previous outline ran `make -j4 signoff` once, stage by stage, from an empty build folder to the whole sign-off
-run; the stages after detailed route used the files of commits f320ece (ECO) and ea55eff (final stage and
-checks), and every earlier stage's signature matched them.
-
-| Target | Specification | Measured (previous outline unless said) | Run | Commit |
-|---|---|---|---|---|
-| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | -33.0 ps, 272 of 14,554 endpoints, TNS -1.98 ns (extracted, after one ECO round) | signoff run --record (clean build) | ea55eff |
-| Hold, both corners and modes | met | -4.9 ps at FF in func and shift, 6 endpoints; met at SS and TT | signoff run --record (clean build) | ea55eff |
-| Liberty slew | at most 0.32 ns | 68 pins over at SS (worst 0.3375 ns), 66 at TT, 75 at FF | signoff run --record (clean build) | ea55eff |
-| Port skew | at most 50 ps | 54.8 ps at SS in func (1 of 492 port registers) | signoff run --record (clean build) | ea55eff |
-| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 64.1 ps worst at SS, 3 pins over (2 at TT and FF) | scripts/measure_clocks.tcl on final.odb (clean build) | ea55eff |
-| Clock insertion and skew, clk at SS | no target | 328.0 / 372.6 / 502.8 ps (min, mean, max), skew 174.8 ps, 97.4 ps over the 492 registers on port paths | scripts/measure_clocks.tcl on final.odb (clean build) | ea55eff |
-| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals), clean build | ea55eff |
-| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals), clean build | ea55eff |
-| Cells | about 50,000 (estimate) | 57,376 at synthesis; 63,513 logic cells in the final layout (5,864 hold buffers, 833 clock buffers, 3,865 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb (clean build) | ea55eff |
-| SLVT share | at most 25% of cells | 22.8% of logic cells (20.2% of their area) | scripts/measure_cells.py on final.odb (clean build) | ea55eff |
-| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 (new outline) | scripts/check_floorplan.py on placed.odb (padded build) | 144c816 |
-| Starting utilization | 50% | 49.9% (56.6% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, ea55eff |
-| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb (clean build) | ea55eff |
-| Register-site mapping of new netlists | every scripted register mapped, none unplaced | 2,860 of 2,860 found and placed, none left over, in each of three netlists (committed, ABC area script, flattened with opt -full) | make check-sites-map (runs/register_site_mapping.rst) | b3091c2 |
-| Scan chains | at most about 400 flops, all flushed | 20 chains (52 hclk flops, 357 to 360 clk flops), flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v (clean build) | ea55eff |
-| Static IR drop | at most 3% per rail | 2.19% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record (clean build) | ea55eff |
-| Power | no target | 75.1 mW (sign-off's workload activity) | signoff run --record (clean build) | ea55eff |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught; survivor 104 proved equivalent, 91 and 99 open | signoff --only mutants, make prove-drain (runs/mutant_survivors.rst) | 29dec54, 2538cab |
-| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff --only coverage | 56ec6a1 |
-
-Closed on the previous outline: in the clean build's whole run (`signoff run --record`, commit ea55eff files)
-25 groups pass: lock (of the limits then locked), design, bench, coverage, mutants, gatesim of the final netlist,
-size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
-parasitics, sdc, constrained, exceptions and goals. The own checks pass on that layout: four-state reset, scan
-flush of all 20 chains, register sites and the cell count with its SLVT share. On the new outline,
-check_floorplan passes on the placed database of each build, die width, height and area included.
-
-Open, each in signoff/pending with its figure from the previous outline: setup (-33.0 ps) and hold (-4.9 ps at
-FF) in the slack group, 68 slew misses in electrical, port skew 54.8 ps in clocks, and 3 clock pins over 60 ps
-in the own clock measurement. Open on the new outline:
-
-- Detailed route time. The first pass still leaves 27,533 markers, a third of them M2 end-of-line keep-outs,
-  and the second 5,367; the later passes were not reached (runs/detailed_route_time.rst).
-- Clock skew on routed wires. The tree is balanced on placement parasitics only; balancing again at global
-  route stopped twice in trials, on EST-0104 and on GRT-0116 (runs/clock_tree.rst).
-- Setup from the sorter's surv_valid_reg, +10.1 ps at global route, which loses 74 ps to that skew
-  (runs/global_route_timing.rst).
-- The post-route ECO still re-routes every net (runs/post_route_eco.rst), and a clean build from an empty
-  folder to the whole sign-off run has not been timed on the new outline (7.8 hours on the previous one).
-- Mutants 91 and 99 survive without a test or proof (runs/mutant_survivors.rst).
-
-Not applicable in the previous outline's run: frozen, antenna (the kit has none), rebuilt, levels (one flat
-level, so nothing is timed flat across levels) and faults.
+- Detailed route time. Its first pass leaves 28,470 markers, mostly M2 end-of-line keep-outs over the whole
+  core, and passes 1 and 2 take an hour each (runs/detailed_route_time.rst). Global-route trials moved a fifth
+  of the M2 demand to higher layers with no overflow; no detailed route has run on them yet.
+- Clock skew on routed wires. The tree is balanced on placement parasitics; the global routes detour around
+  the macros and put the leaves on M2 and M3, so the skew comes back (runs/clock_tree.rst). Balancing on the
+  global routes reached 41.4 ps at global route in trials, with setup -16.6 ps and hold -1.0 ps there still
+  to repair; that work is not in the build.
+- The post-route ECO's routing re-routes every net (runs/post_route_eco.rst), so only the swap is used.
+- Mutant 91 has no complete proof: its read lemma was undecided after 70 minutes (runs/mutant_survivors.rst).
 
 LANES is 32. Sixteen lanes come nearer the cell estimate but miss the 1,300-cycle latency limit
 (runs/lanes_choice.rst).
