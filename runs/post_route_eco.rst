@@ -279,3 +279,55 @@ change repairs only a hold miss, so that a round which the swaps close runs no r
      - -30.8
      - -1,718.1
      - 0
+
+Clean build of the locked outline
+---------------------------------
+
+The swap ran on the clean build's detailed route of the locked outline (commit 6a9d2da files, swap of commit
+c7c4a4f; runs/clean_build.rst). The extraction read what sign-off's own extraction of the unswapped layout read,
+and the swap closed setup with every wire kept:
+
+.. code-block:: text
+
+   eco_swap: eco_round1_swap_start setup -34.5 ps (TNS -1760.1 ps), hold -1.1 ps
+   [INFO RSZ-0051] Resized 118 instances: 0 up, 0 up match, 0 down, 118 VT
+   eco_swap: 118 swaps listed in build/flow/reports/15_swap.txt
+   eco_swap: 118 cells swapped to another threshold voltage
+   eco_swap: eco_round1_swapped setup 10.1 ps (TNS 0.0 ps), hold -1.1 ps
+
+The whole run of the swapped layout (``make ECO_ROUNDS=swap signoff``) read setup +10.087 ps at SS, hold
+-1.1 ps at FF on one endpoint, and 43 slew misses at SS. The round's repair then ran on the swapped layout for
+its figures only. It would cut three far clock loads, buffer seven nets for slew and insert 182 hold buffers
+against its 10 ps hold margin, which clears 188 routed nets, so its detailed route would route every net again
+(about 2.7 hours). That route was not started in this session:
+
+.. code-block:: text
+
+   eco: eco_round1_start setup 10.1 ps (TNS 0.0 ps), hold -1.1 ps, 86 slew or capacitance misses
+   eco: 3 clock buffers added for slew
+   eco: 0 ports buffered
+   [INFO RSZ-0038] Inserted 6 buffers in 7 nets.
+   [INFO RSZ-0032] Inserted 182 hold buffers.
+   eco: 381 nets changed, 188 routed ones cleared
+
+.. list-table::
+   :header-rows: 1
+
+   * - Locked outline, clean build, extracted
+     - Setup at SS (ps)
+     - TNS (ns)
+     - Hold at FF (ps)
+     - Slew misses at SS
+     - Wires changed
+   * - Detailed route
+     - -34.5
+     - -1.76
+     - -1.1
+     - not read (sign-off run stopped)
+     - none
+   * - After 118 swaps (whole run)
+     - +10.1
+     - 0
+     - -1.1
+     - 43
+     - none

@@ -225,6 +225,36 @@ standard cells and macros of the netlist or the database.
      - 0
      - n/a
      - 11,069
+   * - Same, clean build to the end of detailed route (commit 6a9d2da files), extracted
+     - clean_build, detailed_route_time
+     - detailed route, 221 min in seven passes (28,470 markers after pass 0); its sign-off run was stopped by
+       the out-of-memory killer
+     - -34.5
+     - -1.76
+     - -1.1
+     - 0
+     - 0
+     - 11,069
+   * - Same, post-route threshold-voltage swap (make ECO_ROUNDS=swap, commit c7c4a4f), whole run
+     - post_route_eco, clean_build
+     - sign-off (SIGNOFF FAIL: gatesim, goals; open: slack, clocks, electrical); 118 cells swapped, no wire
+       changed
+     - +10.1
+     - 0
+     - -1.1
+     - 0
+     - 0
+     - 11,069
+   * - Global route with layer adjustments 0.45, 0.35, 0.25 and 0.15 on M2, M3, M4 and M5 to M7 (trial on
+       the clock-tree database of commit 6abaf55 files)
+     - detailed_route_time
+     - global route
+     - +5.2
+     - 0
+     - +8.0
+     - 0
+     - n/a
+     - n/a
 
 The damaged databases that show the flow's stops, the register-site script's stops and check_floorplan failing
 are described in flow_checks.
