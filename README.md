@@ -104,32 +104,35 @@ LANES is 32. Sixteen lanes come nearer the cell estimate but miss the 1,300-cycl
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7
 platform ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout with its Python module
-($PYTHON_EXE) for the GDS and the pictures, Python 3.11 with pytest, and GNU make. The drain proofs outside CI
-(`make prove-drain`, `make prove-drain-miter`) need SymbiYosys with yosys-abc, yosys-smtbmc and Yices.
+($PYTHON_EXE) for the GDS and the pictures, Python 3.11 with pytest, GNU make, and SymbiYosys with yosys-abc,
+yosys-smtbmc and Yices for the proofs (`make prove-queue` in CI; `make prove-drain`, `make prove-drain-miter`
+and `make prove-clear` outside it).
 
 ## Test command
 
     make -j4 ci
 
-It runs, four jobs at a time, the model's tests, `signoff run signoff/pdec.toml --only lock,design,bench`, the mutants, coverage, the
-four-state reset check, the flow through global placement with its own checks, the scan flush of the placed
-netlist, `signoff run --early` on the placed database, the floorplan and scan check, and the register-site
-mapping of the synthesized netlist (`make check-sites-map`, about half a minute). The mapping stops on any scripted
-register that it doesn't find or can't place, and the specification's Register sites section shows how to run it
-on another netlist (runs/register_site_mapping.rst). `.ci/run` installs
-pytest if missing and calls it. Run one job at a time, the command took 42 minutes in CI (commit 55c3f73):
-timing-driven global placement took 12 of them and the mutants 11. With four jobs the sign-off items run
-beside the flow; a clean clone of commit 7cf94c0 with an empty HOME passed in 24 minutes (1,435 s) while a
-detailed route ran on eight of the machine's fifteen cores (30 minutes for commit 6a4b2ec). That is still over
-the 20 minutes aimed at: the flow's chain (synthesis, placement, its checks) is the critical path.
+It runs, four jobs at a time, the model's tests, `signoff run signoff/pdec.toml --only lock,design,bench`, the mutants,
+the kept-index queue proofs of mutant 99 (`make prove-queue`, about 20 s), coverage, the four-state reset check,
+the flow through global placement with its own checks, the scan flush of the placed netlist, `signoff run
+--early` on the placed database, the floorplan and scan check, and the register-site mapping of the synthesized
+netlist (`make check-sites-map`, about half a minute). The mapping stops on any scripted register that it
+doesn't find or can't place, and the specification's Register sites section shows how to run it on another
+netlist (runs/register_site_mapping.rst). `.ci/run` checks that the tools are on the path, installs pytest if
+missing and calls the command. A clean clone of commit 6ceda06 with an empty HOME passed `.ci/run` in 26 minutes
+(1,554 s) while a detailed route and two trials shared the machine; the last landing's CI took 1,209 s. The
+flow's chain (synthesis, placement, its checks) is the critical path.
 
 `make -j4 signoff` builds the layout from a clean checkout to the routed, ECO-repaired and filled database
 and its GDS, and then runs side by side: `signoff run signoff/pdec.toml --record`, the hand-off views (LEF,
 Liberty and SPEF for SS, TT and FF, the resolved SDC of both modes, and the netlist in build/flow/views), the
 four-state reset check, the scan flush of the final netlist, the clock measurement, the register sites and the
 cell count. Each writes its exit status to build/flow/status, and the target fails at the end if any of them
-failed. From an empty build folder it takes about 7.8 hours at eight threads, 6.2 of them in the two detailed
-routes (runs/clean_build.rst).
+failed. `make ECO_ROUNDS=swap signoff` finishes from the ECO's threshold-voltage swap, which changes no wire,
+`make ECO_ROUNDS=0 signoff` from the detailed route, and `make ECO_ROUNDS=2 signoff` adds the second ECO round.
+On the locked outline the stages to the swapped GDS took 4 hours 51 minutes at eight threads, 3 hours 41 of them
+in detailed route, and the whole run with the own checks another 50 minutes (runs/clean_build.rst); each ECO
+round that adds a cell routes every net again, about 2.7 hours more. `make picture` draws the final layout.
 
 `make check-lef` and `make check-liberty` hold the hand-off views to the final layout: the abstract's size,
 pins and obstructions, and each corner's Liberty setup, hold and clock-to-output against the extracted
