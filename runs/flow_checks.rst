@@ -188,3 +188,24 @@ to the functional SDC fails on both:
    check_liberty: FAIL (3 faults)
 
 Each check exited with status 1. The insertion arcs of ``clk`` and ``hclk`` in the models are not compared.
+
+On the locked outline
+---------------------
+
+Both scripts ran, outside make, on the views that the whole run of the locked outline's clean build wrote
+(commit c7c4a4f, swapped layout, not signed off; runs/clean_build.rst). Both pass:
+
+.. code-block:: text
+
+   check_lef: ok   SIZE 247.050 BY 82.350 equals the die
+   check_lef: ok   die_width_um 247.050 within 247.04 to 247.06
+   check_lef: ok   326 signal pins match the layout's ports, on their edges and on M5
+   check_lef: ok   VSS: 11 pin shapes on M9, as in the layout
+   check_lef: PASS
+   check_liberty: ok   SS egress clock to output: 132 figures, worst m_axis_tdata[1] rise model 850.3 ps, layout 837.3 ps; ...
+   check_liberty: PASS (SS, 918 figures)
+   check_liberty: PASS (TT, 918 figures)
+   check_liberty: PASS (FF, 918 figures)
+
+The supply pins are on M9 only, as before. These views belong to a layout that still misses hold, slew and
+clock slew, so they are not yet committed as released views, and no [[rebuilt]] entry names them.
