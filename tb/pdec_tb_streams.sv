@@ -73,7 +73,7 @@ module pdec_tb_streams
   int latency_count;
   int schedules_checked;
 
-  // channel-buffer reads since the last idle point, against the passes that the results show
+  // channel-buffer reads since the power-up reset or the last idle point, against the passes that the results show
   int unsigned reads_before [128];
   int reads_wanted [64];
   bit reads_unknown;
@@ -85,6 +85,7 @@ module pdec_tb_streams
   logic sync_first;
   logic sync_second;
   bit closed_before;
+  bit powered_up;
   int decoder_resets;
 
   // register side seen from the results
@@ -124,17 +125,13 @@ module pdec_tb_streams
     worst_latency = -1;
     latency_count = 0;
     schedules_checked = 0;
-    reads_unknown = 0;
-    span_passes = 0;
     read_spans_checked = 0;
     passes_checked = 0;
-    foreach (reads_before[i])
-      reads_before[i] = pdec_channel_reads::count[i];
-    foreach (reads_wanted[i])
-      reads_wanted[i] = 0;
+    restart_reads();
     sync_first = 0;
     sync_second = 0;
     closed_before = 1;
+    powered_up = 0;
     decoder_resets = 0;
     tally = '0;
     outstanding = 0;
@@ -455,6 +452,11 @@ module pdec_tb_streams
       read_spans_checked++;
       passes_checked += span_passes;
     end
+    restart_reads();
+  endfunction
+
+  // Start a new span of reads from the counts as they stand
+  function automatic void restart_reads();
     foreach (reads_before[i])
       reads_before[i] = pdec_channel_reads::count[i];
     foreach (reads_wanted[i])
@@ -593,6 +595,15 @@ module pdec_tb_streams
     sync_first = rst_n;
     if (closed && !closed_before)
       flush();
+
+    // Start counting reads when the power-up reset ends. A read enable that powers up at 1 reads its power-up
+    // address at the first clock edge, before its synchronous reset acts, and that read belongs to no pass.
+    if (!closed && closed_before && !powered_up) begin
+      powered_up = 1;
+      restart_reads();
+      if (verbose)
+        $display("[%0.1f ns] power-up reset ended, channel-buffer reads counted from here", $realtime);
+    end
     closed_before = closed;
 
     if (!closed && s_axis_tvalid && s_axis_tready)
