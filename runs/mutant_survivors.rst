@@ -136,6 +136,42 @@ mutants fails the malformed run, which the tool runs first:
    90: ERROR: [8749.5 ns] channel-buffer word 1 of a half read 200 times, 19 passes read it 57 times
    92: ERROR: [8749.5 ns] channel-buffer word 7 of a half read 62 times, 19 passes read it 57 times
 
+The first whole run with this check failed 30 of the 48 gate-level runs on each netlist, all but the
+reset_decoder and reset_both runs and the runs of one seed. Each failing run counted one word one read too many
+at its first idle point. The word depends on the start values, 63 from all ones on both netlists, and 44 and
+19 on the synthesized netlist or 43 and 9 on the final netlist from the failing random seeds:
+
+.. code-block:: text
+
+   ERROR: [7869.5 ns] channel-buffer word 63 of a half read 10 times, 3 passes read it 9 times
+
+A copy of the channel-buffer model that prints every read was built into both netlists' ahb runs. It puts that
+read at the first clock edge, 0.5 ns, on both netlists. ``rst_n`` is low from 0 ns, but ``chan_read_enable``
+resets synchronously, so its power-up value of 1 acts at that edge with the power-up ``chan_read_addr`` (127
+from all ones). From all ones the synchronizer's output asserts at the 1.5 ns edge and the read enable is reset
+from the 2.5 ns edge on. ``rst_n`` rises at 32.756 ns, the ports open at 35.5 ns and the first pass reads at
+1601.5 ns. No other read falls before the first pass. Gate-level runs start every register and uninitialised
+bench variable at all ones (``+verilator+rand+reset+1``) or at random values from a seed
+(``+verilator+rand+reset+2 +verilator+seed+N``), so a seed whose read enable starts at 0 passes. The decoder
+reset runs pass because their first span holds a decoder reset and is not compared.
+
+.. code-block:: text
+
+   TRACE read 0.500 ns address 127 word 63 count 1 rst_n 0 synchronized 1
+   TRACE read 1601.500 ns address 0 word 0 count 1 rst_n 1 synchronized 1
+
+The testbench now starts its counts when the ports open after the power-up reset, because a read before the
+reset acts belongs to no pass. Every later span is compared as before. All 48 runs on each netlist pass with
+this bench, repeated from the tool's command lines, and the RTL runs check the same passes and spans as above.
+The gate-level group of the tool was not run again. A copy of the frozen-bit prefetch that never marks a fetched word as pending, so that each word is
+fetched again until its data arrives, still fails on the RTL, with every result correct:
+
+.. code-block:: text
+
+   ERROR: [8749.5 ns] channel-buffer word 0 of a half read 95 times, 19 passes read it 57 times
+   malformed: channel-buffer reads checked against 19 passes in 2 spans without a decoder reset
+   BENCH FAIL
+
 Drain length, mutant 104
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
