@@ -31,10 +31,11 @@ at every corner, and these misses:
 - Clock slew: 2 clock pins over 60 ps in sign-off's check at TT (80.9 ps at a lane-group 3 select register);
   the project's own measurement at SS reads 89.0 ps there and 3 pins over. Port skew passes (clk 21.3 ps over
   the 492 port registers against 50 ps).
-- Gate-level simulation: 20 of 24 items fail in both netlists. The testbench's channel-buffer read count
-  finds a few words read once too often in the first span after power-up, in runs whose initial register
-  values are random or all ones; the RTL bench and formal equivalence of both netlists pass. The cause is not
-  yet found (signoff/pending).
+- Gate-level simulation failed in that run (20 of 24 items) on the testbench's channel-buffer read count, which
+  included one read at the first clock edge after power-up, before the synchronous reset of the read enable
+  acts, in runs seeded with a read enable of 1. The bench now counts from the end of the power-up reset
+  (commit 85cfa63), and `signoff run --only gatesim` on the same two netlists then passed all 24 items
+  (commit 401af63); the RTL bench passes as before.
 - Build time: the stages from an empty folder to the GDS took 4 hours 51 minutes at eight threads, 3 hours
   41 minutes of them in detailed route, against about four hours.
 
