@@ -22,7 +22,7 @@ runs/routed_layout.png show earlier builds.
 The block is **not signed off**. The first whole sign-off run on the locked outline (`signoff run --record`
 on a clean build of commit 6a9d2da files, finished with the threshold-voltage swap of commit c7c4a4f, `make
 THREADS=8 ECO_ROUNDS=swap signoff`; runs/clean_build.rst) ends in SIGNOFF FAIL with 23 groups passed, setup met
-at every corner, and these misses:
+at every corner, and these misses (the gate-level one since fixed in the testbench):
 
 - Hold: -1.1 ps at FF in func and shift, one endpoint (a lane-group 3 stage register into the scan input of
   operand_a_reg[0], with 58.5 ps of clock skew against it). The ECO's hold repair needs a buffer, and any
