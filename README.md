@@ -122,7 +122,7 @@ doesn't find or can't place, and the specification's Register sites section show
 netlist (runs/register_site_mapping.rst). `.ci/run` checks that the tools are on the path, installs pytest if
 missing and calls the command. A clean clone of commit 6ceda06 with an empty HOME passed `.ci/run` in 26 minutes
 (1,554 s) while a detailed route and two trials shared the machine, and one of commit 14b2103 in 21 minutes
-(1,274 s) beside a sign-off run. The
+(1,274 s) with the machine otherwise idle. The
 flow's chain (synthesis, placement, its checks) is the critical path.
 
 `make -j4 signoff` builds the layout from a clean checkout to the routed, ECO-repaired and filled database
