@@ -1,8 +1,11 @@
 # Closure settings
 
 # Clock tree
+# Leaf clusters of at most 20 um: on the clean build a 30 um leaf (clknet_leaf_69_clk_root_regs) reached two
+# registers 30 to 38 um from its buffer, and the routed leaf read 89 ps of slew at SS against the 60 ps clock
+# slew limit where the placement estimate read 34 ps; every other clock pin read within 22% of its estimate.
 set cts_cluster_size 16
-set cts_cluster_diameter 30
+set cts_cluster_diameter 20
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_port_buffer BUFx12_ASAP7_75t_L
@@ -25,6 +28,16 @@ set port_buffer_cell BUFx4_ASAP7_75t_L
 set slew_margin 10
 set cap_margin 10
 
+# Fanout and wire length limits of the same repairs
+# On the clean build's final layout (commit c7c4a4f files) 314 pins read more than 288 ps of slew (90% of the
+# limit) in extraction where the placement estimate had read 102 to 223 ps. They lie on two kinds of net:
+# placement buffers with 35 to 117 loads packed in 15 x 24 um (net4975, a BUFx24 with 117 loads; net4970, a
+# BUFx10 with 88), whose extracted slews reach 2.3 times the estimate, and nets of one to four loads that run
+# 55 to 110 um from an INVx1, AOI22x1 or AND2x2. Pins under 200 ps of extracted slew differ from the estimate
+# by a median of 3 to 19%. The repairs therefore split such nets instead of trusting the estimate on them.
+set max_fanout 32
+set max_wire_length 50
+
 # Timing repair margins (ps)
 # On the clean build the global route estimated -27.0 ps of setup where the extraction of the routed layout
 # read -46.5 ps (runs/clean_build.rst), a 19.5 ps gap, so setup keeps that gap and 5 ps. Hold was repaired to
@@ -34,5 +47,16 @@ set setup_margin 25
 set hold_margin 10
 
 # Routing
-set routing_adjustment 0.25
+# Global-route capacity reduction by layer (layers, fraction). With 0.25 on every layer the clean build's
+# detailed route found 28,470 violations after its first pass, most of them on M2 and M3, and took 3 hours 41
+# minutes. Reserving more of M2 and M3 for pin access moved a fifth of the M2 demand up to M4 to M7 with no
+# overflow and 2% more wire (runs/detailed_route_time.rst).
+set routing_adjustment {M2 0.45 M3 0.35 M4 0.25 M5-M7 0.15}
 set droute_iterations 64
+
+# Repair slew, capacitance, fanout and wire length with the settings above
+proc repair_electrical {} {
+  global slew_margin cap_margin max_fanout max_wire_length
+  set_max_fanout $max_fanout [current_design]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+}

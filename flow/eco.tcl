@@ -155,7 +155,9 @@ if {$round > 1 && $setup >= 0 && $hold >= 0 && $misses == 0} {
 }
 lassign [snapshot] start_cells start_nets
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layers adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -start_incremental
 
 # Clock pins over the clock slew limit

@@ -14,9 +14,11 @@ set_flow_rc
 set_flow_dont_use
 set reports $::env(REPORTS)
 
-# Route with the platform's layer adjustment
+# Route with the closure settings' layer adjustments
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layers adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
@@ -24,7 +26,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -36,6 +38,17 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# Repair slew and capacitance once more on the final routes
+# Legalization after the timing repairs moves cells, and the incremental route then routes their nets again;
+# on a trial build an inverter moved 0.8 um this way and its loads 55 to 62 um away saw 370 ps of slew
+# against the 320 ps Liberty limit, with no repair after it.
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $reports/groute_electrical_before_final.rpt
+repair_electrical
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_final.rpt
 check_placement -verbose
 global_connect
 check_supplies
