@@ -28,15 +28,13 @@ set port_buffer_cell BUFx4_ASAP7_75t_L
 set slew_margin 10
 set cap_margin 10
 
-# Fanout and wire length limits of the same repairs
-# On the clean build's final layout (commit c7c4a4f files) 314 pins read more than 288 ps of slew (90% of the
-# limit) in extraction where the placement estimate had read 102 to 223 ps. They lie on two kinds of net:
-# placement buffers with 35 to 117 loads packed in 15 x 24 um (net4975, a BUFx24 with 117 loads; net4970, a
-# BUFx10 with 88), whose extracted slews reach 2.3 times the estimate, and nets of one to four loads that run
-# 55 to 110 um from an INVx1, AOI22x1 or AND2x2. Pins under 200 ps of extracted slew differ from the estimate
-# by a median of 3 to 19%. The repairs therefore split such nets instead of trusting the estimate on them.
-set max_fanout 32
-set max_wire_length 50
+# The global route's last slew repair keeps 30%
+# On the clean build's final layout (commit c7c4a4f files) 85 data pins read more than the 320 ps limit in
+# extraction. A global route of the same layout estimated all of them under 287 ps, and extraction read up to
+# 2.0 times the global-route slew on pins over 250 ps (median 1.19). A 30% margin would have caught 82 of the 85
+# and sends the nets of 846 pins to repair. Most of the 85 lie on placement buffers with 60 to 117 loads packed
+# in 15 x 24 um, and on nets of one to four loads that run 55 to 110 um from an INVx1, AOI22x1 or AND2x2.
+set groute_slew_margin 30
 
 # Timing repair margins (ps)
 # On the clean build the global route estimated -27.0 ps of setup where the extraction of the routed layout
@@ -53,10 +51,3 @@ set hold_margin 10
 # overflow and 2% more wire (runs/detailed_route_time.rst).
 set routing_adjustment {M2 0.45 M3 0.35 M4 0.25 M5-M7 0.15}
 set droute_iterations 64
-
-# Repair slew, capacitance, fanout and wire length with the settings above
-proc repair_electrical {} {
-  global slew_margin cap_margin max_fanout max_wire_length
-  set_max_fanout $max_fanout [current_design]
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-}

@@ -23,7 +23,7 @@ repair_tie_fanout -separation 0 */TIELOx1_ASAP7_75t_L/L
 # unbuffered. They switch on the tester, so they are buffered here with the case analysis lifted.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_electrical
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_constraints constraints/pdec_func.sdc
 detailed_placement
 
@@ -180,7 +180,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup, then hold at both corners, with the shift-mode checks of the reset inputs
-repair_electrical
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
 add_shift_reset_hold_checks
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20

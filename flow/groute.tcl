@@ -26,7 +26,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_electrical
+repair_design -slew_margin $groute_slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -45,7 +45,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # against the 320 ps Liberty limit, with no repair after it.
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $reports/groute_electrical_before_final.rpt
-repair_electrical
+repair_design -slew_margin $groute_slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_final.rpt
@@ -59,6 +59,20 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -di
 report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/groute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
 report_clock_skew > $reports/groute_skew.rpt
+
+# List the clock pins near the clock slew limit
+# Extraction of the clean build read every register clock pin within 3% of the global-route slew.
+set clock_pins [open $reports/groute_clock_slew.rpt w]
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > 55.0} {
+    puts $clock_pins [format "%-70s %6.1f" [get_full_name $pin] $slew]
+  }
+}
+close $clock_pins
+puts [format "groute: worst register clock pin slew %.1f ps" $worst]
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1

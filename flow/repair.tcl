@@ -19,7 +19,7 @@ puts "repair: [buffer_ports_at_pins $port_buffer_cell port_buffer] ports buffere
 # Buffer long and heavily loaded nets
 # The margins keep room for the difference between placement estimates and extracted wires.
 estimate_parasitics -placement
-repair_electrical
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Legalize around the fixed macros and register sites
 detailed_placement
