@@ -255,11 +255,16 @@ standard cells and macros of the netlist or the database.
      - 0
      - n/a
      - n/a
+   * - Placement repair with a fanout limit of 32 (trial on the scan-stitched database of commit 6a9d2da files)
+     - estimate_gap
+     - placement
+     - -124.4
+     - -19.49
+     - +16.7
+     - n/a
+     - n/a
+     - 10,282
 
 The damaged databases that show the flow's stops, the register-site script's stops and check_floorplan failing
-are described in flow_checks.
-The four-state reset check, and its run on a damaged copy of the RTL, are in reset_x_check.
-
-The damaged databases that show the flow's stops and check_floorplan failing are described in flow_checks.
-The four-state reset check, and its run on a damaged copy of the RTL, are in reset_x_check. The drain proofs
-for mutant 104, and their runs on damaged copies, are in mutant_survivors.
+are described in flow_checks. The four-state reset check, and its run on a damaged copy of the RTL, are in
+reset_x_check. The drain proofs for mutant 104, and their runs on damaged copies, are in mutant_survivors.
