@@ -100,7 +100,7 @@ INPUTS_12_cts := flow/cts.tcl flow/clock_balance.tcl $(ROUTE_COMMON) $(FLOW_SDC)
 $(BUILD)/12_cts.odb: $(BUILD)/placed.odb $(SIG)/12_cts.sig
 	$(call run_stage,12_cts,flow/cts.tcl)
 
-INPUTS_13_groute := flow/groute.tcl $(ROUTE_COMMON) $(FLOW_SDC)
+INPUTS_13_groute := flow/groute.tcl flow/clock_balance.tcl $(ROUTE_COMMON) $(FLOW_SDC)
 $(BUILD)/13_groute.odb: $(BUILD)/12_cts.odb $(SIG)/13_groute.sig
 	$(call run_stage,13_groute,flow/groute.tcl)
 

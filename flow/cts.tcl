@@ -116,6 +116,70 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
+# Move leaf sinks that a macro cuts off from their buffer
+# The builder clusters sinks without regard to the macros. On the clean build one leaf buffer west of the
+# history macro also drove three registers east of it, and the routed leaf, detouring round the macro, read
+# 89 ps of slew at SS against the 60 ps limit. Each such sink moves to the nearest leaf of the same tree on
+# its own side, and the latency balancing below evens out the difference.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc macro_between {x1 y1 x2 y2} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box xmin ymin xmax ymax
+    if {min($x1, $x2) <= $xmin && max($x1, $x2) >= $xmax && $y1 > $ymin && $y1 < $ymax && $y2 > $ymin && $y2 < $ymax} {
+      return 1
+    }
+  }
+  return 0
+}
+set leaf_drivers {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [centre [$driver getInst]] x y
+  dict lappend leaf_drivers $tree [list $net $x $y]
+}
+set moved 0
+dict for {tree leaves} $leaf_drivers {
+  foreach leaf $leaves {
+    lassign $leaf net dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [string match clkload* [$inst getName]]} continue
+      lassign [centre $inst] sx sy
+      if {![macro_between $dx $dy $sx $sy]} continue
+      set best ""
+      set best_distance 1e18
+      foreach other $leaves {
+        lassign $other other_net ox oy
+        if {$other_net eq $net || [macro_between $ox $oy $sx $sy]} continue
+        set distance [expr {abs($ox - $sx) + abs($oy - $sy)}]
+        if {$distance < $best_distance} {
+          set best $other_net
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        puts "cts: no leaf of $tree on the side of [$inst getName]"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      puts "cts: [$inst getName] moved from [$net getName] to [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+      incr moved
+    }
+  }
+}
+puts "cts: $moved leaf sinks moved to the side of their macro"
+
 # Give each SRAM a clock buffer beside its pins
 # The buffer is fed from the net that feeds its nearest register's leaf buffer, so the macro clock
 # arrives one buffer level down like the registers', without loading their leaf net.

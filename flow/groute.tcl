@@ -3,6 +3,7 @@ source flow/corners.tcl
 source flow/checks.tcl
 source flow/settings.tcl
 source flow/closure_settings.tcl
+source flow/clock_balance.tcl
 read_db $::env(IN_DB)
 
 # Keep a free site beside every cell that legalization moves
@@ -22,6 +23,26 @@ foreach {layers adjustment} $routing_adjustment {
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
+# Lock the clock tree's cells
+# Legalization after the repairs moved delay cells and dummy loads of a balanced tree by up to 7 um on a trial
+# build, and the incremental route then gave their nets new routes (one trunk +11 ps). On the build of commit
+# e2954e1 files the stage ended with a scan hop between lane groups 1 and 3 at -26.3 ps of hold at FF, with
+# 70 ps of skew against it, after a hold repair to +10 ps and a slew repair and legalization behind it. The
+# registers stay movable.
+set locked_clock_cells {}
+foreach clock {clk hclk} {
+  foreach net [clock_tree_nets [[[ord::get_db_block] findBTerm $clock] getNet]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isFixed] || [is_clock_sink $iterm]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked_clock_cells $inst
+    }
+  }
+}
+set locked_clock_cells [lsort -unique $locked_clock_cells]
+puts "groute: [llength $locked_clock_cells] clock cells locked"
+
 # Repair with the global routes' parasitics
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -33,22 +54,25 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
-add_shift_reset_hold_checks
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
-# Repair slew and capacitance once more on the final routes
-# Legalization after the timing repairs moves cells, and the incremental route then routes their nets again;
-# on a trial build an inverter moved 0.8 um this way and its loads 55 to 62 um away saw 370 ps of slew
-# against the 320 ps Liberty limit, with no repair after it.
+# Repair slew and hold on the final routes
+# Legalization after the setup repair moves cells, and the incremental route then routes their nets again.
+# On a trial build an inverter moved 0.8 um this way and its loads 55 to 62 um away saw 370 ps of slew
+# against the 320 ps Liberty limit, so slew is repaired again, and hold comes last.
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $reports/groute_electrical_before_final.rpt
 repair_design -slew_margin $groute_slew_margin -cap_margin $cap_margin
+add_shift_reset_hold_checks
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_final.rpt
+foreach inst $locked_clock_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 check_supplies
