@@ -246,10 +246,10 @@ prove-drain-miter:
 	PROOF_SECONDS=1800 tests/formal/prove_drain.sh miter $(BUILD)/formal/miter
 
 # Proofs for mutants 91 and 99, and the bench runs with monitors inside the design
-# prove-queue takes under a minute and runs in CI. prove-clear takes about ten minutes and its lemma runs to a
-# 40-minute time-out, and check-monitors about four, so both run outside CI.
+# prove-queue takes under a minute and runs in CI. prove-clear takes about 15 minutes, nearly all of it in the four
+# column proofs, and check-monitors about four, so both run outside CI.
 prove-clear:
-	tests/formal/prove_survivor.sh clear $(BUILD)/formal/clear
+	PROOF_SECONDS=1800 tests/formal/prove_survivor.sh clear $(BUILD)/formal/clear
 
 prove-queue:
 	tests/formal/prove_survivor.sh queue $(BUILD)/formal/queue

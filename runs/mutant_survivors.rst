@@ -4,7 +4,8 @@ Mutant survivors
 Every run of ``signoff run signoff/pdec.toml --only mutants`` on this RTL draws the same 150 mutants. Two
 rounds of testbench work answered the survivors. The second round caught three of the last six and proved a
 fourth equivalent. The third round proved a fifth, 99, equivalent at the ports and took 91 as far as a lemma
-that is still undecided. Three remain survivors in the tool's count.
+that stayed undecided. The fourth round proved that lemma, so 91 is proved to change no port as well. Three
+remain survivors in the tool's count.
 
 First round
 -----------
@@ -445,3 +446,109 @@ Failed or not run
   with the K of the candidate that the ladder had already taken. The monitor now takes K when the pass starts.
 - The assumptions on the ingress (n and K information leaves a pass) are checked in simulation only.
 - Not run: coverage, the gate-level simulations, the scan flush and ``make prove-drain``, since no RTL changed.
+
+Fourth round
+------------
+
+Read lemma of mutant 91
+~~~~~~~~~~~~~~~~~~~~~~~
+
+PDR had to find an inductive strengthening of the read check by itself, on 370 latches, and never did. Plain
+k-induction fails on the read check alone (at depth 20, in 14 s), because the tracker's ``differ`` bits last across whole operations
+(a top-stage operation at N = 512 has 64 beats), so no short window of steps shows where they were set. The
+proof needed the invariant written out.
+
+``tests/formal/clear_lemma.sv`` now holds the read check together with 47 invariants of the pass scope, and the
+lemma task runs k-induction (smtbmc with Yices) at depth 6, which is three clock cycles. The invariants say:
+
+- The copies differ only on stages that the oldest leaf in the scheduler pipeline clears, or the leaf being
+  sorted while an information leaf is in the sorter, and the changed copy holds zero on those stages. A g step
+  reads the stage of its leaf's lowest set bit, which that leaf never clears.
+- From the issue of an information leaf in a list pass to its survivors, the sorter's stage flags, the walker's
+  wait count and the empty pipeline stages line up cycle by cycle, so survivors never meet an operation in
+  execute and never cancel an early clear.
+- In a list pass an even leaf issues in the cycle after its stage-1 operation, with the same frozen flag, and
+  executes one cycle after it. When that leaf is frozen, the changed copy already holds zero on every stage the
+  leaf clears.
+- The word of frozen bits that a list leaf needs is valid before its stage-1 operation issues. The next word is
+  requested when the first leaf of a word issues and is valid three leaves later, and word 0 is valid from the
+  third beat of the top-stage operation.
+
+Operations ahead of the first fetch carry stale frozen flags, so the mutant may clear early there wherever a stale flag is set.
+Such a clear is always for the oldest leaf in the pipeline, which the first invariant allows.
+
+``make prove-clear`` passes all six proofs. It was run once on the files of commit 0952c8c with ``PROOF_JOBS=1``, one task at
+a time, which took 14 minutes 51 seconds, and the lemma took about 4 seconds of that:
+
+.. code-block:: text
+
+   [survivors_clear_lemma] engine_0.induction: ##   0:00:01  Temporal induction successful.
+   [survivors_clear_lemma] summary: successful proof by k-induction.
+   [survivors_clear_lemma] DONE (PASS, rc=0)
+   prove_survivor: clear_schedule says PASS 0 62
+   prove_survivor: clear_column0 says PASS 0 249
+   prove_survivor: clear_column1 says PASS 0 482
+   prove_survivor: clear_column2 says PASS 0 662
+   prove_survivor: clear_column3 says PASS 0 869
+   prove_survivor: clear_lemma says PASS 0 873
+   prove_survivor: clear proofs took 859 s
+   prove_survivor: PASS
+
+The Makefile now gives the target a 30-minute limit in place of the script's 40 minutes. Further runs
+outside the target checked the result. The same model proved by smtbmc with z3 in 34 s and by abc pdr in
+5 minutes 11 seconds (``engine_0 (abc pdr) returned PASS``), and a cover run
+(smtbmc with Yices, 10 minutes) reached a g step that reads while the copies differ, at step 79. That step is in
+an SC pass at N = 64, on the second beat of the stage-4 g step of leaf 16, with stages 0 to 3 differing, so the
+read check is not vacuous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Before (commit e29c2f0)
+     - After (commit 0952c8c)
+   * - ``clear_lemma``
+     - abc pdr, no verdict after 70 minutes, FAIL
+     - k-induction at depth 6, PASS in about 4 s
+   * - ``make prove-clear``
+     - FAIL on the lemma
+     - PASS, 14 min 51 s at one task at a time
+   * - Mutant 91
+     - Survivor, relations proved, read lemma undecided
+     - Proved to change no port, for inputs whose good descriptors have n from 6 to 9
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+The lemma was run on two changed copies of the original RTL (``BASE_CHANGE`` of
+``tests/formal/prove_survivor.sh``, ``TASKS=clear_lemma``), and failed on both. With information leaves
+waiting 4 cycles instead of 5 (``pdec_walker.sv`` line 102), survivors reach the partial sums in the same cycle
+as the next leaf's first operation, and the induction fails on the wait invariant. With SC leaf pairs that no
+longer update (``pdec_scheduler.sv`` line 390), the induction fails on the tracker invariant. A bounded check of
+that second copy (smtbmc with Yices, depth 80, 40 s) then found a real trace at step 41 in which a g step reads
+a stage where the copies differ:
+
+.. code-block:: text
+
+   walker line 102 at 3'd4:
+     [survivors_clear_lemma] summary: engine_0 (smtbmc yices) returned FAIL for induction
+     failed assertion ... at tests/formal/clear_lemma.sv:191.7-191.74
+   scheduler line 390 without SC pairs:
+     [survivors_clear_lemma] summary: engine_0 (smtbmc yices) returned FAIL for induction
+     failed assertion ... at tests/formal/clear_lemma.sv:205.7-205.68
+     [bad_bmc] engine_0: ##   0:00:29  BMC failed!
+     [bad_bmc] engine_0: ##   0:00:29  Assert failed in pdec_pass_scope: tests/formal/clear_lemma.sv:141.7-141.63
+
+Line 141 is the read check, line 191 the wait of an information leaf in the read stage, and line 205 the
+bound of the differing stages.
+
+Failed or not run
+~~~~~~~~~~~~~~~~~
+
+- The tool's mutant run was not repeated. The bench did not change, so the tool still counts 91 as a survivor,
+  and control logic stays at 17 of 20.
+- The proof of 91, like that of 99, assumes that every good descriptor has n from 6 to 9. Only the bench
+  monitors check this (``make check-monitors``), and they were not run again, since no RTL or monitor changed.
+- ``make prove-clear`` was run with ``PROOF_JOBS=1``. Its default of two tasks at a time was not timed.
+- The bounded check, the cover run and the z3 and PDR runs were made outside the target, from the models that
+  it builds, and are not part of it.

@@ -60,7 +60,7 @@ The whole run's figures are in runs/signoff.csv, and the run table in runs/runs.
 | Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | c7c4a4f |
 | Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | c7c4a4f |
 | Power | no target | 75.4 mW (sign-off's workload activity) | signoff run --record | c7c4a4f |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught; 104 and 99 proved equivalent at the ports, 91's proof undecided | signoff --only mutants, make prove-drain, make prove-queue, make prove-clear (runs/mutant_survivors.rst) | 2538cab, e29c2f0 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught; 104, 99 and 91 proved equivalent at the ports | signoff --only mutants, make prove-drain, make prove-queue, make prove-clear (runs/mutant_survivors.rst) | 2538cab, e29c2f0, 0952c8c |
 | Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | c7c4a4f |
 
 Passed in that run: lock, size, placement, structure, design, grid, crossings, equiv, bench, coverage, macros,
@@ -96,7 +96,9 @@ Open, besides the misses above:
   global routes reached 41.4 ps at global route in trials, with setup -16.6 ps and hold -1.0 ps there still
   to repair; that work is not in the build.
 - The post-route ECO's routing re-routes every net (runs/post_route_eco.rst), so only the swap is used.
-- Mutant 91 has no complete proof: its read lemma was undecided after 70 minutes (runs/mutant_survivors.rst).
+- The mutant tool still counts 91, 99 and 104 as survivors, because its own prover gives up on them. The
+  project's proofs of these three assume what the ingress ensures (n from 6 to 9, and for 99 at most K
+  information leaves a pass), which the bench monitors check (runs/mutant_survivors.rst).
 
 LANES is 32. Sixteen lanes come nearer the cell estimate but miss the 1,300-cycle latency limit
 (runs/lanes_choice.rst).
