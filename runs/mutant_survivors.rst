@@ -454,9 +454,9 @@ Read lemma of mutant 91
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 PDR had to find an inductive strengthening of the read check by itself, on 370 latches, and never did. Plain
-k-induction fails on the read check alone (at depth 20, in 14 s), because the tracker's ``differ`` bits last across whole operations
-(a top-stage operation at N = 512 has 64 beats), so no short window of steps shows where they were set. The
-proof needed the invariant written out.
+k-induction fails on the read check alone (at depth 20, in 14 s), because the tracker's ``differ`` bits last
+across whole operations (a top-stage operation at N = 512 has 64 beats), so no short window of steps shows where
+they were set. The proof needed the invariant written out.
 
 ``tests/formal/clear_lemma.sv`` now holds the read check together with 47 invariants of the pass scope, and the
 lemma task runs k-induction (smtbmc with Yices) at depth 6, which is three clock cycles. The invariants say:
