@@ -474,11 +474,12 @@ lemma task runs k-induction (smtbmc with Yices) at depth 6, which is three clock
   requested when the first leaf of a word issues and is valid three leaves later, and word 0 is valid from the
   third beat of the top-stage operation.
 
-Operations ahead of the first fetch carry stale frozen flags, so the mutant may clear early there wherever a stale flag is set.
-Such a clear is always for the oldest leaf in the pipeline, which the first invariant allows.
+Operations ahead of the first fetch carry stale frozen flags, so the mutant may clear early there wherever a
+stale flag is set. Such a clear is always for the oldest leaf in the pipeline, which the first invariant allows.
 
-``make prove-clear`` passes all six proofs. It was run once on the files of commit 0952c8c with ``PROOF_JOBS=1``, one task at
-a time, which took 14 minutes 51 seconds, and the lemma took about 4 seconds of that:
+``make prove-clear`` passes all six proofs. It was run once on the files of commit 0952c8c with
+``PROOF_JOBS=1``, one task at a time, which took 14 minutes 51 seconds, and the lemma took about 4 seconds of
+that:
 
 .. code-block:: text
 
