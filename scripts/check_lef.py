@@ -13,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SOUTH = ("s_axis_", "clk", "rst_n", "scan_en", "test_mode", "scan_in")
 NORTH = ("m_axis_", "ahb_", "hclk", "hresetn", "scan_out")
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
-SUPPLY_LAYERS = {"M8", "M9"}
+SUPPLY_LAYERS = ["M8", "M9"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", required=True)
@@ -208,22 +208,53 @@ if len(faults) == earlier:
 else:
     fail(f"{len(faults) - earlier} of {signal_count} signal pins differ from the layout or the plan")
 
-# Compare the supply pins
+# Compare the supply pins with the grid's straps
+# The abstract brings each supply out on every strap of M8 and M9. The database's own supply pins are the M9
+# straps alone, so each layer's pins are compared with the net's wiring on that layer.
+def straps_of(net, layer):
+    found = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if not box.isVia() and box.getTechLayer().getName() == layer:
+                found.append((layer, (box.xMin() - origin[0], box.yMin() - origin[1], box.xMax() - origin[0],
+                                      box.yMax() - origin[1])))
+    return sorted(found)
+
+
+def microns(rect):
+    return f"({rect[0] / 1000:.3f}, {rect[1] / 1000:.3f}) to ({rect[2] / 1000:.3f}, {rect[3] / 1000:.3f})"
+
+
 supplies = {"POWER": [], "GROUND": []}
 for name, bterm in bterms.items():
     if bterm.getSigType() not in supplies or name not in lef["pins"]:
         continue
     pin = lef["pins"][name]
     supplies[bterm.getSigType()].append(name)
-    layers = {layer for layer, _ in pin["shapes"]}
+    layers = sorted({layer for layer, _ in pin["shapes"]})
+    earlier = len(faults)
     if pin.get("use") != bterm.getSigType():
         fail(f"{name}: USE {pin.get('use')}, layout {bterm.getSigType()}")
-    elif not pin["shapes"] or not layers <= SUPPLY_LAYERS:
-        fail(f"{name}: supply pins on {sorted(layers)}, not on M8 and M9 alone")
-    elif sorted(pin["shapes"]) != shapes_of(bterm):
-        fail(f"{name}: {len(pin['shapes'])} shapes in the abstract, {len(shapes_of(bterm))} in the layout")
-    else:
-        passed(f"{name}: {len(pin['shapes'])} pin shapes on {', '.join(sorted(layers))}, as in the layout")
+    if layers != SUPPLY_LAYERS:
+        fail(f"{name}: supply pins on {', '.join(layers) or 'no layer'}, not on {' and '.join(SUPPLY_LAYERS)}")
+    counts = []
+    for layer in SUPPLY_LAYERS:
+        shapes = sorted(shape for shape in pin["shapes"] if shape[0] == layer)
+        straps = straps_of(bterm.getNet(), layer)
+        if not straps:
+            fail(f"{name}: the layout has no {layer} straps")
+        elif shapes and shapes != straps:
+            stray = sorted(set(shapes) - set(straps))
+            bare = sorted(set(straps) - set(shapes))
+            first = f", first pin at {microns(stray[0][1])}" if stray else ""
+            fail(f"{name}: {len(stray)} {layer} pin shapes on no strap, {len(bare)} of {len(straps)} {layer} straps "
+                 f"without a pin{first}")
+        counts.append(f"{len(shapes)} on {layer}")
+    own = [shape for shape in shapes_of(bterm) if shape not in pin["shapes"]]
+    if own:
+        fail(f"{name}: {len(own)} of the layout's own pin shapes missing from the abstract, first {own[0]}")
+    if len(faults) == earlier:
+        passed(f"{name}: pin shapes {' and '.join(counts)}, at the layout's straps")
 if not supplies["POWER"] or not supplies["GROUND"]:
     fail(f"supply pins found: {supplies}")
 
