@@ -326,6 +326,8 @@ for port in sorted(ports):
                 margin = path["margin"] * 1e12
                 measured = arrival - clock + margin if delay == "max" else clock + margin - arrival
                 load = 0.0
+                early_ps = None
+                register = path["source_path"][-1].get("cell", "")
             elif kind == "rising_edge":
                 # The chip's timer adds the model's pin capacitance to the load, so the table is read there.
                 table = timing.get(f"cell_{edge}")
@@ -336,7 +338,9 @@ for port in sorted(ports):
                     continue
                 measured = path["data_arrival_time"] * 1e12
                 clock = path["source_clock_path"][-1]["arrival"] * 1e12
-                shortest.setdefault(group, []).append(early["data_arrival_time"] * 1e12)
+                early_ps = early["data_arrival_time"] * 1e12
+                register = path["source_path"][0].get("cell", "")
+                shortest.setdefault(group, []).append(early_ps)
                 load = loads.get(port, 0.0) + float(model[port].get("capacitance", 0.0))
             else:
                 fail(f"{port}: timing type {kind} not compared")
@@ -345,14 +349,15 @@ for port in sorted(ports):
                 fail(f"{port}: {kind} has no {edge} table")
                 continue
             value = interpolate(table, load) if "index_1" in table else table["values"][0]
-            rows.append((group, port, kind, edge, value, measured, clock, through_sram(path)))
+            rows.append((group, port, kind, edge, value, measured, clock, through_sram(path), early_ps,
+                         port_clock[port], register))
 
 # Compare by port group
 if not rows:
     stop("nothing compared")
 report = open(arguments.report, "w") if arguments.report else None
 if report:
-    report.write("group\tport\tcheck\tedge\tmodel_ps\tlayout_ps\tclock_ps\tsram\n")
+    report.write("group\tport\tcheck\tedge\tmodel_ps\tlayout_ps\tclock_ps\tsram\tshortest_ps\tclock\tcell\n")
 for group, _ in GROUPS:
     for kind in ("setup_rising", "hold_rising", "rising_edge"):
         selected = [row for row in rows if row[0] == group and row[2] == kind]
@@ -383,7 +388,9 @@ else:
 note("the insertion arcs of clk and hclk are not compared")
 if report:
     for row in rows:
-        report.write("\t".join([*row[:4], f"{row[4]:.2f}", f"{row[5]:.2f}", f"{row[6]:.2f}", str(row[7])]) + "\n")
+        shortest_ps = "" if row[8] is None else f"{row[8]:.2f}"
+        report.write("\t".join([*row[:4], f"{row[4]:.2f}", f"{row[5]:.2f}", f"{row[6]:.2f}", str(row[7]),
+                                shortest_ps, row[9], row[10]]) + "\n")
     report.close()
 
 if faults:
