@@ -283,7 +283,8 @@ signoff: gds
 		| tee $(BUILD)/signoff_checks.txt
 	@! grep -v ' 0$$' $(BUILD)/signoff_checks.txt >/dev/null
 
-signoff-run: gds
+# The run compares the committed views with those just built, so it starts after make views.
+signoff-run: gds signoff-views
 	@mkdir -p $(STATUS)
 	$(SIGNOFF) --record --out $(BUILD)/signoff; rc=$$?; echo $$rc > $(STATUS)/$@; exit $$rc
 
@@ -343,7 +344,7 @@ check-sites-map: $(SITES_NETLIST)
 
 # Hand-off view checks
 # Both read the views that make views wrote from the final database, and rebuild nothing but those views.
-.PHONY: check-lef check-liberty pin-table
+.PHONY: check-lef check-liberty pin-table liberty-tables install-views
 check-lef: $(VIEWS)/pdec.lef $(BUILD)/final.gds
 	openroad -exit -no_splash -python scripts/check_lef.py --lef $(VIEWS)/pdec.lef --odb $(BUILD)/final.odb \
 		--gds $(BUILD)/final.gds
@@ -355,6 +356,16 @@ check-liberty: $(VIEWS)/pdec.lef
 			--views $(VIEWS) --corner $$corner --report $(BUILD)/reports/liberty_$$corner.tsv || status=1; \
 	done; exit $$status
 
-# Write the pin table of the abstract into the integration notes
+# Generated tables of the integration notes
+# LAYOUT names the layout that the views come from, in the line above each table.
+LAYOUT ?=
 pin-table: $(VIEWS)/pdec.lef
-	python3 scripts/lef_pins.py $(VIEWS)/pdec.lef --doc doc/integration.rst
+	python3 scripts/lef_pins.py $(VIEWS)/pdec.lef --layout "$(LAYOUT)" --doc doc/integration.rst
+
+liberty-tables: check-liberty
+	python3 scripts/liberty_tables.py --reports $(BUILD)/reports --layout "$(LAYOUT)" --doc doc/integration.rst
+
+# Copy the checked abstract and models into the repository
+# signoff run compares the copies with the views of each new build ([[rebuilt]] in signoff/pdec.toml).
+install-views: check-lef check-liberty
+	scripts/install_views.sh $(VIEWS) views

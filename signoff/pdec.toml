@@ -97,3 +97,22 @@ reason = "read data is loaded before the acknowledge rises and held until the re
 scheme = "synchroniser"
 from = ["u_reset_sync.u_sync.stage_2", "u_fabric_reset_sync.u_sync.stage_2"]
 reason = "each domain's reset state, a level held for the minimum reset length, synchronized into the other domain"
+
+# Hand-off views
+# make install-views copies the checked abstract and models into views/, and each new build must give them again.
+
+[[rebuilt]]
+committed = "views/pdec.lef"
+built = "build/flow/views/pdec.lef"
+
+[[rebuilt]]
+committed = "views/pdec_SS.lib"
+built = "build/flow/views/pdec_SS.lib"
+
+[[rebuilt]]
+committed = "views/pdec_TT.lib"
+built = "build/flow/views/pdec_TT.lib"
+
+[[rebuilt]]
+committed = "views/pdec_FF.lib"
+built = "build/flow/views/pdec_FF.lib"

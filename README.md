@@ -137,9 +137,12 @@ in detailed route, and the whole run with the own checks another 50 minutes (run
 round that adds a cell routes every net again, about 2.7 hours more. `make picture` draws the final layout.
 
 `make check-lef` and `make check-liberty` hold the hand-off views to the final layout: the abstract's size,
-pins and obstructions, and each corner's Liberty setup, hold and clock-to-output against the extracted
-layout, with the resolved SDC of both modes standing alone (runs/flow_checks.rst). `make pin-table` writes
-the abstract's pin table into doc/integration.rst.
+signal pins, supply pins on the M8 and M9 straps and obstructions, and each corner's Liberty setup, hold and
+clock-to-output against the extracted layout, with the resolved SDC of both modes standing alone
+(runs/flow_checks.rst). `make pin-table` and `make liberty-tables` write the abstract's pin table and the
+measured clock insertion and clock-to-output tables into doc/integration.rst, and `LAYOUT="..."` names the
+layout in the text. `make install-views` copies the checked abstract and timing models into views/, which
+the sign-off run compares with each new build. They are not committed until the layout is closed.
 
 ## Layout of the repository
 
