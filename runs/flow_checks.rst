@@ -209,3 +209,121 @@ Both scripts ran, outside make, on the views that the whole run of the locked ou
 
 The supply pins are on M9 only, as before. These views belong to a layout that still misses hold, slew and
 clock slew, so they are not yet committed as released views, and no [[rebuilt]] entry names them.
+
+Supply pins on M8 and M9
+------------------------
+
+The abstract now carries ``VDD`` and ``VSS`` on M8 as well as M9. The grid's own pins are on M9 alone, so
+flow/views.tcl adds each supply's M8 straps to its pins in the session that writes the abstract, and writes
+nothing back to the database. check_lef requires pins on both layers and compares each layer's pin shapes
+with the net's straps on that layer in the database.
+
+The layout is the final database of the clean build of commit c7c4a4f files (swapped layout, not signed off),
+copied into the build folder with its GDS and stage signatures. Every make target below ran with
+``THREADS=4 ECO_ROUNDS=swap -o build/flow/final.odb -o build/flow/final.gds``, so that make rebuilt the views
+and nothing before them. ``make views`` took 9 minutes 29 seconds and reported:
+
+.. code-block:: text
+
+   views: VSS brought out on 8 M8 straps
+   views: VDD brought out on 8 M8 straps
+
+``make check-lef`` passes on the new abstract:
+
+.. code-block:: text
+
+   check_lef: ok   SIZE 247.050 BY 82.350 equals the die
+   check_lef: ok   326 signal pins match the layout's ports, on their edges and on M5
+   check_lef: ok   VSS: pin shapes 8 on M8 and 11 on M9, at the layout's straps
+   check_lef: ok   VDD: pin shapes 8 on M8 and 11 on M9, at the layout's straps
+   check_lef: ok   M1: obstructions cover every drawn shape (240.570 x 80.208 um of metal)
+   check_lef: ok   M7: obstructions cover every drawn shape (238.784 x 81.171 um of metal)
+   check_lef: PASS
+
+The script was then given, outside make, a copy of that abstract with the M8 ports of both supplies deleted,
+and the abstract that ``make views`` wrote for the same layout before this change. Both fail:
+
+.. code-block:: text
+
+   check_lef: FAIL VSS: supply pins on M9, not on M8 and M9
+   check_lef: FAIL VDD: supply pins on M9, not on M8 and M9
+   check_lef: FAIL (2 faults)
+
+A copy with one ``VDD`` M8 pin moved 0.4 um north fails on that strap alone:
+
+.. code-block:: text
+
+   check_lef: ok   VSS: pin shapes 8 on M8 and 11 on M9, at the layout's straps
+   check_lef: FAIL VDD: 1 M8 pin shapes on no strap, 1 of 8 M8 straps without a pin, first pin at (5.608, 37.080) to (243.752, 38.680)
+   check_lef: FAIL (1 faults)
+
+Each of the three exited with status 1. The M1 to M7 obstructions and the signal pins passed in every run.
+The database, its DEF and the GDS are not changed, and keep the supply pins on M9 alone.
+
+Standalone constraints
+----------------------
+
+``make check-liberty`` ran on the same views and passes at every corner with 918 figures each. Each mode's
+resolved SDC stands alone at each corner:
+
+.. code-block:: text
+
+   check_liberty: pdec_func_SS.sdc stands alone (1006 lines, plain constraints only)
+   check_liberty: pdec_shift_SS.sdc stands alone (1008 lines, plain constraints only)
+   check_liberty: pdec_func_TT.sdc stands alone (1006 lines, plain constraints only)
+   check_liberty: pdec_shift_TT.sdc stands alone (1008 lines, plain constraints only)
+   check_liberty: pdec_func_FF.sdc stands alone (1006 lines, plain constraints only)
+   check_liberty: pdec_shift_FF.sdc stands alone (1008 lines, plain constraints only)
+   check_liberty: PASS (SS, 918 figures)
+   check_liberty: PASS (TT, 918 figures)
+   check_liberty: PASS (FF, 918 figures)
+
+A copy of the views with ``source constraints/pdec_common.sdc`` added to the SS shift constraints, the mode
+that the timing comparison does not read, was given to scripts/check_liberty.py at SS outside make. It exits
+with status 1 although every figure agrees:
+
+.. code-block:: text
+
+   check_liberty: pdec_func_SS.sdc stands alone (1006 lines, plain constraints only)
+   check_liberty: FAIL pdec_shift_SS.sdc: command source
+   check_liberty: FAIL pdec_shift_SS.sdc: file or variable in 'source constraints/pdec_common.sdc'
+   check_liberty: FAIL (2 faults)
+
+The reports of check_liberty now give each figure's clock, the cell at its register and the shortest
+clock-to-output. scripts/liberty_tables.py writes the measured tables of the integration notes from them
+(``make liberty-tables``), and stops on a report without those columns, such as one from before the change:
+
+.. code-block:: text
+
+   liberty_tables: FAIL .../reports/liberty_SS.tsv holds no shortest_ps, clock or cell column; run make check-liberty again
+
+At TT and FF the worst setup path of ``s_axis_tvalid`` ends at the enable of an ICGx4 clock gate, whose
+clock arrives at 184.9 and 147.7 ps, against 291.6 and 232.2 ps at the earliest ingress register. The tables
+keep gates out of the register ranges and name them below.
+
+Committed views
+---------------
+
+signoff/pdec.toml names the committed abstract and the three models in views/ as [[rebuilt]] views of
+build/flow/views, and ``make install-views`` copies them there once check_lef and check_liberty pass. Each
+copy begins with the generator line that ``make views`` writes. ``signoff run --only rebuilt`` before the
+copy, with views/ empty:
+
+.. code-block:: text
+
+   ERROR rebuilt      0 of 1 items passed, 0 s
+           error run: rebuilt.committed: there is no file views/pdec.lef
+
+After ``make install-views`` on the same build:
+
+.. code-block:: text
+
+   pass views/pdec.lef: equals build/flow/views/pdec.lef
+   pass views/pdec_SS.lib: 0 entries differ from build/flow/views/pdec_SS.lib
+   pass views/pdec_TT.lib: 0 entries differ from build/flow/views/pdec_TT.lib
+   pass views/pdec_FF.lib: 0 entries differ from build/flow/views/pdec_FF.lib
+   fail pending/*: nothing fails under the pending row pdec:rebuilt: remove the row
+
+The copies were not committed, because the layout is not closed, so signoff/pending keeps the row
+``pdec:rebuilt`` until they are. The whole run starts after ``make views`` in ``make signoff``, so that it
+compares the views of the same build.
