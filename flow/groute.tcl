@@ -69,6 +69,15 @@ add_shift_reset_hold_checks
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_hold.rpt
+
+# Repair the slew that the hold buffers left
+# On the build of commit 9ee092b files no pin was over the limit before the hold repair and 14 were after it
+# and its legalization (363 ps at worst).
+estimate_parasitics -global_routing
+repair_design -slew_margin $groute_slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_final.rpt
 foreach inst $locked_clock_cells {
   $inst setPlacementStatus PLACED
