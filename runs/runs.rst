@@ -264,6 +264,33 @@ standard cells and macros of the netlist or the database.
      - n/a
      - n/a
      - 10,282
+   * - Layer adjustments by layer, 30% global-route slew margin, 20 um leaves (commit e2954e1 files)
+     - pre_route_closure, estimate_gap
+     - global route; detailed route 23,821 markers after pass 0 (39 min)
+     - -10.1
+     - n/a
+     - -26.3
+     - 0
+     - 23,821 (pass 0)
+     - 11,159
+   * - Leaf sinks kept on their side of the macros, clock cells locked, hold after slew (commit 9ee092b files)
+     - pre_route_closure
+     - global route
+     - -8.6
+     - n/a
+     - +9.2
+     - 0
+     - n/a
+     - 11,092
+   * - Slew repaired again after hold (commit e1a5893 files)
+     - pre_route_closure
+     - global route
+     - +18.0
+     - 0
+     - +6.7
+     - 0
+     - n/a
+     - 11,097
 
 The damaged databases that show the flow's stops, the register-site script's stops and check_floorplan failing
 are described in flow_checks. The four-state reset check, and its run on a damaged copy of the RTL, are in

@@ -1,0 +1,91 @@
+Closure before detailed route
+=============================
+
+The clean build's sign-off run left hold, slew and clock slew open, and each of them could only be repaired
+after routing by adding cells, which routes every net again (post_route_eco). The changes below move those
+repairs into the clock tree and global route stages, from the causes that estimate_gap found. Each build
+started from the clean build's scan-stitched database (commit 6a9d2da files) with make THREADS=8
+ECO_ROUNDS=swap, and every stage after it ran again. Figures are at SS for setup and at both corners for hold,
+in the functional mode with the shift-mode reset checks added, on the stage's own parasitics.
+
+Builds
+------
+
+- Clean build (commit 6a9d2da files): layer adjustment 0.25 on every layer, 10% slew margin, 30 um leaves.
+- Commit e2954e1 files: layer adjustments 0.45, 0.35, 0.25 and 0.15 on M2, M3, M4 and M5 to M7, 30% slew margin
+  at global route, a last slew repair after the timing repairs, 20 um leaves.
+- Commit 9ee092b files: leaf sinks that a macro cuts off from their buffer move to the nearest leaf on their own
+  side, clock cells locked through the global route's repairs, and hold repaired after the last slew repair.
+- Commit e1a5893 files: one more slew repair after the hold repair. Same clock tree database as the build of
+  commit 9ee092b files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Clock tree setup, hold (ps)
+     - Global route setup, hold (ps)
+     - Worst register clock pin slew at global route (ps)
+     - Slew violations at global route
+     - Area (um2)
+     - Clock tree, global route (s)
+   * - Clean build
+     - +30.9, +7.8
+     - +10.1, +5.9
+     - 90.6 (a global route of the final layout)
+     - 0 (85 pins over in extraction)
+     - 11,069
+     - 1,315, 1,099
+   * - Commit e2954e1 files
+     - +27.8, +7.3
+     - -10.1, -26.3
+     - 63.2
+     - 0
+     - 11,159
+     - 1,096, 1,901
+   * - Commit 9ee092b files
+     - +28.9, +9.7
+     - -8.6, +9.2
+     - 53.3
+     - 14
+     - 11,092
+     - 1,164, 1,492
+   * - Commit e1a5893 files
+     - +28.9, +9.7
+     - +18.0, +6.7
+     - 53.3
+     - 0
+     - 11,097
+     - 1,164, 1,801
+
+Clock tree
+----------
+
+The 20 um leaves alone did not separate the leaf that crossed the history macro. On the build of commit e2954e1
+files the same leaf, clknet_leaf_69_clk_root_regs, still had its BUFx8 at (137.2, 47.5) west of the macro
+(x from 139.2 to 147.5 um, y from 20.2 to 62.2 um) and three of its registers east of it, and they read 63.2 and
+62.1 ps at global route. The clock tree stage now moves such sinks. On the build of commit 9ee092b files it moved
+16 sinks, among them those three:
+
+.. code-block:: text
+
+   cts: u_core.g_group\[3\].u_group.operand_pick\[2\] moved from clknet_leaf_69_clk_root_regs to clknet_leaf_75_clk_root_regs, 27.1 um away
+   cts: u_core.u_scheduler.bank_write_enable\[5\] moved from clknet_leaf_69_clk_root_regs to clknet_leaf_67_clk_root_regs, 20.5 um away
+   cts: 16 leaf sinks moved to the side of their macro
+   groute: worst register clock pin slew 53.3 ps
+
+Global route
+------------
+
+On the build of commit e2954e1 files the stage ended with hold at -26.3 ps at FF on a scan hop from lane group
+1 to lane group 3 (leaf_reg[6] into the scan input of a g_stage[5] write_enable register) with 70 ps of clock
+skew against it, after a hold repair to +10 ps, a slew repair and a legalization behind it. The clock cells are
+now locked once the stage starts, so that legalization moves only new cells and the tree's routes stay, and the
+hold repair runs after the last slew repair. The build of commit 9ee092b files ended at +9.2 ps of hold.
+
+That order left 14 pins over the slew limit (363 ps at worst) behind the hold repair and its legalization,
+where none had been before it, so the stage now repairs slew once more after the hold repair. That repair
+found 22 pins and buffered 18 nets, and the stage ended with setup +18.0 ps, hold +6.7 ps and no slew
+violation on the global routes, 0 overflow. The detailed route of this database was not run, because a
+detailed route needs about 24 GB and the build of commit e2954e1 files was being routed to measure the layer
+adjustments' effect on routing time.
