@@ -111,11 +111,11 @@ $(BUILD)/14_droute.odb: $(BUILD)/13_groute.odb $(SIG)/14_droute.sig
 # Post-route ECO on extracted parasitics
 # Each round: extraction in a session of its own, a threshold-voltage swap that keeps every wire, repair and
 # global route of the changed nets, detailed route (skipped when no wire changed).
-# The detailed router routes every net again from the guides (about 3.3 hours here), so the build runs the
-# first round only. ECO_ROUNDS=2 adds the second round, which repairs and routes what the first left.
-# ECO_ROUNDS=0 takes the detailed route as it stands, to judge what routing alone gives. ECO_ROUNDS=swap takes
+# The detailed router routes every net again from the guides (about 3.3 hours here), so the build finishes from
 # the first round's threshold-voltage swap, which changes no wire, and leaves out its repair and routing.
-ECO_ROUNDS ?= 1
+# ECO_ROUNDS=1 runs the first round in full and ECO_ROUNDS=2 adds the second, which repairs and routes what the
+# first left. ECO_ROUNDS=0 takes the detailed route as it stands, to judge what routing alone gives.
+ECO_ROUNDS ?= swap
 ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),16_eco,$(if $(filter 0,$(ECO_ROUNDS)),14_droute,$(if $(filter swap,$(ECO_ROUNDS)),15_swap,15_eco)))
 define run_extract
 	@mkdir -p $(BUILD)/logs

@@ -909,8 +909,10 @@ on the routed database, each in four steps:
   (3.3 hours at eight threads). A round whose swaps met every check has cleared no wire, and the router is
   not run.
 
-For that reason the build runs the first round only; ``make ECO_ROUNDS=2`` adds the second, and ``make
-ECO_ROUNDS=swap`` finishes from the first round's swap, leaving out its repair and routing.
+For that reason the build finishes from the first round's swap and leaves out its repair and routing, so
+every repair that adds a cell has to be made before detailed route. ``make ECO_ROUNDS=1`` runs the first
+round in full, ``make ECO_ROUNDS=2`` adds the second, and ``make ECO_ROUNDS=0`` takes the detailed route as
+it stands.
 
 Placement repair gives every data port a BUFx4 beside its pin (flow/ports.tcl) before it repairs the design,
 so the ports' loads and drives stay off the logic from the start. The net between the pin and the buffer keeps the port's

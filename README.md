@@ -127,13 +127,14 @@ missing and calls the command. A clean clone of commit 6ceda06 with an empty HOM
 (1,274 s) with the machine otherwise idle. The
 flow's chain (synthesis, placement, its checks) is the critical path.
 
-`make -j4 signoff` builds the layout from a clean checkout to the routed, ECO-repaired and filled database
+`make -j4 signoff` builds the layout from a clean checkout to the routed, threshold-voltage-swapped and filled database
 and its GDS, and then runs side by side: `signoff run signoff/pdec.toml --record`, the hand-off views (LEF,
 Liberty and SPEF for SS, TT and FF, the resolved SDC of both modes, and the netlist in build/flow/views), the
 four-state reset check, the scan flush of the final netlist, the clock measurement, the register sites and the
 cell count. Each writes its exit status to build/flow/status, and the target fails at the end if any of them
-failed. `make ECO_ROUNDS=swap signoff` finishes from the ECO's threshold-voltage swap, which changes no wire,
-`make ECO_ROUNDS=0 signoff` from the detailed route, and `make ECO_ROUNDS=2 signoff` adds the second ECO round.
+failed. The build finishes from the ECO's threshold-voltage swap, which changes no wire (`ECO_ROUNDS=swap`, the
+default). `make ECO_ROUNDS=0 signoff` finishes from the detailed route, `make ECO_ROUNDS=1 signoff` runs the
+first ECO round in full, and `make ECO_ROUNDS=2 signoff` adds the second.
 On the locked outline the stages to the swapped GDS took 4 hours 51 minutes at eight threads, 3 hours 41 of them
 in detailed route, and the whole run with the own checks another 50 minutes (runs/clean_build.rst); each ECO
 round that adds a cell routes every net again, about 2.7 hours more. `make picture` draws the final layout.
