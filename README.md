@@ -127,8 +127,9 @@ netlist (`make check-sites-map`, about half a minute). The mapping stops on any 
 doesn't find or can't place, and the specification's Register sites section shows how to run it on another
 netlist (runs/register_site_mapping.rst). `.ci/run` checks that the tools are on the path, installs pytest if
 missing and calls the command. A clean clone of commit 6ceda06 with an empty HOME passed `.ci/run` in 26 minutes
-(1,554 s) while a detailed route and two trials shared the machine, and one of commit 14b2103 in 21 minutes
-(1,274 s) with the machine otherwise idle. The
+(1,554 s) while a detailed route and two trials shared the machine, one of commit 14b2103 in 21 minutes
+(1,274 s) with the machine otherwise idle, and one of commit b62d028 in 26 minutes (1,560 s) beside a
+detailed route at eight threads. The
 flow's chain (synthesis, placement, its checks) is the critical path.
 
 `make -j4 signoff` builds the layout from a clean checkout to the routed, threshold-voltage-swapped and filled database
