@@ -242,3 +242,90 @@ hour each whatever their count, and the route took 3.7 hours against the hour ai
 against 46 may be partly the machine's load. Most of the markers of every pass before the third are M2
 end-of-line keep-outs spread over the whole core, which points at the M2 load of the global route (previous
 section) more than at the partial-sum stacks.
+
+Layer-wise capacity reduction
+-----------------------------
+
+The build of commit e2954e1 files (runs/pre_route_closure.rst) reserved 0.45, 0.35, 0.25 and 0.15 of M2, M3,
+M4 and M5 to M7 at global route, with 764,475 um of global routes against 750,556 um, and was detailed-routed at
+eight threads while other jobs used up to seven more cores.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 23821.
+   [INFO DRT-0267] cpu time = 05:00:58, elapsed time = 00:38:55, memory = 18662.65 (MB), peak = 20806.64 (MB)
+   [INFO DRT-0199]   Number of violations = 3810.
+   [INFO DRT-0267] cpu time = 08:51:56, elapsed time = 01:09:30, memory = 20584.86 (MB), peak = 23260.93 (MB)
+   [INFO DRT-0199]   Number of violations = 3050.
+   [INFO DRT-0267] cpu time = 06:09:02, elapsed time = 00:48:40, memory = 20144.55 (MB), peak = 23260.93 (MB)
+   [INFO DRT-0199]   Number of violations = 71.
+   [INFO DRT-0267] cpu time = 03:30:19, elapsed time = 00:27:54, memory = 19816.98 (MB), peak = 23260.93 (MB)
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers, layer-wise reduction
+     - Minutes
+     - Markers, clean build
+     - Minutes
+   * - 0
+     - 23,821
+     - 39
+     - 28,470
+     - 44
+   * - 1
+     - 3,810
+     - 70
+     - 5,148
+     - 66
+   * - 2
+     - 3,050
+     - 49
+     - 4,028
+     - 61
+   * - 3
+     - 71
+     - 28
+     - 127
+     - 31
+   * - 4 to 7
+     - 8, 7, 6, 6
+     - 5
+     - 4, 4, 0 (passes 4 to 6)
+     - 18
+   * - To pass 7
+     - 6
+     - 190
+     - 0
+     - 221
+
+Six markers stayed through passes 6 and 7, and the route was stopped there, with the router still going on
+towards its 64-pass limit, because the session that ran it had to end. Its routed database was therefore not
+written, extracted or signed off.
+
+The pass-1 markers, binned with scripts/drc_map.py on the global-routed database:
+
+.. code-block:: text
+
+   region          markers  area_um2  per_100_um2  M1   M2    M3    M4   M5
+   psum column 0   129      551       23.4         0    54    30    38   2
+   psum column 1   123      456       27.0         1    57    33    25   1
+   psum column 2   159      456       34.9         1    67    55    22   6
+   psum column 3   126      456       27.6         4    61    36    14   5
+   operand stacks  92       280       32.9         5    19    49    11   3
+   bank pin edges  14       599       2.3          0    4     1     5    0
+   centre          423      2516      16.8         3    258   99    53   0
+   power straps    179      9045      2.0          0    0     0     147  20
+   elsewhere       2565     13978     18.4         44   1483  657   233  44
+   type  Lef58EolKeepOut 1755  Metal Spacing 832  Lef58SpacingEndOfLine 407  Short 367  Recheck 295
+
+The reduction took a sixth of the markers off pass 0, a quarter off passes 1 and 2, and halved the density in
+the partial-sum stacks, and the route reached 6 markers in 190 minutes against 221, but pass 1 still took 70
+minutes. The markers are spread over the whole
+core at 17 to 35 per 100 um2, most of them still M2 end-of-line keep-outs, so the time of each early pass
+follows the core's cell density and the M1 pin access rather than any one region.

@@ -266,12 +266,13 @@ standard cells and macros of the netlist or the database.
      - 10,282
    * - Layer adjustments by layer, 30% global-route slew margin, 20 um leaves (commit e2954e1 files)
      - pre_route_closure, estimate_gap
-     - global route; detailed route 23,821 markers after pass 0 (39 min)
+     - global route; detailed route 23,821 markers after pass 0 (39 min) and 6 after pass 7 (190 min), then
+       stopped
      - -10.1
      - n/a
      - -26.3
      - 0
-     - 23,821 (pass 0)
+     - 6 (pass 7)
      - 11,159
    * - Leaf sinks kept on their side of the macros, clock cells locked, hold after slew (commit 9ee092b files)
      - pre_route_closure
