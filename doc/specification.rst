@@ -842,8 +842,11 @@ The trees are built after placement (flow/cts.tcl) in this order:
 2. The clock gates, which the wrapper instantiates as ICGx1, are sized to ICGx4.
 3. The SRAM clock pins are taken off the tree builder, which would otherwise give them a tree of their own.
 4. The builder makes the trees of LVT buffers (BUFx16f root, BUFx4 to BUFx12 below), with sink clusters of at
-   most 16 registers within 30 um, the same number of buffer levels above every sink (``-balance_levels``) and
-   its own delay buffers between gated and ungated branches.
+   most 16 registers within 20 um, the same number of buffer levels above every sink (``-balance_levels``) and
+   its own delay buffers between gated and ungated branches. The builder clusters without regard to the
+   macros, so each sink whose leaf buffer stands on the other side of a macro is moved to the nearest leaf of
+   the same tree on its own side. A leaf that reached across the history macro read 89 ps of slew in
+   extraction.
 5. Each SRAM gets a BUFx16f beside its clock pins, fed from the net that feeds the leaf buffer of its nearest
    register, so the macro is clocked one buffer level down like the registers that launch its inputs and
    capture its read data.
@@ -868,6 +871,12 @@ detailed route is balanced on placement parasitics only.
 The SDC holds every pin of the clock trees to 60 ps of slew at every corner. The SDC is then read again, so that
 the port budgets follow the built tree, and setup and hold are repaired at both corners, with the shift-mode
 hold checks of the reset inputs added. The figures of the routed trees are in the README.
+
+The global route stage (flow/groute.tcl) locks every cell of the clock trees, so that legalization after its
+repairs moves only new cells and the trees keep their routes. It repairs slew and capacitance with a 30%
+margin, because extraction read up to twice the global-route slew on slow pins, then setup with 25 ps of
+margin, slew again, hold with 10 ps, and slew once more behind the hold buffers, routing the changed nets
+after each step.
 
 Post-route ECO
 --------------
