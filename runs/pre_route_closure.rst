@@ -89,3 +89,42 @@ found 22 pins and buffered 18 nets, and the stage ended with setup +18.0 ps, hol
 violation on the global routes, 0 overflow. The detailed route of this database was not run, because a
 detailed route needs about 24 GB and the build of commit e2954e1 files was being routed to measure the layer
 adjustments' effect on routing time.
+
+Extraction of the build of commit e2954e1 files
+-----------------------------------------------
+
+That build was detailed-routed (201 minutes, 0 markers, detailed_route_time) and extracted with flow/extract.tcl,
+and its timing was read at both corners in the functional mode with the shift-mode reset checks, as the
+post-route ECO reads it. It was not swapped or signed off.
+
+.. code-block:: text
+
+   worst slack max -48.8
+   worst slack min -16.2
+   tns max -342.8
+   worst register clock pin slew 56.356525, 0 over 60 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted at SS
+     - Clean build, before the swap
+     - Commit e2954e1 files
+   * - Data pins over the 320 ps Liberty slew
+     - 85 (43 in sign-off's check after the swap)
+     - 0
+   * - Worst register clock pin slew (ps)
+     - 89.0
+     - 56.4
+   * - Setup WNS (ps), TNS (ns)
+     - -34.5, -1.76
+     - -48.8, -0.34
+   * - Hold WNS (ps)
+     - -1.1
+     - -16.2
+
+The 30% margin at global route cleared every slew miss, and the 20 um leaves alone brought the worst clock pin
+under the limit in extraction, 56.4 ps against 63.2 ps on the global routes. The hold miss is the scan hop of
+the global route (leaf_reg[6] of lane group 1 into a write_enable scan input in lane group 3), which the
+later commits repair at global route. Setup lost 38.7 ps from the global route's -10.1 ps. The clean build's
+swap recovered 44.6 ps, but this layout was not swapped.

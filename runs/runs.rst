@@ -266,13 +266,13 @@ standard cells and macros of the netlist or the database.
      - 10,282
    * - Layer adjustments by layer, 30% global-route slew margin, 20 um leaves (commit e2954e1 files)
      - pre_route_closure, estimate_gap
-     - global route; detailed route 23,821 markers after pass 0 (39 min) and 6 after pass 7 (190 min), then
-       stopped
-     - -10.1
-     - n/a
-     - -26.3
+     - detailed route, 201 min in nine passes (23,821 markers after pass 0), extracted; global route read
+       -10.1 ps setup and -26.3 ps hold
+     - -48.8
+     - -0.34
+     - -16.2
      - 0
-     - 6 (pass 7)
+     - 0
      - 11,159
    * - Leaf sinks kept on their side of the macros, clock cells locked, hold after slew (commit 9ee092b files)
      - pre_route_closure

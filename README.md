@@ -85,8 +85,8 @@ Closure work since the previous outline, each judged where it acts:
 | One free site beside every cell and between scripted registers | placement | detailed route 28,470 markers after pass 0 (29,227 before), 221 minutes in all (210 before) | 144c816 |
 | Registers of different modules kept apart in synthesis | synthesis | worst global-route path -38.5 ps (operand_pick across the strip) gone; +10.1 ps | 6abaf55 |
 | Post-route threshold-voltage swap in sessions of its own, no wire changed | ECO | setup -34.5 to +10.1 ps with 118 swaps and every net routed | 7eefed5 |
-| Global-route capacity reduction by layer (0.45, 0.35, 0.25, 0.15 on M2, M3, M4, M5 to M7) | global route, detailed route | M2 demand down a fifth, no overflow; detailed route 23,821 markers after pass 0 in 39 minutes (28,470 in 44 before), 6 after pass 7 in 190 minutes (0 after pass 6 in 221 before), then stopped | d9984aa |
-| 30% slew margin at global route, slew repaired again after the timing repairs | global route | no slew violation on the global routes; the old 10% margin let 85 pins reach 320 to 337 ps in extraction (runs/estimate_gap.rst) | e2954e1, e1a5893 |
+| Global-route capacity reduction by layer (0.45, 0.35, 0.25, 0.15 on M2, M3, M4, M5 to M7) | global route, detailed route | M2 demand down a fifth, no overflow; detailed route 23,821 markers after pass 0 in 39 minutes (28,470 in 44 before), 0 after 201 minutes (221 before) | d9984aa |
+| 30% slew margin at global route, slew repaired again after the timing repairs | global route | no slew violation on the global routes, and none in the extraction of the routed build of commit e2954e1 files, where the 10% margin had let 85 pins reach 320 to 337 ps (runs/estimate_gap.rst, runs/pre_route_closure.rst) | e2954e1, e1a5893 |
 | Leaf sinks that a macro cuts off from their buffer move to a leaf on their side; 20 um leaves | clock tree | worst register clock pin at global route 90.6 to 53.3 ps (16 sinks moved) | 9ee092b |
 | Clock cells locked through the global route's repairs, hold repaired after slew | global route | hold at global route -26.3 to +6.7 ps, setup +18.0 ps (runs/pre_route_closure.rst) | 9ee092b, e1a5893 |
 
@@ -94,12 +94,13 @@ Open, besides the misses above:
 
 - Detailed route time. The first pass leaves about 24,000 markers, mostly M2 end-of-line keep-outs over the
   whole core, and passes 1 and 2 take about an hour each (runs/detailed_route_time.rst). The layer-wise
-  capacity reduction cut the first pass by a sixth and the route to 6 markers took 190 minutes, against 221
-  to 0 before; that route was stopped at pass 7 and not finished.
+  capacity reduction cut the first pass by a sixth and the route to 201 minutes, against 221 before.
 - The closure changes of commits 9ee092b and e1a5893 (clock leaves kept on their side of the macros, clock
   cells locked, slew and hold repaired last) were judged at global route only; their layout has not been
   detailed-routed, extracted or signed off, and the misses listed above still stand in signoff/pending
-  from the recorded run.
+  from the recorded run. The routed and extracted build of commit e2954e1 files, which has the slew margin
+  and the 20 um leaves but not these, read no slew miss, 56.4 ps at the worst register clock pin, setup
+  -48.8 ps before any swap and hold -16.2 ps on the scan hop that commit 9ee092b repairs at global route.
 - The post-route ECO's routing re-routes every net (runs/post_route_eco.rst), so only the swap is used.
 - The mutant tool still counts 91, 99 and 104 as survivors, because its own prover gives up on them. The
   project's proofs of these three assume what the ingress ensures (n from 6 to 9, and for 99 at most K
