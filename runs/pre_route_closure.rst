@@ -95,7 +95,7 @@ Extraction of the build of commit e2954e1 files
 
 That build was detailed-routed (201 minutes, 0 markers, detailed_route_time) and extracted with flow/extract.tcl,
 and its timing was read at both corners in the functional mode with the shift-mode reset checks, as the
-post-route ECO reads it. It was not swapped or signed off.
+post-route ECO reads it.
 
 .. code-block:: text
 
@@ -126,5 +126,13 @@ post-route ECO reads it. It was not swapped or signed off.
 The 30% margin at global route cleared every slew miss, and the 20 um leaves alone brought the worst clock pin
 under the limit in extraction, 56.4 ps against 63.2 ps on the global routes. The hold miss is the scan hop of
 the global route (leaf_reg[6] of lane group 1 into a write_enable scan input in lane group 3), which the
-later commits repair at global route. Setup lost 38.7 ps from the global route's -10.1 ps. The clean build's
-swap recovered 44.6 ps, but this layout was not swapped.
+later commits repair at global route. Setup lost 38.7 ps from the global route's -10.1 ps. The post-route
+threshold-voltage swap (make ECO_ROUNDS=swap, the flow's own stage) then swapped 87 cells with no wire changed:
+
+.. code-block:: text
+
+   eco_swap: eco_round1_swap_start setup -48.8 ps (TNS -342.8 ps), hold -16.2 ps
+   eco_swap: 87 cells swapped to another threshold voltage
+   eco_swap: eco_round1_swapped setup 10.4 ps (TNS 0.0 ps), hold -16.2 ps
+
+The swapped layout was not finished to GDS or signed off.

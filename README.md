@@ -100,7 +100,8 @@ Open, besides the misses above:
   detailed-routed, extracted or signed off, and the misses listed above still stand in signoff/pending
   from the recorded run. The routed and extracted build of commit e2954e1 files, which has the slew margin
   and the 20 um leaves but not these, read no slew miss, 56.4 ps at the worst register clock pin, setup
-  -48.8 ps before any swap and hold -16.2 ps on the scan hop that commit 9ee092b repairs at global route.
+  -48.8 ps before and +10.4 ps after the swap of 87 cells, and hold -16.2 ps on the scan hop that commit
+  9ee092b repairs at global route; it was not signed off.
 - The post-route ECO's routing re-routes every net (runs/post_route_eco.rst), so only the swap is used.
 - The mutant tool still counts 91, 99 and 104 as survivors, because its own prover gives up on them. The
   project's proofs of these three assume what the ingress ensures (n from 6 to 9, and for 99 at most K
