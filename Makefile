@@ -267,7 +267,9 @@ check-scan-flush: $(BUILD)/placed.v
 coverage:
 	$(SIGNOFF) --only coverage --out $(BUILD)/coverage
 
-ci: model-tests bench mutants prove-queue coverage check-reset-x place constraints check-floorplan check-scan-flush early check-sites-map
+# The flow's chain (synthesis, placement and the checks on the placed database) is the longest, so it is named
+# first and make -j4 starts it at once; the other jobs fill the remaining slots.
+ci: place check-sites-map constraints check-floorplan check-scan-flush early mutants bench coverage model-tests prove-queue check-reset-x
 
 # Whole sign-off from a clean build
 # Every check runs, each writing its exit status, and the target fails at the end if any of them failed. The
