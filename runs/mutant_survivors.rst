@@ -364,6 +364,9 @@ Over the 12 runs they check 52,834 pops, 902 passes and 167,762 g steps. The tar
 so it runs outside CI. The Verilator model is compiled without optimisation, because the bench's own thread is one
 C++ function of about 390,000 lines, whose compile at -O1 was stopped after 20 minutes.
 
+The target was run again on commit e0a3933, beside a detailed route at eight
+threads: all 12 runs passed with 0 monitor errors (built in 160 s, ran in 47 s, 3 min 29 s in all).
+
 Failing inputs
 ~~~~~~~~~~~~~~
 

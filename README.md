@@ -133,7 +133,13 @@ missing and calls the command. A clean clone of commit 6ceda06 with an empty HOM
 (1,554 s) while a detailed route and two trials shared the machine, one of commit 14b2103 in 21 minutes
 (1,274 s) with the machine otherwise idle, and one of commit b62d028 in 26 minutes (1,560 s) beside a
 detailed route at eight threads. The
-flow's chain (synthesis, placement, its checks) is the critical path.
+flow's chain (synthesis, placement, its checks) is the critical path: in a clean clone of commit e0a3933 with an
+empty HOME, beside a detailed route at eight threads, `.ci/run` passed in 26 minutes (1,585 s), of which
+synthesis took 8 minutes, the placement stages 16 (global placement 12) and the scan flush and `--early` run
+on the placed database the last 2; the other jobs (mutants 577 s, coverage, bench) finished inside that chain.
+Naming the chain first in `make ci` (commit e0a3933) therefore gained nothing measurable, and the aim of 20
+minutes is not met on a shared machine; shortening the chain means a faster global placement, which would
+change the layout that CI checks.
 
 `make -j4 signoff` builds the layout from a clean checkout to the routed, threshold-voltage-swapped and filled database
 and its GDS, and then runs side by side: `signoff run signoff/pdec.toml --record`, the hand-off views (LEF,
