@@ -44,3 +44,49 @@ proc add_shift_reset_hold_checks {} {
   }
   puts "corners: shift-mode hold checks of rst_n and hresetn added"
 }
+
+# Port hold budgets at each corner's own reference register
+# The SDC refers every port budget to the register nearest the mean clock arrival (at_mean_arrival). With the
+# slow and the fast corner loaded, the helper picks the register that is nearest at both, while sign-off, which
+# times one corner at a time, picks the nearest at that corner alone. On the clean build of commit 2bf5bc8 the
+# two picks for clk at FF were 15 ps apart, and sign-off read hold -0.6 ps on scan_in[15] where the flow had read
+# +14.4 ps. This adds, on top of the SDC's own budgets, each port's 0 ps hold budget against the register that
+# a one-corner session picks at each loaded corner, so that hold repair sees the worse of the two references.
+# The ports and clocks are those of the SDC's port budgets, all of which are 0 ps for hold.
+proc corner_reference_pin {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    error "corners: no mean arrival of $clock at $corner"
+  }
+  set mean [dict get $means $corner]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "corners: no register of $clock at $corner"
+  }
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
+proc add_corner_port_hold_budgets {} {
+  set chains [llength [get_ports {scan_in[*]}]]
+  set decoder_in [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast m_axis_tready}]
+  set decoder_out [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata[*] m_axis_tlast}]
+  for {set chain 1} {$chain < $chains} {incr chain} {
+    lappend decoder_in {*}[get_ports "scan_in\[$chain\]"]
+    lappend decoder_out {*}[get_ports "scan_out\[$chain\]"]
+  }
+  set fabric_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[0]}]
+  set fabric_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[0]}]
+  foreach corner_name {slow fast} {
+    foreach {clock inputs outputs} [list clk $decoder_in $decoder_out hclk $fabric_in $fabric_out] {
+      set pin [corner_reference_pin $clock $corner_name]
+      set_input_delay -min 0 -clock $clock -reference_pin $pin -add_delay $inputs
+      set_output_delay -min 0 -clock $clock -reference_pin $pin -add_delay $outputs
+      puts "corners: $clock port hold budgets also against [sta::get_full_name $pin] (nearest the mean at $corner_name)"
+    }
+  }
+}

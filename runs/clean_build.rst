@@ -274,3 +274,67 @@ figures), and its detailed route was not started.
 The stages from the empty folder to the GDS of the swapped layout took 4 hours 51 minutes, 3 hours 41 of them in detailed
 route; the whole sign-off run and the own checks come on top. The four hours aimed at are missed by the
 detailed route alone.
+
+Clean build of commit 2bf5bc8
+-----------------------------
+
+``make THREADS=8 gds`` ran in a fresh clone of commit 2bf5bc8 (flow files as at commit e1a5893) with an empty
+build folder. The global route stage was started and stopped after three minutes: its inputs (the clock-tree
+database and the stage's signature) were byte-identical to those of the build of commit e1a5893 files, whose
+12_cts.odb has the same MD5 sum (b4223028...), so that build's 13_groute.odb was copied in and its time is
+given below. Detailed route shared the machine with a CI run (about 26 minutes, during its first pass). When
+the GDS was written, the checkout was moved to commit 6c2a9f1, which changes only the pending list, and ``make
+THREADS=8 signoff`` ran the checks; it rebuilt no stage (the stage signatures were unchanged) and wrote the
+views for the first time in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (s)
+     - Peak memory (MB)
+   * - synthesis
+     - 279
+     - n/a
+   * - 2_floorplan to 8_sites
+     - 106.3
+     - 867
+   * - 9_global_place
+     - 725.8
+     - 1,220
+   * - 10_scan_stitch
+     - 24.1
+     - 650
+   * - 11_repair
+     - 144.3
+     - 1,511
+   * - 12_cts
+     - 1,303.4
+     - 2,505
+   * - 13_groute (the identical build's)
+     - 1,800.9
+     - 3,555
+   * - 14_droute (seven passes: 22,699, 3,729, 2,585, 74, 9, 9, 0 markers)
+     - 12,337.3
+     - 23,437
+   * - 15_extract
+     - 89.9
+     - 997
+   * - 15_swap (list 483.7, apply 173.3; 120 cells)
+     - 657.0
+     - 2,755
+   * - 17_final
+     - 134.7
+     - 1,901
+   * - 18_gds
+     - 24.3
+     - 887
+
+The stages from the empty folder to the GDS took 17,627 s, 4 hours 54 minutes, 3 hours 26 of them in detailed
+route, against about four hours. The swap's own extraction read setup -18.9 ps (TNS -0.63 ns) before and
++10.3 ps after 120 swaps, and hold +4.5 ps, with the shift-mode reset checks added:
+
+.. code-block:: text
+
+   eco_swap: eco_round1_swap_start setup -18.9 ps (TNS -626.2 ps), hold 4.5 ps
+   eco_swap: eco_round1_swapped setup 10.3 ps (TNS 0.0 ps), hold 4.5 ps

@@ -136,3 +136,40 @@ threshold-voltage swap (make ECO_ROUNDS=swap, the flow's own stage) then swapped
    eco_swap: eco_round1_swapped setup 10.4 ps (TNS 0.0 ps), hold -16.2 ps
 
 The swapped layout was not finished to GDS or signed off.
+
+Clean build of commit 2bf5bc8: the port hold budget's reference register
+------------------------------------------------------------------------
+
+The clean build of commit 2bf5bc8 (flow files of commit e1a5893; runs/clean_build.rst) was detailed-routed,
+swapped and signed off in a whole run. The swap's own extraction, with the slow and the fast corner loaded,
+read setup +10.3 ps and hold +4.5 ps. Sign-off passed setup (+10.3 ps at SS), slew (0 pins over, worst 0.29 ns)
+and the clock checks (34.0 ps of clock slew at TT, clk port skew 23.3 ps), and failed hold on one endpoint:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 330 s
+           fail hold/func/FF: -0.000637 ns (at least 0), scan_in[15] to u_core.g_group[2].u_group.g_stage[5].g_chunk[3].stage_reg[39]/SI; 1 of 14598 endpoints miss, by 0.000637 ns in all
+           fail hold/shift/FF: -0.000637 ns (at least 0), scan_in[15] to u_core.g_group[2].u_group.g_stage[5].g_chunk[3].stage_reg[39]/SI; 1 of 14600 endpoints miss, by 0.000637 ns in all
+
+The same path in the flow's own timing of the final database at FF (slow and fast loaded) reads +14.4 ps. The
+data arrive at the same time in both; the difference is the input delay's reference. The SDC gives every port
+a 0 ps hold budget against the register that at_mean_arrival picks as nearest the mean clock arrival. With two
+corners loaded, it picks the register whose arrival is nearest at both (here lane group 3's operand_a_reg[10],
+232.2 ps at FF); sign-off times one corner at a time and picks the nearest at that corner alone (lane group 3's
+g_stage[4] g_chunk[1] stage_reg[44], 217.1 ps at FF in sign-off's report). A scratch script that computed the
+register nearest the FF mean in the flow's own session picked the same register as sign-off, and with a second
+0 ps hold budget against it (set_input_delay -min -add_delay) reproduced sign-off's figure exactly:
+
+.. code-block:: text
+
+   reference clk fast u_core.g_group[3].u_group.g_stage[4].g_chunk[1].stage_reg[44]/CLK mean 233.63484175225568 off 0.0005886943769236938
+   u_core.g_group[2].u_group.g_stage[5].g_chunk[3].stage_reg[39]/SI (SDFHx1_ASAP7_75t_L)  283.0242  282.3868   -0.6374 (VIOLATED)
+
+So the flow's hold repairs of every stage are optimistic for port paths by the distance between the two
+reference registers, 15 ps for clk at FF in this build. flow/corners.tcl now has add_corner_port_hold_budgets,
+which adds every port's 0 ps hold budget against the register nearest the mean at each loaded corner, on top of
+the SDC's own, so that a repair sees the worse of the two references. No stage calls it yet. A hold step in the
+post-route swap's apply session (after the setup swaps, move a buffer or inverter on each failing hold path to
+the next slower threshold voltage) stopped with a segmentation fault before writing any swap, in that session
+and again in a fresh session on the swapped database, while a shorter probe of the same path queries on the
+first failing path ran cleanly; it is not in the flow.

@@ -292,6 +292,16 @@ standard cells and macros of the netlist or the database.
      - 0
      - n/a
      - 11,097
+   * - Clean build of commit 2bf5bc8 (flow files of commit e1a5893), swapped, whole sign-off run
+     - clean_build, pre_route_closure
+     - signed off except hold: -0.6 ps at FF on scan_in[15] (the port budget's reference register);
+       setup +10.3 ps after 120 swaps, no slew miss, clock slew 34.0 ps at TT; detailed route 206 min
+     - +10.3
+     - 0
+     - -0.6
+     - 0
+     - 0
+     - 11,017
 
 The damaged databases that show the flow's stops, the register-site script's stops and check_floorplan failing
 are described in flow_checks. The four-state reset check, and its run on a damaged copy of the RTL, are in

@@ -9,71 +9,70 @@ ASAP7 level (top module `pdec`) with ten SRAM macros, built for a 1.0 GHz decode
 
 ![Final layout of the locked outline](runs/final_layout.png)
 
-The picture shows the final layout of the 247.05 x 82.35 um strip (clean build of commit 6a9d2da files with the
-post-route threshold-voltage swap of commit c7c4a4f, drawn by `make picture`): the ten macros in one row (dark
-grey), the scripted register columns (black; the four partial-sum stacks and the operand and stage registers
-beside the bank pins), the lane groups' other registers (blue), path control (red), the scheduler (violet),
-ingress (orange), egress (brown) and the fabric interface (pink). Pale cells are logic gates and buffers, and
-the signal routing on M2 to M7 is drawn faintly beneath them. runs/global_route_layout.png and
-runs/routed_layout.png show earlier builds.
+The picture shows the final layout of the 247.05 x 82.35 um strip (clean build of commit 2bf5bc8, whose flow
+files are those of commit e1a5893, with the post-route threshold-voltage swap; drawn by scripts/layout_picture.py
+as `make picture` does): the ten macros in one row (dark grey), the scripted register columns (black; the four
+partial-sum stacks and the operand and stage registers beside the bank pins), the lane groups' other registers
+(blue), path control (red), the scheduler (violet), ingress (orange), egress (brown) and the fabric interface
+(pink). Pale cells are logic gates and buffers, and the signal routing on M2 to M7 is drawn faintly beneath
+them. runs/global_route_layout.png and runs/routed_layout.png show earlier builds.
 
 ## Status
 
-The block is **not signed off**. The first whole sign-off run on the locked outline (`signoff run --record`
-on a clean build of commit 6a9d2da files, finished with the threshold-voltage swap of commit c7c4a4f, `make
-THREADS=8 ECO_ROUNDS=swap signoff`; runs/clean_build.rst) ends in SIGNOFF FAIL with 23 groups passed, setup met
-at every corner, and these misses (the gate-level one since fixed in the testbench):
+The block is **not signed off**. The latest whole sign-off run (`signoff run --record` in `make THREADS=8
+signoff`, on a clean build of commit 2bf5bc8 whose checks ran at commit 6c2a9f1, which changes only the pending
+list; runs/clean_build.rst) ends in SIGNOFF FAIL with 27 groups passed and:
 
-- Hold: -1.1 ps at FF in func and shift, one endpoint (a lane-group 3 stage register into the scan input of
-  operand_a_reg[0], with 58.5 ps of clock skew against it). The ECO's hold repair needs a buffer, and any
-  added cell needs a routing pass of every net (about 2.7 hours), which this build did not run.
-- Slew: 43 pins over the 0.32 ns Liberty limit at SS (worst 0.3368 ns), 8 at TT, 56 at FF.
-- Clock slew: 2 clock pins over 60 ps in sign-off's check at TT (80.9 ps at a lane-group 3 select register);
-  the project's own measurement at SS reads 89.0 ps there and 3 pins over. Port skew passes (clk 21.3 ps over
-  the 492 port registers against 50 ps).
-- Gate-level simulation failed in that run (20 of 24 items) on the testbench's channel-buffer read count, which
-  included one read at the first clock edge after power-up, before the synchronous reset of the read enable
-  acts, in runs seeded with a read enable of 1. The bench now counts from the end of the power-up reset
-  (commit 85cfa63), and `signoff run --only gatesim` on the same two netlists then passed all 24 items
-  (commit 401af63); the RTL bench passes as before.
-- Build time: the stages from an empty folder to the GDS took 4 hours 51 minutes at eight threads, 3 hours
-  41 minutes of them in detailed route, against about four hours.
+- Hold: -0.6 ps at FF in func and shift, one endpoint (scan_in[15] into the scan input of lane group 2's
+  g_stage[5] g_chunk[3] stage_reg[39]). The cause is the port budget's reference register: the SDC refers the
+  budget to the register nearest the mean clock arrival, and with the slow and the fast corner loaded, as the
+  flow's repairs run, that register (operand_a_reg[10] of lane group 3) is 15 ps later at FF than the one that
+  sign-off picks when it times FF alone (g_stage[4] stage_reg[44]). The flow read +14.4 ps on this path and +4.5
+  ps as its worst hold. A script that adds each corner's own reference reproduces sign-off's -0.6374 ps exactly
+  (runs/pre_route_closure.rst). The fix, each corner's reference added in the flow's hold repairs, is open.
+- Rebuilt (open, on the pending list): the hand-off views are built and pass `make check-lef` and `make
+  check-liberty` on this layout, but are not committed, because the layout is not closed.
+- Build time (own item, pending): 4 hours 54 minutes from an empty folder to the GDS at eight threads, 3 hours
+  26 minutes of them in detailed route, against about four hours.
 
-The whole run's figures are in runs/signoff.csv, and the run table in runs/runs.rst.
+Everything else passed in that run, at every corner and mode: setup +10.3 ps at SS after 120 threshold-voltage
+swaps (-18.9 ps before them, in the flow's own extraction), no slew or capacitance miss (worst 0.29 ns at SS
+against 0.32 ns), clock slew 34.0 ps at TT in sign-off's check, port skew 23.3 ps for clk and 3.9 ps for hclk at
+SS, static IR drop 2.18%, and DRC, LVS, equivalence, gate-level simulation, crossings, mutants and coverage. The
+whole run's figures are in runs/signoff.csv, and the run table in runs/runs.rst.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | +10.1 ps worst setup slack (extracted, after 118 threshold-voltage swaps); -34.5 ps before the swap | signoff run --record (clean build) | c7c4a4f |
-| Hold, both corners and modes | met | -1.1 ps at FF in func and shift, 1 endpoint; met at SS and TT | signoff run --record (clean build) | c7c4a4f |
-| Liberty slew | at most 0.32 ns | 43 pins over at SS (worst 0.3368 ns), 8 at TT, 56 at FF | signoff run --record (clean build) | c7c4a4f |
-| Port skew | at most 50 ps | clk 21.3 ps (0 of 492 port registers over), hclk 3.8 ps at SS in func; the own measurement reads 37.1 ps and 6.8 ps | signoff run --record; scripts/measure_clocks.tcl | c7c4a4f |
-| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 89.0 ps worst at SS (3 pins over); sign-off's check: 80.9 ps at TT (2 pins) | scripts/measure_clocks.tcl on final.odb; signoff run (clean build) | c7c4a4f |
-| Clock insertion and skew, clk at SS | no target | 424.7 / 449.1 / 503.8 ps (min, mean, max), skew 79.1 ps | scripts/measure_clocks.tcl on final.odb (clean build) | c7c4a4f |
-| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals) | c7c4a4f |
-| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals) | c7c4a4f |
-| Cells | about 50,000 (estimate) | 57,079 at synthesis; 64,447 logic cells in the final layout (6,126 hold buffers, 1,311 clock buffers, 4,296 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb | c7c4a4f |
-| SLVT share | at most 25% of cells | 4.3% of logic cells (2,766 cells, 3.5% of their area) | scripts/measure_cells.py on final.odb | c7c4a4f |
-| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 | signoff run --record (goals) | c7c4a4f |
-| Starting utilization | 50% | 49.9% (57.0% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, c7c4a4f |
-| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb | c7c4a4f |
+| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | +10.3 ps worst setup slack (extracted, after 120 threshold-voltage swaps); -18.9 ps before the swap | signoff run --record (clean build) | 2bf5bc8 |
+| Hold, every corner and mode | met | -0.6 ps at FF in func and shift, 1 endpoint (scan_in[15]); +17.4 ps at SS and +8.8 ps at TT | signoff run --record (clean build) | 2bf5bc8 |
+| Liberty slew | at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.29 ns at SS) | signoff run --record (clean build) | 2bf5bc8 |
+| Port skew | at most 50 ps | clk 23.3 ps (0 of 492 port registers over), hclk 3.9 ps at SS in func; the own measurement reads 41.8 ps and 6.9 ps | signoff run --record; scripts/measure_clocks.tcl | 2bf5bc8 |
+| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 55.9 ps worst at SS, 46.3 ps at TT, 44.1 ps at FF (own measurement, 0 pins over); sign-off's check: 34.0 ps at TT | scripts/measure_clocks.tcl on the swapped database; signoff run | 2bf5bc8 |
+| Clock insertion and skew, clk at SS | no target | 400.4 / 421.6 / 484.4 ps (min, mean, max), skew 84.0 ps | scripts/measure_clocks.tcl on the swapped database | 2bf5bc8 |
+| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals) | 2bf5bc8 |
+| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals) | 2bf5bc8 |
+| Cells | about 50,000 (estimate) | 57,079 at synthesis; 64,476 logic cells in the final layout (5,943 hold buffers, 1,224 clock buffers, 4,594 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb | 2bf5bc8 |
+| SLVT share | at most 25% of cells | 5.1% of logic cells (3,293 cells, 4.2% of their area) | scripts/measure_cells.py on final.odb | 2bf5bc8 |
+| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 | signoff run --record (goals) | 2bf5bc8 |
+| Starting utilization | 50% | 49.9% (57.1% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, 2bf5bc8 |
+| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb | 2bf5bc8 |
 | Register-site mapping of new netlists | every scripted register mapped, none unplaced | 2,860 of 2,860 found and placed, none left over, in each of three netlists (committed, ABC area script, flattened with opt -full) | make check-sites-map (runs/register_site_mapping.rst) | b3091c2 |
-| Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | c7c4a4f |
-| Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | c7c4a4f |
-| Power | no target | 75.4 mW (sign-off's workload activity) | signoff run --record | c7c4a4f |
+| Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | 2bf5bc8 |
+| Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | 2bf5bc8 |
+| Power | no target | 75.4 mW (sign-off's workload activity) | signoff run --record | 2bf5bc8 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught; 104, 99 and 91 proved equivalent at the ports | signoff --only mutants, make prove-drain, make prove-queue, make prove-clear (runs/mutant_survivors.rst) | 2538cab, e29c2f0, 0952c8c |
-| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | c7c4a4f |
+| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | 2bf5bc8 |
 
-Passed in that run: lock, size, placement, structure, design, grid, crossings, equiv, bench, coverage, macros,
-parasitics, corners, lvs, drc, rtl, power, mutants, routing, ir, sdc, constrained and exceptions; goals passed
-every figure and failed only on the pending row of the die that it no longer needed. Not applicable: frozen,
-antenna (the kit has none), rebuilt, levels (one flat level), faults and record (figures written). The own
-checks on that layout: four-state reset PASS, scan flush of all 20 chains PASS, register sites PASS (2,860 of 2,860 at 0.000 um), cell count PASS (64,447 logic cells, SLVT 4.3%), and clock measurement FAIL (clk slew 89.0 ps at SS, 3 pins over 60 ps).
-
-The same build without the swap (`make ECO_ROUNDS=0`) read setup -34.5 ps (200 endpoints, TNS -1.76 ns) and the
-same hold; its sign-off run was stopped by the machine's out-of-memory killer while a second run shared the
-machine, so it has no record. The first ECO round's repair, run on the swapped layout for its figures, would
-add 3 clock buffers for slew, 6 slew buffers and 182 hold buffers and clear 188 routed nets
-(runs/post_route_eco.rst).
+Passed in that run: lock, size, placement, structure, design, grid, equiv, bench, coverage, electrical,
+parasitics, corners, crossings, lvs, macros, power, gatesim, drc, routing, ir, mutants, constrained, exceptions,
+clocks, sdc, rtl and goals. Failed: slack (the hold endpoint above). Open: rebuilt. Not applicable: frozen,
+antenna (the kit has none), levels (one flat level), faults and record (figures written).
+The own checks of `make THREADS=8 signoff` on that layout all passed: four-state reset, scan flush of all 20
+chains of the final netlist, clock measurement at every corner and mode (55.9 ps worst clock slew at SS),
+register sites (2,860 of 2,860 at 0.000 um) and cell count (64,476 logic cells, SLVT 5.1%); the target exited
+with status 2 for the sign-off run alone. The hand-off views of that layout passed `make check-lef` and the
+three corners of `make check-liberty` (918 figures each, run by their commands beside the sign-off run), and
+the integration notes' pin and timing tables are generated from them.
 
 Closure work since the previous outline, each judged where it acts:
 
@@ -92,16 +91,17 @@ Closure work since the previous outline, each judged where it acts:
 
 Open, besides the misses above:
 
-- Detailed route time. The first pass leaves about 24,000 markers, mostly M2 end-of-line keep-outs over the
+- Detailed route time. The first pass leaves about 23,000 markers, mostly M2 end-of-line keep-outs over the
   whole core, and passes 1 and 2 take about an hour each (runs/detailed_route_time.rst). The layer-wise
-  capacity reduction cut the first pass by a sixth and the route to 201 minutes, against 221 before.
-- The closure changes of commits 9ee092b and e1a5893 (clock leaves kept on their side of the macros, clock
-  cells locked, slew and hold repaired last) were judged at global route only; their layout has not been
-  detailed-routed, extracted or signed off, and the misses listed above still stand in signoff/pending
-  from the recorded run. The routed and extracted build of commit e2954e1 files, which has the slew margin
-  and the 20 um leaves but not these, read no slew miss, 56.4 ps at the worst register clock pin, setup
-  -48.8 ps before and +10.4 ps after the swap of 87 cells, and hold -16.2 ps on the scan hop that commit
-  9ee092b repairs at global route; it was not signed off.
+  capacity reduction cut the first pass by a sixth and the route to 201 minutes, against 221 before; the clean
+  build of commit 2bf5bc8 took 206 minutes, with a CI run beside its first pass.
+- Port hold at each corner's own reference register. The flow's repairs read the port budgets with the slow
+  and the fast corner loaded, so their reference register differs from sign-off's, one corner at a time, by up
+  to 15 ps at FF. flow/corners.tcl now has add_corner_port_hold_budgets, which adds each corner's own reference
+  to the hold budgets and reproduces sign-off's -0.6 ps in the flow's own timing; no stage calls it yet. A hold
+  step in the post-route swap (cells on failing hold paths to the next slower threshold voltage, which keeps
+  every wire) was tried on this build and stopped with a segmentation fault, both in the session that had
+  applied the setup swaps and in a fresh session on the swapped database, so it is not in the flow.
 - The post-route ECO's routing re-routes every net (runs/post_route_eco.rst), so only the swap is used.
 - The mutant tool still counts 91, 99 and 104 as survivors, because its own prover gives up on them. The
   project's proofs of these three assume what the ingress ensures (n from 6 to 9, and for 99 at most K
