@@ -338,3 +338,16 @@ route, against about four hours. The swap's own extraction read setup -18.9 ps (
 
    eco_swap: eco_round1_swap_start setup -18.9 ps (TNS -626.2 ps), hold 4.5 ps
    eco_swap: eco_round1_swapped setup 10.3 ps (TNS 0.0 ps), hold 4.5 ps
+
+``make THREADS=8 signoff`` then took 2,732 s: the views (about 8 minutes), the sign-off run (SIGNOFF FAIL on
+one hold endpoint, rebuilt open) and the own checks one after another, all of which passed:
+
+.. code-block:: text
+
+   signoff-run 1
+   signoff-views 0
+   signoff-reset-x 0
+   signoff-scan-flush 0
+   measure-clocks 0
+   check-register-sites 0
+   measure-cells 0

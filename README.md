@@ -149,8 +149,9 @@ cell count. Each writes its exit status to build/flow/status, and the target fai
 failed. The build finishes from the ECO's threshold-voltage swap, which changes no wire (`ECO_ROUNDS=swap`, the
 default). `make ECO_ROUNDS=0 signoff` finishes from the detailed route, `make ECO_ROUNDS=1 signoff` runs the
 first ECO round in full, and `make ECO_ROUNDS=2 signoff` adds the second.
-On the locked outline the stages to the swapped GDS took 4 hours 51 minutes at eight threads, 3 hours 41 of them
-in detailed route, and the whole run with the own checks another 50 minutes (runs/clean_build.rst); each ECO
+In the clean build of commit 2bf5bc8 the stages to the swapped GDS took 4 hours 54 minutes at eight threads,
+3 hours 26 of them in detailed route, and `make THREADS=8 signoff` (without -j, so its checks ran one after
+another) another 46 minutes (2,732 s) for the views, the whole run and the own checks (runs/clean_build.rst); each ECO
 round that adds a cell routes every net again, about 2.7 hours more. `make picture` draws the final layout.
 
 `make check-lef` and `make check-liberty` hold the hand-off views to the final layout: the abstract's size,
