@@ -128,15 +128,16 @@ INPUTS_15_extract := flow/extract.tcl flow/settings.tcl flow/corners.tcl
 $(BUILD)/15_eco.spef: $(BUILD)/14_droute.odb $(SIG)/15_extract.sig
 	$(call run_extract,15_extract)
 
-# The swap lists its changes in one session and applies them in a second (flow/eco_swap.tcl).
+# The swap lists its changes in one session, applies them in a second, and mends hold against each corner's own
+# port reference in a third (flow/eco_swap.tcl).
 define run_swap
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	for phase in list apply; do \
+	for phase in list apply hold; do \
 		SWAP_PHASE=$$phase SWAPS=$(BUILD)/reports/$(1).txt IN_DB=$< OUT_DB=$@ REPORTS=$(BUILD)/reports \
 			/usr/bin/time -f "$(1)_$$phase: %e s, %M kB" -a -o $(BUILD)/logs/times.txt \
 			$(OPENROAD) flow/eco_swap.tcl -log $(BUILD)/logs/$(1)_$$phase.log || exit 1; \
 	done
-	@tail -2 $(BUILD)/logs/times.txt
+	@tail -3 $(BUILD)/logs/times.txt
 endef
 
 INPUTS_15_swap := flow/eco_swap.tcl $(ROUTE_COMMON) $(SDC)

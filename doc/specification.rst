@@ -895,7 +895,12 @@ on the routed database, each in four steps:
   differ between thresholds only in their implant layers, so a swap keeps every wire, and the extraction stays
   exact. The resizer's swaps make the global router drop the wires of the swapped cells' nets, so one session
   lists the swaps and a second applies them with the database's own master swap, which keeps the wires (on the
-  previous outline's routed layout, 81 swaps took setup from -46.5 to -30.8 ps with every net still routed);
+  previous outline's routed layout, 81 swaps took setup from -46.5 to -30.8 ps with every net still routed).
+  A third session reads the swapped database, adds to every port's 0 ps hold budget the register nearest the
+  mean clock arrival at each loaded corner alone (add_corner_port_hold_budgets in flow/corners.tcl), which is
+  the register that sign-off refers the budget to when it times that corner, and moves a buffer or inverter on
+  each path with less than 1 ps of hold slack to the next slower threshold voltage (SLVT to LVT, LVT to RVT),
+  the one with the most setup slack on the path and at least 100 ps of it;
 * repair (flow/eco.tcl; stages 15_eco and 16_eco), which reads the SPEF at both corners and then:
 
   1. cuts each clock wire whose far loads exceed the clock slew limit with a buffer of the leaf's size halfway

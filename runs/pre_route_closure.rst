@@ -168,8 +168,31 @@ register nearest the FF mean in the flow's own session picked the same register 
 So the flow's hold repairs of every stage are optimistic for port paths by the distance between the two
 reference registers, 15 ps for clk at FF in this build. flow/corners.tcl now has add_corner_port_hold_budgets,
 which adds every port's 0 ps hold budget against the register nearest the mean at each loaded corner, on top of
-the SDC's own, so that a repair sees the worse of the two references. No stage calls it yet. A hold step in the
-post-route swap's apply session (after the setup swaps, move a buffer or inverter on each failing hold path to
-the next slower threshold voltage) stopped with a segmentation fault before writing any swap, in that session
-and again in a fresh session on the swapped database, while a shorter probe of the same path queries on the
-first failing path ran cleanly; it is not in the flow.
+the SDC's own, so that a repair sees the worse of the two references.
+
+The swap stage (flow/eco_swap.tcl) calls it in a third session of its own, on the swapped database, and moves
+a buffer or inverter on each path with less than 1 ps of hold slack to the next slower threshold voltage. A
+first version of that step in the session that had applied the setup swaps stopped with a segmentation fault;
+a probe found the crash at reading a path end's slack after its points, so the slack is now read first, and
+the step runs in a session of its own. On the clean build of commit 2bf5bc8 (its 15_swap.odb, same
+extraction), the committed script gave:
+
+.. code-block:: text
+
+   eco_swap: 1 cells swapped to a slower threshold voltage for hold (list in .../eco_round1_hold_swaps.txt)
+   eco_swap: eco_round1_hold_swapped setup 10.3 ps (TNS 0.0 ps), hold 2.0 ps
+   port_buffer_219 BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R hold -0.6 ps setup 268.2 ps
+
+The final stage and the GDS were made again from that database by their commands (flow/final.tcl and
+scripts/stream_gds.sh), and ``signoff run --only slack`` on them read:
+
+.. code-block:: text
+
+   signoff 1.6d: pdec (block, asap7); logs in /var/cache/pdec-s10y/slack
+   FAIL  slack        36 of 37 items passed, 211 s
+           fail pending/*: nothing fails under the pending row pdec:slack: remove the row
+   figures: period_ns=1 setup_slack_ns=0.010313 hold_slack_ns=0.002015
+
+Every timing item passed (hold +2.0 ps, setup +10.3 ps at SS), and the group failed only on the pending row
+of the hold miss, which has been removed since. No whole run has been made with the hold session; the clock-tree and global-route hold repairs, where the
+cause lies, do not use the per-corner references yet.

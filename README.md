@@ -29,7 +29,10 @@ list; runs/clean_build.rst) ends in SIGNOFF FAIL with 27 groups passed and:
   flow's repairs run, that register (operand_a_reg[10] of lane group 3) is 15 ps later at FF than the one that
   sign-off picks when it times FF alone (g_stage[4] stage_reg[44]). The flow read +14.4 ps on this path and +4.5
   ps as its worst hold. A script that adds each corner's own reference reproduces sign-off's -0.6374 ps exactly
-  (runs/pre_route_closure.rst). The fix, each corner's reference added in the flow's hold repairs, is open.
+  (runs/pre_route_closure.rst). The swap stage now has a third session that adds each corner's own reference
+  and mends hold by moving a buffer to a slower threshold voltage; on this build it moved port_buffer_219 to
+  RVT, and `signoff run --only slack` on the result read +2.0 ps at FF, every timing item passing, so the
+  pending row of this miss was removed. No whole run has been made with the hold session.
 - Rebuilt (open, on the pending list): the hand-off views are built and pass `make check-lef` and `make
   check-liberty` on this layout, but are not committed, because the layout is not closed.
 - Build time (own item, pending): 4 hours 54 minutes from an empty folder to the GDS at eight threads, 3 hours
@@ -88,6 +91,7 @@ Closure work since the previous outline, each judged where it acts:
 | 30% slew margin at global route, slew repaired again after the timing repairs | global route | no slew violation on the global routes, and none in the extraction of the routed build of commit e2954e1 files, where the 10% margin had let 85 pins reach 320 to 337 ps (runs/estimate_gap.rst, runs/pre_route_closure.rst) | e2954e1, e1a5893 |
 | Leaf sinks that a macro cuts off from their buffer move to a leaf on their side; 20 um leaves | clock tree | worst register clock pin at global route 90.6 to 53.3 ps (16 sinks moved) | 9ee092b |
 | Clock cells locked through the global route's repairs, hold repaired after slew | global route | hold at global route -26.3 to +6.7 ps, setup +18.0 ps (runs/pre_route_closure.rst) | 9ee092b, e1a5893 |
+| Port hold budgets also against each corner's own reference register; a hold session in the swap stage moves a buffer on a failing path to a slower threshold voltage | post-route swap | on the clean build of commit 2bf5bc8: 1 cell (port_buffer_219, LVT to RVT), hold at FF -0.6 to +2.0 ps, every timing item passing in `signoff run --only slack`, setup unchanged (runs/pre_route_closure.rst) | COMMIT |
 
 Open, besides the misses above:
 
@@ -97,11 +101,11 @@ Open, besides the misses above:
   build of commit 2bf5bc8 took 206 minutes, with a CI run beside its first pass.
 - Port hold at each corner's own reference register. The flow's repairs read the port budgets with the slow
   and the fast corner loaded, so their reference register differs from sign-off's, one corner at a time, by up
-  to 15 ps at FF. flow/corners.tcl now has add_corner_port_hold_budgets, which adds each corner's own reference
-  to the hold budgets and reproduces sign-off's -0.6 ps in the flow's own timing; no stage calls it yet. A hold
-  step in the post-route swap (cells on failing hold paths to the next slower threshold voltage, which keeps
-  every wire) was tried on this build and stopped with a segmentation fault, both in the session that had
-  applied the setup swaps and in a fresh session on the swapped database, so it is not in the flow.
+  to 15 ps at FF. flow/corners.tcl has add_corner_port_hold_budgets, which adds each corner's own reference to
+  the hold budgets, and the swap stage's third session (hold) uses it on the routed database. The clock-tree
+  and global-route hold repairs, where the cause lies, do not use it yet; the hold session moved one cell on the
+  clean build of commit 2bf5bc8 (+2.0 ps at FF, every timing item passing in sign-off's slack check), and no
+  whole run has been made with it.
 - The post-route ECO's routing re-routes every net (runs/post_route_eco.rst), so only the swap is used.
 - The mutant tool still counts 91, 99 and 104 as survivors, because its own prover gives up on them. The
   project's proofs of these three assume what the ingress ensures (n from 6 to 9, and for 99 at most K
