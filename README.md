@@ -91,7 +91,7 @@ Closure work since the previous outline, each judged where it acts:
 | 30% slew margin at global route, slew repaired again after the timing repairs | global route | no slew violation on the global routes, and none in the extraction of the routed build of commit e2954e1 files, where the 10% margin had let 85 pins reach 320 to 337 ps (runs/estimate_gap.rst, runs/pre_route_closure.rst) | e2954e1, e1a5893 |
 | Leaf sinks that a macro cuts off from their buffer move to a leaf on their side; 20 um leaves | clock tree | worst register clock pin at global route 90.6 to 53.3 ps (16 sinks moved) | 9ee092b |
 | Clock cells locked through the global route's repairs, hold repaired after slew | global route | hold at global route -26.3 to +6.7 ps, setup +18.0 ps (runs/pre_route_closure.rst) | 9ee092b, e1a5893 |
-| Port hold budgets also against each corner's own reference register; a hold session in the swap stage moves a buffer on a failing path to a slower threshold voltage | post-route swap | on the clean build of commit 2bf5bc8: 1 cell (port_buffer_219, LVT to RVT), hold at FF -0.6 to +2.0 ps, every timing item passing in `signoff run --only slack`, setup unchanged (runs/pre_route_closure.rst) | COMMIT |
+| Port hold budgets also against each corner's own reference register; a hold session in the swap stage moves a buffer on a failing path to a slower threshold voltage | post-route swap | on the clean build of commit 2bf5bc8: 1 cell (port_buffer_219, LVT to RVT), hold at FF -0.6 to +2.0 ps, every timing item passing in `signoff run --only slack`, setup unchanged (runs/pre_route_closure.rst) | bead292 |
 
 Open, besides the misses above:
 
