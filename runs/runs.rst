@@ -302,6 +302,15 @@ standard cells and macros of the netlist or the database.
      - 0
      - 0
      - 11,017
+   * - Hold session of the swap stage on that build's swapped database (commit bead292 script)
+     - pre_route_closure
+     - extracted; final stage and GDS again, signoff --only slack: every timing item passed (1 buffer to RVT)
+     - +10.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 11,017
 
 The damaged databases that show the flow's stops, the register-site script's stops and check_floorplan failing
 are described in flow_checks. The four-state reset check, and its run on a damaged copy of the RTL, are in
