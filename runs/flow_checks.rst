@@ -324,6 +324,8 @@ After ``make install-views`` on the same build:
    pass views/pdec_FF.lib: 0 entries differ from build/flow/views/pdec_FF.lib
    fail pending/*: nothing fails under the pending row pdec:rebuilt: remove the row
 
-The copies were not committed, because the layout is not closed, so signoff/pending keeps the row
-``pdec:rebuilt`` until they are. The whole run starts after ``make views`` in ``make signoff``, so that it
+The copies were first left uncommitted, with the row ``pdec:rebuilt`` on the pending list. They are now
+committed from the final layout of the clean build of commit 2bf5bc8 after the swap stage's hold session of
+commit bead292, where check_lef and the three corners of check_liberty passed (918 figures each), and the
+row is gone. The whole run starts after ``make views`` in ``make signoff``, so that it
 compares the views of the same build.

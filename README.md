@@ -164,7 +164,9 @@ clock-to-output against the extracted layout, with the resolved SDC of both mode
 (runs/flow_checks.rst). `make pin-table` and `make liberty-tables` write the abstract's pin table and the
 measured clock insertion and clock-to-output tables into doc/integration.rst, and `LAYOUT="..."` names the
 layout in the text. `make install-views` copies the checked abstract and timing models into views/, which
-the sign-off run compares with each new build. They are not committed until the layout is closed.
+the sign-off run compares with each new build ([[rebuilt]]). The committed copies come from the final layout of
+the clean build of commit 2bf5bc8 after the swap stage's hold session (commit bead292), on which `make
+check-lef` and the three corners of `make check-liberty` passed (918 figures each).
 
 ## Layout of the repository
 
