@@ -141,9 +141,10 @@ flow's chain (synthesis, placement, its checks) is the critical path: in a clean
 empty HOME, beside a detailed route at eight threads, `.ci/run` passed in 26 minutes (1,585 s), of which
 synthesis took 8 minutes, the placement stages 16 (global placement 12) and the scan flush and `--early` run
 on the placed database the last 2; the other jobs (mutants 577 s, coverage, bench) finished inside that chain.
-Naming the chain first in `make ci` (commit e0a3933) therefore gained nothing measurable, and the aim of 20
-minutes is not met on a shared machine; shortening the chain means a faster global placement, which would
-change the layout that CI checks.
+Naming the chain first in `make ci` (commit e0a3933) therefore gained nothing measurable in that trial. CI's
+own run of commit a602e4a, on its own machine, passed in 19 minutes (1,150 s), inside the aim of 20 minutes;
+on a machine shared with a detailed route the aim is missed, and shortening the chain further means a faster
+global placement, which would change the layout that CI checks.
 
 `make -j4 signoff` builds the layout from a clean checkout to the routed, threshold-voltage-swapped and filled database
 and its GDS, and then runs side by side: `signoff run signoff/pdec.toml --record`, the hand-off views (LEF,
