@@ -351,3 +351,83 @@ one hold endpoint, rebuilt open) and the own checks one after another, all of wh
    measure-clocks 0
    check-register-sites 0
    measure-cells 0
+
+Clean build of commit a602e4a (release 1.0)
+-------------------------------------------
+
+``make THREADS=8 gds`` ran in a fresh clone of commit a602e4a with an empty build folder, with the machine
+otherwise idle but for the views of the previous layout (six single-corner sessions at four threads, the
+first 20 minutes). Every stage ran; none was copied. The databases up to the clock tree have the MD5 sums
+of the previous clean build (placed.odb and 12_cts.odb), the global-route and detailed-route databases differ
+in their bytes, but the detailed route repaired the same marker counts in every pass, and the extracted
+parasitics (15_eco.spef) and the final DEF equal the previous build's apart from their date lines. When the
+GDS was written, the checkout was moved to commit 732db49, which adds the committed views, the pending list,
+documents and a README line (no stage's inputs), and ``make -j4 THREADS=8 signoff`` ran the checks; it
+rebuilt no stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (s)
+     - Peak memory (MB)
+   * - synthesis (with make's own work between stages)
+     - 204
+     - n/a
+   * - 2_floorplan to 8_sites
+     - 63.3
+     - 867
+   * - 9_global_place
+     - 552.3
+     - 1,221
+   * - 10_scan_stitch
+     - 14.4
+     - 651
+   * - 11_repair
+     - 92.3
+     - 1,511
+   * - 12_cts
+     - 894.0
+     - 2,520
+   * - 13_groute
+     - 1,444.3
+     - 3,560
+   * - 14_droute (seven passes: 22,699, 3,729, 2,585, 74, 9, 9, 0 markers; 35, 53, 57, 29, 3, 7, 8 min)
+     - 11,639.0
+     - 23,534
+   * - 15_extract
+     - 73.5
+     - 998
+   * - 15_swap (list 396.9, apply 140.7, hold 169.9; 120 cells for setup, 1 for hold)
+     - 707.5
+     - 2,759
+   * - 17_final
+     - 113.1
+     - 1,915
+   * - 18_gds
+     - 17.9
+     - 887
+
+The stages from the empty folder to the GDS took 15,816 s, 4 hours 24 minutes, 3 hours 14 of them in detailed
+route. The swap stage's sessions read:
+
+.. code-block:: text
+
+   eco_swap: eco_round1_hold_swapped setup 10.3 ps (TNS 0.0 ps), hold 2.0 ps
+   corners: clk port hold budgets also against u_core.g_group[3].u_group.g_stage[4].g_chunk[1].stage_reg[44]/CLK (nearest the mean at fast)
+
+``make -j4 THREADS=8 signoff`` then took 2,200 s, 37 minutes: the views first, then the sign-off run beside
+the own checks. Every check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff-run 0
+   signoff-views 0
+   signoff-reset-x 0
+   signoff-scan-flush 0
+   measure-clocks 0
+   check-register-sites 0
+   measure-cells 0
+
+From the empty folder to the end of the whole run: 18,016 s, 5 hours 1 minute, against about four hours.

@@ -311,6 +311,17 @@ standard cells and macros of the netlist or the database.
      - 0
      - 0
      - 11,017
+   * - Clean build of commit a602e4a, checks at commit 732db49 (release 1.0), swapped with the hold session,
+       whole sign-off run
+     - clean_build
+     - SIGNOFF PASS: 29 groups passed; setup +10.3 ps after 120 swaps, hold +2.0 ps at FF after 1 swap, no slew
+       miss, clock slew 34.0 ps at TT, IR 2.18%; detailed route 194 min; GDS in 4 h 24 min, whole run 2,200 s
+     - +10.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 11,017
 
 The damaged databases that show the flow's stops, the register-site script's stops and check_floorplan failing
 are described in flow_checks. The four-state reset check, and its run on a damaged copy of the RTL, are in

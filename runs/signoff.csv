@@ -6,7 +6,7 @@ pdec,core_area_um2,19291.3
 pdec,die_area_um2,20344.6
 pdec,excepted_endpoints,358
 pdec,exceptions,14
-pdec,hold_slack_ns,-0.000637
+pdec,hold_slack_ns,0.002015
 pdec,max_delays_ns,11.5
 pdec,period_ns,1
 pdec,power_mw,75.4457

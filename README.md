@@ -19,63 +19,63 @@ them. runs/global_route_layout.png and runs/routed_layout.png show earlier build
 
 ## Status
 
-The block is **not signed off**. The latest whole sign-off run (`signoff run --record` in `make THREADS=8
-signoff`, on a clean build of commit 2bf5bc8 whose checks ran at commit 6c2a9f1, which changes only the pending
-list; runs/clean_build.rst) ends in SIGNOFF FAIL with 27 groups passed and:
+The block is **signed off**: SIGNOFF PASS for pdec in `make -j4 THREADS=8 signoff` on a clean build of commit
+a602e4a, whose checks ran at commit 732db49 (release 1.0). Commit 732db49 adds to a602e4a only the committed
+hand-off views, the pending list, documents and a README line, and no stage was rebuilt
+(runs/clean_build.rst). 29 groups passed, none failed, and frozen, antenna (the kit has none), levels (one
+flat level), faults and record (figures written) do not apply. The own checks of the same target all passed:
+four-state reset, scan flush of all 20 chains of the final netlist, clock measurement at every corner and mode,
+register sites (2,860 of 2,860 at 0.000 um) and cell count (64,476 logic cells, SLVT 5.1%). The whole run's
+figures are in runs/signoff.csv, and the run table in runs/runs.rst.
 
-- Hold: -0.6 ps at FF in func and shift, one endpoint (scan_in[15] into the scan input of lane group 2's
-  g_stage[5] g_chunk[3] stage_reg[39]). The cause is the port budget's reference register: the SDC refers the
-  budget to the register nearest the mean clock arrival, and with the slow and the fast corner loaded, as the
-  flow's repairs run, that register (operand_a_reg[10] of lane group 3) is 15 ps later at FF than the one that
-  sign-off picks when it times FF alone (g_stage[4] stage_reg[44]). The flow read +14.4 ps on this path and +4.5
-  ps as its worst hold. A script that adds each corner's own reference reproduces sign-off's -0.6374 ps exactly
-  (runs/pre_route_closure.rst). The swap stage now has a third session that adds each corner's own reference
-  and mends hold by moving a buffer to a slower threshold voltage; on this build it moved port_buffer_219 to
-  RVT, and `signoff run --only slack` on the result read +2.0 ps at FF, every timing item passing, so the
-  pending row of this miss was removed. No whole run has been made with the hold session.
-- Rebuilt (open, on the pending list): the hand-off views are built and pass `make check-lef` and `make
-  check-liberty` on this layout, but are not committed, because the layout is not closed.
-- Build time (own item, pending): 4 hours 54 minutes from an empty folder to the GDS at eight threads, 3 hours
-  26 minutes of them in detailed route, against about four hours.
+One item of the project's own is open, on the pending list:
 
-Everything else passed in that run, at every corner and mode: setup +10.3 ps at SS after 120 threshold-voltage
-swaps (-18.9 ps before them, in the flow's own extraction), no slew or capacitance miss (worst 0.29 ns at SS
-against 0.32 ns), clock slew 34.0 ps at TT in sign-off's check, port skew 23.3 ps for clk and 3.9 ps for hclk at
-SS, static IR drop 2.18%, and DRC, LVS, equivalence, gate-level simulation, crossings, mutants and coverage. The
-whole run's figures are in runs/signoff.csv, and the run table in runs/runs.rst.
+- Build time: 4 hours 24 minutes from an empty folder to the GDS at eight threads (15,816 s), 3 hours 14
+  minutes of them in detailed route, and 37 minutes more for `make -j4 signoff`'s checks (2,200 s), 5 hours 1
+  minute in all, against about four hours. Three different attempts have cut it (the post-route ECO's full
+  re-route replaced by a threshold-voltage swap that changes no wire, 7.8 to 5.1 hours; one free site beside
+  every cell; layer-wise global-route capacity reduction, 221 to 194 minutes of detailed route), and the
+  detailed route's first passes, which repair about 23,000 M2 end-of-line and spacing markers spread over
+  the whole core, still take most of the time (runs/detailed_route_time.rst).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | +10.3 ps worst setup slack (extracted, after 120 threshold-voltage swaps); -18.9 ps before the swap | signoff run --record (clean build) | 2bf5bc8 |
-| Hold, every corner and mode | met | -0.6 ps at FF in func and shift, 1 endpoint (scan_in[15]); +17.4 ps at SS and +8.8 ps at TT | signoff run --record (clean build) | 2bf5bc8 |
-| Liberty slew | at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.29 ns at SS) | signoff run --record (clean build) | 2bf5bc8 |
-| Port skew | at most 50 ps | clk 23.3 ps (0 of 492 port registers over), hclk 3.9 ps at SS in func; the own measurement reads 41.8 ps and 6.9 ps | signoff run --record; scripts/measure_clocks.tcl | 2bf5bc8 |
-| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 55.9 ps worst at SS, 46.3 ps at TT, 44.1 ps at FF (own measurement, 0 pins over); sign-off's check: 34.0 ps at TT | scripts/measure_clocks.tcl on the swapped database; signoff run | 2bf5bc8 |
-| Clock insertion and skew, clk at SS | no target | 400.4 / 421.6 / 484.4 ps (min, mean, max), skew 84.0 ps | scripts/measure_clocks.tcl on the swapped database | 2bf5bc8 |
-| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals) | 2bf5bc8 |
-| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals) | 2bf5bc8 |
-| Cells | about 50,000 (estimate) | 57,079 at synthesis; 64,476 logic cells in the final layout (5,943 hold buffers, 1,224 clock buffers, 4,594 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb | 2bf5bc8 |
-| SLVT share | at most 25% of cells | 5.1% of logic cells (3,293 cells, 4.2% of their area) | scripts/measure_cells.py on final.odb | 2bf5bc8 |
-| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 | signoff run --record (goals) | 2bf5bc8 |
-| Starting utilization | 50% | 49.9% (57.1% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, 2bf5bc8 |
-| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb | 2bf5bc8 |
+| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | +10.3 ps worst setup slack (extracted, after 120 threshold-voltage swaps); -18.9 ps before the swap | signoff run --record (clean build) | 732db49 |
+| Hold, every corner and mode | met | +2.0 ps at FF, +8.8 ps at TT, +17.4 ps at SS, in func and shift (one port buffer moved to RVT by the swap stage's hold session) | signoff run --record (clean build) | 732db49 |
+| Liberty slew | at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.29 ns at SS) | signoff run --record (clean build) | 732db49 |
+| Port skew | at most 50 ps | clk 23.3 ps (0 of 492 port registers over), hclk 3.9 ps at SS in func; the own measurement reads 41.8 ps and 6.9 ps | signoff run --record; scripts/measure_clocks.tcl | 732db49 |
+| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 55.9 ps worst at SS, 46.3 ps at TT, 44.1 ps at FF (own measurement, 0 pins over); sign-off's check: 34.0 ps at TT | scripts/measure_clocks.tcl on the swapped database; signoff run | 732db49 |
+| Clock insertion and skew, clk at SS | no target | 400.4 / 421.6 / 484.4 ps (min, mean, max), skew 84.0 ps | scripts/measure_clocks.tcl on the swapped database | 732db49 |
+| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals) | 732db49 |
+| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals) | 732db49 |
+| Cells | about 50,000 (estimate) | 57,079 at synthesis; 64,476 logic cells in the final layout (5,943 hold buffers, 1,224 clock buffers, 4,594 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb | 732db49 |
+| SLVT share | at most 25% of cells | 5.1% of logic cells (3,293 cells, 4.2% of their area) | scripts/measure_cells.py on final.odb | 732db49 |
+| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 | signoff run --record (goals) | 732db49 |
+| Starting utilization | 50% | 49.9% (57.1% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, 732db49 |
+| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb | 732db49 |
 | Register-site mapping of new netlists | every scripted register mapped, none unplaced | 2,860 of 2,860 found and placed, none left over, in each of three netlists (committed, ABC area script, flattened with opt -full) | make check-sites-map (runs/register_site_mapping.rst) | b3091c2 |
-| Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | 2bf5bc8 |
-| Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | 2bf5bc8 |
-| Power | no target | 75.4 mW (sign-off's workload activity) | signoff run --record | 2bf5bc8 |
+| Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | 732db49 |
+| Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | 732db49 |
+| Power | no target | 75.4 mW (sign-off's workload activity) | signoff run --record | 732db49 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught; 104, 99 and 91 proved equivalent at the ports | signoff --only mutants, make prove-drain, make prove-queue, make prove-clear (runs/mutant_survivors.rst) | 2538cab, e29c2f0, 0952c8c |
-| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | 2bf5bc8 |
+| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | 732db49 |
 
-Passed in that run: lock, size, placement, structure, design, grid, equiv, bench, coverage, electrical,
-parasitics, corners, crossings, lvs, macros, power, gatesim, drc, routing, ir, mutants, constrained, exceptions,
-clocks, sdc, rtl and goals. Failed: slack (the hold endpoint above). Open: rebuilt. Not applicable: frozen,
-antenna (the kit has none), levels (one flat level), faults and record (figures written).
-The own checks of `make THREADS=8 signoff` on that layout all passed: four-state reset, scan flush of all 20
-chains of the final netlist, clock measurement at every corner and mode (55.9 ps worst clock slew at SS),
-register sites (2,860 of 2,860 at 0.000 um) and cell count (64,476 logic cells, SLVT 5.1%); the target exited
-with status 2 for the sign-off run alone. The hand-off views of that layout passed `make check-lef` and the
-three corners of `make check-liberty` (918 figures each, run by their commands beside the sign-off run), and
-the integration notes' pin and timing tables are generated from them.
+Passed in that run: lock, rebuilt, size, placement, structure, design, grid, crossings, equiv, bench, macros,
+coverage, parasitics, electrical, corners, slack, lvs, exceptions, constrained, clocks, sdc, gatesim, drc,
+power, rtl, mutants, routing, ir and goals. Setup +10.3 ps at SS after 120 threshold-voltage swaps (-18.9 ps
+before them, in the flow's own extraction), hold +2.0 ps at FF, no slew or capacitance miss (worst 0.29 ns at
+SS against 0.32 ns), clock slew 34.0 ps at TT in sign-off's check (55.9 ps at SS in the own measurement),
+port skew 23.3 ps for clk and 3.9 ps for hclk at SS in func, static IR drop 2.18%. The run compared the
+committed abstract and timing models with those that `make views` had just built from this layout (rebuilt, 4
+of 4 items), and `make check-lef` and the three corners of `make check-liberty` had passed on the committed
+copies (918 figures each). The final DEF of this build equals, apart from its date line, that of the clean
+build of commit 2bf5bc8 after the swap stage's hold session, where the committed views were made.
+
+The previous whole run (clean build of commit 2bf5bc8, checks at commit 6c2a9f1) ended in SIGNOFF FAIL on one
+hold endpoint, -0.6 ps at FF on scan_in[15]: the port budgets' reference register differs by 15 ps at FF
+between the flow's two-corner sessions and sign-off's one-corner timing. flow/corners.tcl adds each corner's
+own reference to the hold budgets, and the swap stage's hold session mends such a path by moving a buffer to
+a slower threshold voltage (runs/pre_route_closure.rst).
 
 Closure work since the previous outline, each judged where it acts:
 
@@ -91,25 +91,25 @@ Closure work since the previous outline, each judged where it acts:
 | 30% slew margin at global route, slew repaired again after the timing repairs | global route | no slew violation on the global routes, and none in the extraction of the routed build of commit e2954e1 files, where the 10% margin had let 85 pins reach 320 to 337 ps (runs/estimate_gap.rst, runs/pre_route_closure.rst) | e2954e1, e1a5893 |
 | Leaf sinks that a macro cuts off from their buffer move to a leaf on their side; 20 um leaves | clock tree | worst register clock pin at global route 90.6 to 53.3 ps (16 sinks moved) | 9ee092b |
 | Clock cells locked through the global route's repairs, hold repaired after slew | global route | hold at global route -26.3 to +6.7 ps, setup +18.0 ps (runs/pre_route_closure.rst) | 9ee092b, e1a5893 |
-| Port hold budgets also against each corner's own reference register; a hold session in the swap stage moves a buffer on a failing path to a slower threshold voltage | post-route swap | on the clean build of commit 2bf5bc8: 1 cell (port_buffer_219, LVT to RVT), hold at FF -0.6 to +2.0 ps, every timing item passing in `signoff run --only slack`, setup unchanged (runs/pre_route_closure.rst) | bead292 |
+| Port hold budgets also against each corner's own reference register; a hold session in the swap stage moves a buffer on a failing path to a slower threshold voltage | post-route swap | on the clean build of commit 2bf5bc8: 1 cell (port_buffer_219, LVT to RVT), hold at FF -0.6 to +2.0 ps, every timing item passing in `signoff run --only slack`, setup unchanged (runs/pre_route_closure.rst); the clean build of commit a602e4a moved the same cell and its whole run passed | bead292 |
 
-Open, besides the misses above:
+Open, or known weak:
 
-- Detailed route time. The first pass leaves about 23,000 markers, mostly M2 end-of-line keep-outs over the
-  whole core, and passes 1 and 2 take about an hour each (runs/detailed_route_time.rst). The layer-wise
-  capacity reduction cut the first pass by a sixth and the route to 201 minutes, against 221 before; the clean
-  build of commit 2bf5bc8 took 206 minutes, with a CI run beside its first pass.
-- Port hold at each corner's own reference register. The flow's repairs read the port budgets with the slow
-  and the fast corner loaded, so their reference register differs from sign-off's, one corner at a time, by up
-  to 15 ps at FF. flow/corners.tcl has add_corner_port_hold_budgets, which adds each corner's own reference to
-  the hold budgets, and the swap stage's third session (hold) uses it on the routed database. The clock-tree
-  and global-route hold repairs, where the cause lies, do not use it yet; the hold session moved one cell on the
-  clean build of commit 2bf5bc8 (+2.0 ps at FF, every timing item passing in sign-off's slack check), and no
-  whole run has been made with it.
+- Detailed route time (the build-time row above). The first pass leaves about 23,000 markers, mostly M2
+  end-of-line keep-outs over the whole core, and passes 1 and 2 take about an hour each
+  (runs/detailed_route_time.rst). The clean build of commit a602e4a routed in 194 minutes at eight threads
+  with the machine otherwise idle (22,699, 3,729, 2,585, 74, 9, 9 and 0 markers after its seven passes).
+- Port hold at each corner's own reference register. The clock-tree and global-route hold repairs read the
+  port budgets with the slow and the fast corner loaded, so their reference register differs from sign-off's,
+  one corner at a time, by up to 15 ps at FF. Only the swap stage's hold session, on the routed database,
+  uses each corner's own reference (add_corner_port_hold_budgets in flow/corners.tcl); the margin at FF that
+  it leaves is 2.0 ps.
 - The post-route ECO's routing re-routes every net (runs/post_route_eco.rst), so only the swap is used.
 - The mutant tool still counts 91, 99 and 104 as survivors, because its own prover gives up on them. The
   project's proofs of these three assume what the ingress ensures (n from 6 to 9, and for 99 at most K
   information leaves a pass), which the bench monitors check (runs/mutant_survivors.rst).
+- Every timing figure on a path through an SRAM macro, and the power and IR drop, rest on the macros'
+  typical-only views with a 10% derate each way, and are estimates.
 
 LANES is 32. Sixteen lanes come nearer the cell estimate but miss the 1,300-cycle latency limit
 (runs/lanes_choice.rst).
@@ -154,10 +154,10 @@ cell count. Each writes its exit status to build/flow/status, and the target fai
 failed. The build finishes from the ECO's threshold-voltage swap, which changes no wire (`ECO_ROUNDS=swap`, the
 default). `make ECO_ROUNDS=0 signoff` finishes from the detailed route, `make ECO_ROUNDS=1 signoff` runs the
 first ECO round in full, and `make ECO_ROUNDS=2 signoff` adds the second.
-In the clean build of commit 2bf5bc8 the stages to the swapped GDS took 4 hours 54 minutes at eight threads,
-3 hours 26 of them in detailed route, and `make THREADS=8 signoff` (without -j, so its checks ran one after
-another) another 46 minutes (2,732 s) for the views, the whole run and the own checks (runs/clean_build.rst); each ECO
-round that adds a cell routes every net again, about 2.7 hours more. `make picture` draws the final layout.
+In the clean build of commit a602e4a (release 1.0) the stages to the swapped GDS took 4 hours 24 minutes at
+eight threads, 3 hours 14 of them in detailed route, and `make -j4 THREADS=8 signoff` another 37 minutes (2,200
+s) for the views, the whole run and the own checks side by side (runs/clean_build.rst); each ECO round that
+adds a cell routes every net again, about 2.7 hours more. `make picture` draws the final layout.
 
 `make check-lef` and `make check-liberty` hold the hand-off views to the final layout: the abstract's size,
 signal pins, supply pins on the M8 and M9 straps and obstructions, and each corner's Liberty setup, hold and
@@ -167,7 +167,43 @@ measured clock insertion and clock-to-output tables into doc/integration.rst, an
 layout in the text. `make install-views` copies the checked abstract and timing models into views/, which
 the sign-off run compares with each new build ([[rebuilt]]). The committed copies come from the final layout of
 the clean build of commit 2bf5bc8 after the swap stage's hold session (commit bead292), on which `make
-check-lef` and the three corners of `make check-liberty` passed (918 figures each).
+check-lef` and the three corners of `make check-liberty` passed (918 figures each); the whole run of release
+1.0 found them equal to the views of its own build.
+
+## Release 1.0
+
+Release 1.0 is commit 732db49: its layout is signed off (SIGNOFF PASS in `make -j4 THREADS=8 signoff` on a
+clean build, runs/clean_build.rst), and the README's figures come from that run. The hand-off items and
+where `make` puts them:
+
+| Item | Target | Where |
+|---|---|---|
+| Layout (GDS, with the cells' layouts merged) | `make gds` | build/flow/final.gds |
+| Final database and DEF | `make final` | build/flow/final.odb, build/flow/final.def |
+| Abstract (LEF) | `make views` | build/flow/views/pdec.lef; committed copy in views/pdec.lef |
+| Timing models (Liberty, SS, TT, FF) | `make views` | build/flow/views/pdec_SS.lib, pdec_TT.lib, pdec_FF.lib; committed copies in views/ |
+| Parasitics (SPEF, SS, TT, FF) | `make views` | build/flow/views/pdec_SS.spef, pdec_TT.spef, pdec_FF.spef |
+| Constraints, both modes at each corner, standing alone | `make views` | build/flow/views/pdec_func_*.sdc, pdec_shift_*.sdc |
+| Netlist (the one that sign-off's equivalence and gate-level runs read) | `make views` | build/flow/views/pdec.v (physical-only cells named in doc/integration.rst) |
+| Checks of the views against the layout | `make check-lef`, `make check-liberty` | build/flow/reports/liberty_SS.tsv, liberty_TT.tsv, liberty_FF.tsv |
+| Register-site script and its mapping of a new netlist | `make check-sites-map` | flow/sites.tcl; runs/register_site_mapping.rst |
+| Sign-off report | `make signoff` | build/flow/signoff/report.json, build/flow/signoff_checks.txt |
+| Integration notes | | doc/integration.rst |
+| Run records | | runs/signoff.csv, runs/runs.rst, runs/clean_build.rst |
+
+Signed-off figures (SS 0.63 V 100 C for setup, every corner and mode for the rest): setup +10.3 ps at 1.0
+GHz, hold +2.0 ps (FF), worst slew 0.29 ns against 0.32 ns, clock slew 34.0 ps at TT against 60 ps, port skew
+23.3 ps (clk) and 3.9 ps (hclk) against 50 ps, static IR drop 2.18% against 3%, 75.4 mW at the workload, die
+247.050 x 82.350 um, DRC and LVS clean, 1,052 cycles of first-pass latency and 1,371.2 cycles per candidate.
+
+Estimates: the three SRAM macros have typical-only timing views, which every corner uses with a 10% derate
+each way, so every internal path through a macro, the power and the IR drop are estimates. No port figure of
+the timing models passes through a macro (`make check-liberty`), so the models' port timing does not rest on
+the SRAM views.
+
+Pending rows at release: build_time, 4 hours 24 minutes to the GDS and 5 hours 1 minute to the end of the
+whole run at eight threads, against about four hours; the cause is the detailed route's first passes (Status
+above).
 
 ## Layout of the repository
 
