@@ -9,13 +9,13 @@ ASAP7 level (top module `pdec`) with ten SRAM macros, built for a 1.0 GHz decode
 
 ![Final layout of the locked outline](runs/final_layout.png)
 
-The picture shows the final layout of the 247.05 x 82.35 um strip (clean build of commit 2bf5bc8, whose flow
-files are those of commit e1a5893, with the post-route threshold-voltage swap; drawn by scripts/layout_picture.py
-as `make picture` does): the ten macros in one row (dark grey), the scripted register columns (black; the four
+The picture shows the final layout of the 247.05 x 82.35 um strip (release 1.0: `make picture` on the clean build
+of commit a602e4a wrote this file byte for byte as it had on the clean build of commit 2bf5bc8; drawn by
+scripts/layout_picture.py): the ten macros in one row (dark grey), the scripted register columns (black; the four
 partial-sum stacks and the operand and stage registers beside the bank pins), the lane groups' other registers
 (blue), path control (red), the scheduler (violet), ingress (orange), egress (brown) and the fabric interface
-(pink). Pale cells are logic gates and buffers, and the signal routing on M2 to M7 is drawn faintly beneath
-them. runs/global_route_layout.png and runs/routed_layout.png show earlier builds.
+(pink). Pale cells are logic gates and buffers, and the signal routing on M2 to M7 is drawn faintly beneath them.
+runs/global_route_layout.png and runs/routed_layout.png show earlier builds.
 
 ## Status
 
