@@ -30,13 +30,14 @@ figures are in runs/signoff.csv, and the run table in runs/runs.rst.
 
 One item of the project's own is open, on the pending list:
 
-- Build time: 4 hours 24 minutes from an empty folder to the GDS at eight threads (15,816 s), 3 hours 14
-  minutes of them in detailed route, and 37 minutes more for `make -j4 signoff`'s checks (2,200 s), 5 hours 1
-  minute in all, against about four hours. Three different attempts have cut it (the post-route ECO's full
-  re-route replaced by a threshold-voltage swap that changes no wire, 7.8 to 5.1 hours; one free site beside
-  every cell; layer-wise global-route capacity reduction, 221 to 194 minutes of detailed route), and the
-  detailed route's first passes, which repair about 23,000 M2 end-of-line and spacing markers spread over
-  the whole core, still take most of the time (runs/detailed_route_time.rst).
+- Build time: 4 hours 24 minutes from an empty folder to the GDS at eight threads (15,816 s), 3 hours 14 minutes of
+  them in detailed route, and 37 minutes more for `make -j4 signoff`'s checks (2,200 s), 5 hours 1 minute in all,
+  against about four hours. Three different attempts have not brought it there: the post-route ECO's full re-route
+  was replaced by a threshold-voltage swap that changes no wire (a clean `make signoff` from 7.8 hours to 5.1); one
+  free site beside every cell cut the first pass's markers by a sixth but not the route's time (221 minutes against
+  210); and a layer-wise global-route capacity reduction took the route to 201 minutes (194 in the release build,
+  with the machine otherwise idle). The detailed route's first passes, which repair about 23,000 M2 end-of-line and
+  spacing markers spread over the whole core, still take most of the time (runs/detailed_route_time.rst).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
