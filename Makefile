@@ -189,16 +189,21 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(SIG)/gds.sig
 	@tail -1 $(BUILD)/logs/times.txt
 
 # Hand-off views, one corner and one mode a session
+# A corner's shift session reads the extraction that its functional session wrote, so the modes of a corner
+# run in turn and the three corners side by side; the target fails if any session failed.
 INPUTS_views := flow/views.tcl flow/checks.tcl $(SDC)
 VIEWS := $(BUILD)/views
 $(VIEWS)/pdec.lef: $(BUILD)/final.odb $(SIG)/views.sig
 	@mkdir -p $(VIEWS)
+	pids=""; \
 	for corner in SS FF TT; do \
-		for mode in func shift; do \
+		( for mode in func shift; do \
 			IN_DB=$< VIEWS=$(VIEWS) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
-				$(OPENROAD) flow/views.tcl -log $(BUILD)/logs/views_$${corner}_$$mode.log || exit 1; \
-		done; \
-	done
+				$(OPENROAD) flow/views.tcl -log $(BUILD)/logs/views_$${corner}_$$mode.log > /dev/null || exit 1; \
+		  done ) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "views: a session failed (build/logs/views_*.log)"; exit 1; fi
 
 floorplan: $(BUILD)/6_taps.odb
 
