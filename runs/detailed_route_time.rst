@@ -329,3 +329,66 @@ The reduction took a sixth of the markers off pass 0, a quarter off passes 1 and
 the partial-sum stacks, and the whole route took 201 minutes against 221, but pass 1 still took 70 minutes. The markers are spread over the whole
 core at 17 to 35 per 100 um2, most of them still M2 end-of-line keep-outs, so the time of each early pass
 follows the core's cell density and the M1 pin access rather than any one region.
+
+Pass schedule
+-------------
+
+The release 1.0 build (runs/clean_build.rst) spent its detailed route like this, at eight threads on an
+otherwise idle machine:
+
+.. code-block:: text
+
+   pass 0   22,699 markers   35 min   every net routed
+   pass 1    3,729 markers   53 min   every net routed again
+   pass 2    2,585 markers   57 min   every net routed again
+   pass 3       74 markers   29 min   only the nets at markers
+   pass 4 to 6   9, 9, 0     18 min
+
+The third pass routed every net again for a third of the markers, where the fourth, which routes only the
+nets at markers with a higher marker cost, removed 97% of them in half the time. flow/droute.tcl now runs the
+router step by step (``detailed_route -single_step_dr`` and ``drt::step_dr``): the first two passes with the
+router's own settings, then passes that route only the nets at markers, from the third on. Run on the release
+build's global-route database (13_groute.odb, commit a602e4a) at eight threads with nothing else on the
+machine but six view sessions in its first five minutes, the stage printed:
+
+.. code-block:: text
+
+   droute: pass 0 (7  0 3 8  0 8 0.95 1 1): 22699 markers, 2588 s
+   droute: pass 1 (7 -2 3 8  8 8 0.95 1 1): 3729 markers, 4303 s
+   droute: pass 2 (7  0 8 8 32 8 0.95 0 0): 102 markers, 2042 s
+   droute: pass 3 (7 -1 8 8 32 8 0.95 0 0): 4 markers, 281 s
+   droute: pass 4 (7 -2 8 8 32 8 0.95 0 0): 2 markers, 70 s
+   droute: pass 5 (7 -3 8 8 32 8 0.95 0 0): 2 markers, 15 s
+   droute: pass 6 (7 -4 8 8 32 8 0.95 0 0): 0 markers, 161 s
+   droute: 0 violations remain
+   Total wire length = 632534 um.
+   Total number of vias = 801515.
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 2:38:47
+   Maximum resident set size (kbytes): 23481832
+
+.. list-table::
+   :header-rows: 1
+
+   * - Schedule
+     - Markers after passes 0, 1, 2, 3
+     - Minutes of passes 0, 1, 2, 3 and after
+     - Stage (s)
+     - Wire (um), vias
+   * - Router's own (release 1.0 build)
+     - 22,699, 3,729, 2,585, 74
+     - 35, 53, 57, 29, 18
+     - 11,639
+     - 632,230, 801,198
+   * - Third pass on the nets at markers only
+     - 22,699, 3,729, 102, 4
+     - 43, 72, 34, 5, 4
+     - 9,527
+     - 632,534, 801,515
+
+The first two passes left exactly the release build's counts, so the step-by-step passes do what the router's own
+do. They took a quarter to a third longer, though (43 against 35 minutes, 72 against 53) at the same eight
+threads and the same load. The router's own lines put it in the work, not the waiting: 5:30:40 and 9:10:08 of
+processor time for the two passes, against 4:29:07 and 6:50:28 in the release build. The cause was not found.
+Even so the stage took 35 minutes less than the router's own schedule (9,527 s against 11,639 s), with the same
+wire length and vias to 0.05%. With the router's own pass speed, the schedule would have taken about an hour
+less.
