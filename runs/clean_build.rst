@@ -431,3 +431,75 @@ the own checks. Every check passed:
    measure-cells 0
 
 From the empty folder to the end of the whole run: 18,016 s, 5 hours 1 minute, against about four hours.
+
+Build of commit 913adf6's flow on the release build's global route
+-------------------------------------------------------------------
+
+Commit 913adf6 changes only the detailed route's pass schedule (flow/droute.tcl), and commit e7b35c2 only the
+order in which make builds the views, so every stage up to global route has the inputs of release 1.0. The
+databases from synthesis to 13_groute.odb, their signatures and logs were copied from the clean build of commit
+a602e4a into an empty folder. The detailed route ran the commands of flow/droute.tcl of commit 913adf6 in a
+session of its own on that 13_groute.odb, at eight threads (runs/detailed_route_time.rst, section Pass
+schedule); its database was put in place with the stage's new signature, and ``make THREADS=8 gds`` in a
+checkout of commit 913adf6 ran the stages after it. No stage before the detailed route ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (s)
+     - Peak memory (MB)
+   * - synthesis to 13_groute (the release 1.0 build's stages, not run again)
+     - 3,264.6
+     - 3,560
+   * - 14_droute (seven passes: 22,699, 3,729, 102, 4, 2, 2, 0 markers; 43, 72, 34, 5, 1, 0, 3 min)
+     - 9,527
+     - 23,482
+   * - 15_extract
+     - 69.6
+     - 997
+   * - 15_swap (list 251.7, apply 165.2, hold 175.9; 70 cells for setup, 1 for hold)
+     - 592.8
+     - 2,755
+   * - 17_final
+     - 114.7
+     - 1,913
+   * - 18_gds
+     - 16.1
+     - 887
+
+The swap stage read:
+
+.. code-block:: text
+
+   eco_swap: eco_round1_swap_start setup -21.0 ps (TNS -530.1 ps), hold 2.5 ps
+   eco_swap: 70 cells swapped to another threshold voltage
+   eco_swap: eco_round1_swapped setup 10.0 ps (TNS 0.0 ps), hold 2.5 ps
+   eco_swap: eco_round1_hold_swapped setup 10.0 ps (TNS 0.0 ps), hold 1.9 ps
+
+Composed, the stages to the GDS take 13,589 s, 3 hours 46 minutes (15,816 s in the release build).
+
+``make -j4 THREADS=8 signoff`` then ran in that checkout, outside the folder where the project's lock is
+compared, in 1,520 s: the views side by side in 3 minutes 31 seconds, then the sign-off run beside the own
+checks. Every own check passed; the run ended ``SIGNOFF FAIL pdec (not signed off): 27 passed; failed:
+rebuilt; not applicable: lock, ...``: the committed timing models, from release 1.0's layout, differed from the
+new ones in 168 to 170 entries by more than 1% (up to 7.7 ps). ``make check-lef`` and the three corners of
+``make check-liberty`` passed on the new views (918 figures each), which were committed with the integration
+tables written again from them (commit 0d4bb91). A clone of commit 0d4bb91 beside the lock, with the same build
+folder, then ran ``make -j4 THREADS=8 signoff`` again; the views' inputs were unchanged, so only the checks ran
+(1,399 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff-run 0
+   signoff-views 0
+   signoff-reset-x 0
+   signoff-scan-flush 0
+   measure-clocks 0
+   check-register-sites 0
+   measure-cells 0
+
+From an empty folder the current flow would take, composed from these runs, 13,589 s to the GDS and 1,520 s
+of checks with the views built: 15,109 s, 4 hours 12 minutes, against about four hours. No single build from
+an empty folder has run the current flow yet.

@@ -322,6 +322,18 @@ standard cells and macros of the netlist or the database.
      - 0
      - 0
      - 11,017
+   * - Detailed route of commit 913adf6 (third pass on the nets at markers) on the release 1.0 build's global
+       route, then make gds and the whole sign-off run at commit 0d4bb91
+     - detailed_route_time, clean_build
+     - SIGNOFF PASS: 29 groups passed; setup +10.0 ps after 70 swaps, hold +1.9 ps at FF after 1 swap, no slew
+       miss, clock slew 33.2 ps at TT, IR 2.18%; detailed route 159 min (194 before); checks 1,520 s with the
+       views built
+     - +10.0
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 11,017
 
 The damaged databases that show the flow's stops, the register-site script's stops and check_floorplan failing
 are described in flow_checks. The four-state reset check, and its run on a damaged copy of the RTL, are in

@@ -6,11 +6,11 @@ pdec,core_area_um2,19291.3
 pdec,die_area_um2,20344.6
 pdec,excepted_endpoints,358
 pdec,exceptions,14
-pdec,hold_slack_ns,0.002015
+pdec,hold_slack_ns,0.001914
 pdec,max_delays_ns,11.5
 pdec,period_ns,1
-pdec,power_mw,75.4457
-pdec,setup_slack_ns,0.010313
+pdec,power_mw,75.4469
+pdec,setup_slack_ns,0.010004
 pdec,synth_cells,57079
 pdec,timed_endpoints,29452
-pdec,wire_length_um,632231
+pdec,wire_length_um,632535

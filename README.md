@@ -9,74 +9,83 @@ ASAP7 level (top module `pdec`) with ten SRAM macros, built for a 1.0 GHz decode
 
 ![Final layout of the locked outline](runs/final_layout.png)
 
-The picture shows the final layout of the 247.05 x 82.35 um strip (release 1.0: `make picture` on the clean build
-of commit a602e4a wrote this file byte for byte as it had on the clean build of commit 2bf5bc8; drawn by
-scripts/layout_picture.py): the ten macros in one row (dark grey), the scripted register columns (black; the four
-partial-sum stacks and the operand and stage registers beside the bank pins), the lane groups' other registers
-(blue), path control (red), the scheduler (violet), ingress (orange), egress (brown) and the fabric interface
-(pink). Pale cells are logic gates and buffers, and the signal routing on M2 to M7 is drawn faintly beneath them.
-runs/global_route_layout.png and runs/routed_layout.png show earlier builds.
+The picture shows the final layout of the 247.05 x 82.35 um strip (`make picture` on the build of commit 913adf6's
+flow, checked at commit 0d4bb91; drawn by scripts/layout_picture.py): the ten macros in one row (dark grey), the
+scripted register columns (black; the four partial-sum stacks and the operand and stage registers beside the bank
+pins), the lane groups' other registers (blue), path control (red), the scheduler (violet), ingress (orange),
+egress (brown) and the fabric interface (pink). Pale cells are logic gates and buffers, and the signal routing on
+M2 to M7 is drawn faintly beneath them. runs/global_route_layout.png and runs/routed_layout.png show earlier
+builds.
 
 ## Status
 
-The block is **signed off**: SIGNOFF PASS for pdec in `make -j4 THREADS=8 signoff` on a clean build of commit
-a602e4a, whose checks ran at commit 732db49 (release 1.0). Commit 732db49 adds to a602e4a only the committed
-hand-off views, the pending list, documents and a README line, and no stage was rebuilt
-(runs/clean_build.rst). 29 groups passed, none failed, and frozen, antenna (the kit has none), levels (one
-flat level), faults and record (figures written) do not apply. The own checks of the same target all passed:
-four-state reset, scan flush of all 20 chains of the final netlist, clock measurement at every corner and mode,
-register sites (2,860 of 2,860 at 0.000 um) and cell count (64,476 logic cells, SLVT 5.1%). The whole run's
-figures are in runs/signoff.csv, and the run table in runs/runs.rst.
+The block is **signed off**: SIGNOFF PASS for pdec in `make -j4 THREADS=8 signoff` at commit 0d4bb91. Its flow
+differs from release 1.0 (commit 732db49) in the detailed route's pass schedule (commit 913adf6) and in building the
+three corners' views side by side (commit e7b35c2); the views and integration tables of commit 0d4bb91 come from its
+layout. That layout was not built from an empty folder: the databases up to the global route were copied from the
+clean build of release 1.0, whose stage inputs are the same; the detailed route ran the commands of flow/droute.tcl
+in a session of its own on that global route; and make ran the extraction, swap, final and GDS stages and the checks
+(runs/clean_build.rst). 29 groups passed, none failed, and frozen, antenna (the kit has none), levels (one flat
+level), faults and record (figures written) do not apply. The own checks of the same target all passed: four-state
+reset, scan flush of all 20 chains of the final netlist, clock measurement at every corner and mode, register sites
+(2,860 of 2,860 at 0.000 um) and cell count (64,476 logic cells, SLVT 5.0%). The whole run's figures are in
+runs/signoff.csv, and the run table in runs/runs.rst. Release 1.0 was signed off on a clean build from an empty
+folder (section Release 1.0).
 
 One item of the project's own is open, on the pending list:
 
-- Build time: 4 hours 24 minutes from an empty folder to the GDS at eight threads (15,816 s), 3 hours 14 minutes of
-  them in detailed route, and 37 minutes more for `make -j4 signoff`'s checks (2,200 s), 5 hours 1 minute in all,
-  against about four hours. Three different attempts have not brought it there: the post-route ECO's full re-route
-  was replaced by a threshold-voltage swap that changes no wire (a clean `make signoff` from 7.8 hours to 5.1); one
+- Build time: about 4 hours 12 minutes, composed from the stages of the current flow at eight threads and not yet
+  shown by one clean build from an empty folder: 3 hours 46 minutes to the GDS (13,589 s: the release 1.0 build's
+  3,265 s of stages up to global route, 9,527 s of detailed route in the new schedule, 797 s of extraction, swap,
+  final and GDS) and 25 minutes for `make -j4 THREADS=8 signoff` with the views built (1,520 s), against about four
+  hours; the release 1.0 build took 5 hours 1 minute. Four attempts: the post-route ECO's full re-route was
+  replaced by a threshold-voltage swap that changes no wire (a clean `make signoff` from 7.8 hours to 5.1); one
   free site beside every cell cut the first pass's markers by a sixth but not the route's time (221 minutes against
-  210); and a layer-wise global-route capacity reduction took the route to 201 minutes (194 in the release build,
-  with the machine otherwise idle). The detailed route's first passes, which repair about 23,000 M2 end-of-line and
-  spacing markers spread over the whole core, still take most of the time (runs/detailed_route_time.rst).
+  210); a layer-wise global-route capacity reduction took the route to 201 minutes (194 in the release build); and
+  a pass schedule that routes only the nets at markers from the third pass on took it to 159 minutes on the release
+  build's global route, with the same wire and vias to 0.05%. The first two passes, which route every net to repair
+  about 23,000 M2 end-of-line and spacing markers spread over the whole core, still take most of the time, and run
+  step by step they did a quarter to a third more work than in the router's own run (runs/detailed_route_time.rst).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | +10.3 ps worst setup slack (extracted, after 120 threshold-voltage swaps); -18.9 ps before the swap | signoff run --record (clean build) | 732db49 |
-| Hold, every corner and mode | met | +2.0 ps at FF, +8.8 ps at TT, +17.4 ps at SS, in func and shift (one port buffer moved to RVT by the swap stage's hold session) | signoff run --record (clean build) | 732db49 |
-| Liberty slew | at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.29 ns at SS) | signoff run --record (clean build) | 732db49 |
-| Port skew | at most 50 ps | clk 23.3 ps (0 of 492 port registers over), hclk 3.9 ps at SS in func; the own measurement reads 41.8 ps and 6.9 ps | signoff run --record; scripts/measure_clocks.tcl | 732db49 |
-| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 55.9 ps worst at SS, 46.3 ps at TT, 44.1 ps at FF (own measurement, 0 pins over); sign-off's check: 34.0 ps at TT | scripts/measure_clocks.tcl on the swapped database; signoff run | 732db49 |
-| Clock insertion and skew, clk at SS | no target | 400.4 / 421.6 / 484.4 ps (min, mean, max), skew 84.0 ps | scripts/measure_clocks.tcl on the swapped database | 732db49 |
-| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals) | 732db49 |
-| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals) | 732db49 |
-| Cells | about 50,000 (estimate) | 57,079 at synthesis; 64,476 logic cells in the final layout (5,943 hold buffers, 1,224 clock buffers, 4,594 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb | 732db49 |
-| SLVT share | at most 25% of cells | 5.1% of logic cells (3,293 cells, 4.2% of their area) | scripts/measure_cells.py on final.odb | 732db49 |
-| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 | signoff run --record (goals) | 732db49 |
-| Starting utilization | 50% | 49.9% (57.1% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, 732db49 |
-| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb | 732db49 |
+| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | +10.0 ps worst setup slack (extracted, after 70 threshold-voltage swaps); -21.0 ps before the swap | signoff run --record | 0d4bb91 |
+| Hold, every corner and mode | met | +1.9 ps at FF, +8.7 ps at TT, +17.3 ps at SS, in func and shift (one port buffer moved to RVT by the swap stage's hold session) | signoff run --record | 0d4bb91 |
+| Liberty slew | at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.29 ns at SS) | signoff run --record | 0d4bb91 |
+| Port skew | at most 50 ps | clk 23.2 ps (0 of 492 port registers over), hclk 3.7 ps at SS in func; the own measurement reads 41.6 ps and 7.4 ps | signoff run --record; scripts/measure_clocks.tcl | 0d4bb91 |
+| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 56.0 ps worst at SS, 49.0 ps at TT, 46.8 ps at FF (own measurement, 0 pins over); sign-off's check: 33.2 ps at TT | scripts/measure_clocks.tcl on the swapped database; signoff run | 0d4bb91 |
+| Clock insertion and skew, clk at SS | no target | 400.0 / 421.9 / 485.3 ps (min, mean, max), skew 85.3 ps | scripts/measure_clocks.tcl on the swapped database | 0d4bb91 |
+| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals) | 0d4bb91 |
+| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals) | 0d4bb91 |
+| Cells | about 50,000 (estimate) | 57,079 at synthesis; 64,476 logic cells in the final layout (5,943 hold buffers, 1,224 clock buffers, 4,594 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb | 0d4bb91 |
+| SLVT share | at most 25% of cells | 5.0% of logic cells (3,243 cells, 4.1% of their area) | scripts/measure_cells.py on final.odb | 0d4bb91 |
+| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 | signoff run --record (goals) | 0d4bb91 |
+| Starting utilization | 50% | 49.9% (57.1% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, 0d4bb91 |
+| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb | 0d4bb91 |
 | Register-site mapping of new netlists | every scripted register mapped, none unplaced | 2,860 of 2,860 found and placed, none left over, in each of three netlists (committed, ABC area script, flattened with opt -full) | make check-sites-map (runs/register_site_mapping.rst) | b3091c2 |
-| Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | 732db49 |
-| Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | 732db49 |
-| Power | no target | 75.4 mW (sign-off's workload activity) | signoff run --record | 732db49 |
+| Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | 0d4bb91 |
+| Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | 0d4bb91 |
+| Power | no target | 75.4 mW (sign-off's workload activity) | signoff run --record | 0d4bb91 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught; 104, 99 and 91 proved equivalent at the ports | signoff --only mutants, make prove-drain, make prove-queue, make prove-clear (runs/mutant_survivors.rst) | 2538cab, e29c2f0, 0952c8c |
-| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | 732db49 |
+| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | 0d4bb91 |
 
 Passed in that run: lock, rebuilt, size, placement, structure, design, grid, crossings, equiv, bench, macros,
-coverage, parasitics, electrical, corners, slack, lvs, exceptions, constrained, clocks, sdc, gatesim, drc,
-power, rtl, mutants, routing, ir and goals. Setup +10.3 ps at SS after 120 threshold-voltage swaps (-18.9 ps
-before them, in the flow's own extraction), hold +2.0 ps at FF, no slew or capacitance miss (worst 0.29 ns at
-SS against 0.32 ns), clock slew 34.0 ps at TT in sign-off's check (55.9 ps at SS in the own measurement),
-port skew 23.3 ps for clk and 3.9 ps for hclk at SS in func, static IR drop 2.18%. The run compared the
-committed abstract and timing models with those that `make views` had just built from this layout (rebuilt, 4
-of 4 items), and `make check-lef` and the three corners of `make check-liberty` had passed on the committed
-copies (918 figures each). The final DEF of this build equals, apart from its date line, that of the clean
-build of commit 2bf5bc8 after the swap stage's hold session, where the committed views were made.
+coverage, parasitics, electrical, corners, slack, lvs, exceptions, constrained, clocks, sdc, gatesim, drc, power,
+rtl, mutants, routing, ir and goals. Setup +10.0 ps at SS after 70 threshold-voltage swaps (-21.0 ps before them,
+in the flow's own extraction), hold +1.9 ps at FF, no slew or capacitance miss (worst 0.29 ns at SS against 0.32
+ns), clock slew 33.2 ps at TT in sign-off's check (56.0 ps at SS in the own measurement), port skew 23.2 ps for clk
+and 3.7 ps for hclk at SS in func, static IR drop 2.18%. The run compared the committed abstract and timing models
+with those that `make views` had built from this layout (rebuilt, 4 of 4 items); they were committed from this
+layout after `make check-lef` and the three corners of `make check-liberty` had passed on them (918 figures each).
+A first whole run on the same layout, with release 1.0's views still committed, failed only rebuilt (168 to 170
+timing-model entries past 1%, up to 7.7 ps, since the routes differ).
 
-The previous whole run (clean build of commit 2bf5bc8, checks at commit 6c2a9f1) ended in SIGNOFF FAIL on one
-hold endpoint, -0.6 ps at FF on scan_in[15]: the port budgets' reference register differs by 15 ps at FF
-between the flow's two-corner sessions and sign-off's one-corner timing. flow/corners.tcl adds each corner's
-own reference to the hold budgets, and the swap stage's hold session mends such a path by moving a buffer to
-a slower threshold voltage (runs/pre_route_closure.rst).
+The whole run of release 1.0 (clean build of commit a602e4a, checks at commit 732db49) passed with setup +10.3 ps
+and hold +2.0 ps (section Release 1.0). The one before it (clean build of commit 2bf5bc8, checks at commit 6c2a9f1)
+ended in SIGNOFF FAIL on one hold endpoint, -0.6 ps at FF on scan_in[15]: the port budgets' reference register
+differs by 15 ps at FF between the flow's two-corner sessions and sign-off's one-corner timing. flow/corners.tcl
+adds each corner's own reference to the hold budgets, and the swap stage's hold session mends such a path by moving
+a buffer to a slower threshold voltage (runs/pre_route_closure.rst).
 
 Closure work since the previous outline, each judged where it acts:
 
@@ -93,18 +102,21 @@ Closure work since the previous outline, each judged where it acts:
 | Leaf sinks that a macro cuts off from their buffer move to a leaf on their side; 20 um leaves | clock tree | worst register clock pin at global route 90.6 to 53.3 ps (16 sinks moved) | 9ee092b |
 | Clock cells locked through the global route's repairs, hold repaired after slew | global route | hold at global route -26.3 to +6.7 ps, setup +18.0 ps (runs/pre_route_closure.rst) | 9ee092b, e1a5893 |
 | Port hold budgets also against each corner's own reference register; a hold session in the swap stage moves a buffer on a failing path to a slower threshold voltage | post-route swap | on the clean build of commit 2bf5bc8: 1 cell (port_buffer_219, LVT to RVT), hold at FF -0.6 to +2.0 ps, every timing item passing in `signoff run --only slack`, setup unchanged (runs/pre_route_closure.rst); the clean build of commit a602e4a moved the same cell and its whole run passed | bead292 |
+| Hand-off views of the three corners side by side | checks | views 11 min 47 s to 4 min 32 s on the release layout, same abstract and models byte for byte | e7b35c2 |
+| Detailed-route passes from the third on route only the nets at markers (flow/droute.tcl) | detailed route | on the release build's global route: 194 to 159 minutes, 0 markers (102 after the third pass against 2,585), wire 632,534 um against 632,230, setup before the swap -21.0 ps against -18.9, +10.0 ps after 70 swaps (runs/detailed_route_time.rst) | 913adf6 |
 
 Open, or known weak:
 
-- Detailed route time (the build-time row above). The first pass leaves about 23,000 markers, mostly M2
-  end-of-line keep-outs over the whole core, and passes 1 and 2 take about an hour each
-  (runs/detailed_route_time.rst). The clean build of commit a602e4a routed in 194 minutes at eight threads
-  with the machine otherwise idle (22,699, 3,729, 2,585, 74, 9, 9 and 0 markers after its seven passes).
+- Detailed route time (the build-time item above). The first pass leaves about 23,000 markers, mostly M2 end-of-line
+  keep-outs over the whole core, and the first two passes route every net (35 and 53 minutes in the router's own
+  run of the release build, 43 and 72 minutes run step by step in the current schedule, with the same marker
+  counts; the cause of the difference was not found). The current schedule routed the release build's global route
+  in 159 minutes at eight threads (22,699, 3,729, 102, 4, 2, 2 and 0 markers after its seven passes).
 - Port hold at each corner's own reference register. The clock-tree and global-route hold repairs read the
   port budgets with the slow and the fast corner loaded, so their reference register differs from sign-off's,
   one corner at a time, by up to 15 ps at FF. Only the swap stage's hold session, on the routed database,
   uses each corner's own reference (add_corner_port_hold_budgets in flow/corners.tcl); the margin at FF that
-  it leaves is 2.0 ps.
+  it leaves is 1.9 ps (2.0 ps in release 1.0).
 - The post-route ECO's routing re-routes every net (runs/post_route_eco.rst), so only the swap is used.
 - The mutant tool still counts 91, 99 and 104 as survivors, because its own prover gives up on them. The
   project's proofs of these three assume what the ingress ensures (n from 6 to 9, and for 99 at most K
@@ -156,26 +168,29 @@ cell count. Each writes its exit status to build/flow/status, and the target fai
 failed. The build finishes from the ECO's threshold-voltage swap, which changes no wire (`ECO_ROUNDS=swap`, the
 default). `make ECO_ROUNDS=0 signoff` finishes from the detailed route, `make ECO_ROUNDS=1 signoff` runs the
 first ECO round in full, and `make ECO_ROUNDS=2 signoff` adds the second.
-In the clean build of commit a602e4a (release 1.0) the stages to the swapped GDS took 4 hours 24 minutes at
-eight threads, 3 hours 14 of them in detailed route, and `make -j4 THREADS=8 signoff` another 37 minutes (2,200
-s) for the views, the whole run and the own checks side by side (runs/clean_build.rst); each ECO round that
-adds a cell routes every net again, about 2.7 hours more. `make picture` draws the final layout.
+With the current flow the stages to the swapped GDS take about 3 hours 46 minutes at eight threads, 2 hours 39 of
+them in detailed route, and `make -j4 THREADS=8 signoff` another 25 minutes (1,520 s) for the views, the whole run
+and the own checks side by side; these figures are composed from the release 1.0 build's stages up to global route
+and the current flow's later stages on that global route (runs/clean_build.rst). The clean build of release 1.0
+took 4 hours 24 minutes to the GDS and 37 minutes (2,200 s) for the checks. Each ECO round that adds a cell routes
+every net again, about 2.7 hours more. `make picture` draws the final layout.
 
-`make check-lef` and `make check-liberty` hold the hand-off views to the final layout: the abstract's size,
-signal pins, supply pins on the M8 and M9 straps and obstructions, and each corner's Liberty setup, hold and
+`make check-lef` and `make check-liberty` hold the hand-off views to the final layout: the abstract's size, signal
+pins, supply pins on the M8 and M9 straps and obstructions, and each corner's Liberty setup, hold and
 clock-to-output against the extracted layout, with the resolved SDC of both modes standing alone
-(runs/flow_checks.rst). `make pin-table` and `make liberty-tables` write the abstract's pin table and the
-measured clock insertion and clock-to-output tables into doc/integration.rst, and `LAYOUT="..."` names the
-layout in the text. `make install-views` copies the checked abstract and timing models into views/, which
-the sign-off run compares with each new build ([[rebuilt]]). The committed copies come from the final layout of
-the clean build of commit 2bf5bc8 after the swap stage's hold session (commit bead292), on which `make
-check-lef` and the three corners of `make check-liberty` passed (918 figures each); the whole run of release
-1.0 found them equal to the views of its own build.
+(runs/flow_checks.rst). `make pin-table` and `make liberty-tables` write the abstract's pin table and the measured
+clock insertion and clock-to-output tables into doc/integration.rst, and `LAYOUT="..."` names the layout in the
+text. `make install-views` copies the checked abstract and timing models into views/, which the sign-off run
+compares with each new build ([[rebuilt]]). The committed copies come from the final layout of the build of commit
+913adf6's flow (runs/clean_build.rst), on which `make check-lef` and the three corners of `make check-liberty`
+passed (918 figures each), and the whole run at commit 0d4bb91 found them equal to the views of its own build.
+Release 1.0's copies are those of commit 732db49, from the clean build of commit 2bf5bc8 after the swap stage's
+hold session.
 
 ## Release 1.0
 
 Release 1.0 is commit 732db49: its layout is signed off (SIGNOFF PASS in `make -j4 THREADS=8 signoff` on a
-clean build, runs/clean_build.rst), and the README's figures come from that run. The hand-off items and
+clean build, runs/clean_build.rst), and the figures of this section come from that run. The hand-off items and
 where `make` puts them:
 
 | Item | Target | Where |
