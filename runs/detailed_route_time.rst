@@ -386,9 +386,21 @@ machine but six view sessions in its first five minutes, the stage printed:
      - 632,534, 801,515
 
 The first two passes left exactly the release build's counts, so the step-by-step passes do what the router's own
-do. They took a quarter to a third longer, though (43 against 35 minutes, 72 against 53) at the same eight
-threads and the same load. The router's own lines put it in the work, not the waiting: 5:30:40 and 9:10:08 of
-processor time for the two passes, against 4:29:07 and 6:50:28 in the release build. The cause was not found.
-Even so the stage took 35 minutes less than the router's own schedule (9,527 s against 11,639 s), with the same
-wire length and vias to 0.05%. With the router's own pass speed, the schedule would have taken about an hour
-less.
+do. They took longer than in the release build, though (43 against 35 minutes, 72 against 53), and the router's
+own lines put it in the work, not the waiting: 5:30:40 and 9:10:08 of processor time for the two passes, against
+4:29:07 and 6:50:28. A control run of the router's own schedule (``detailed_route`` without ``-single_step_dr``)
+on the same database, started after the whole sign-off run (runs/clean_build.rst) with nothing else on the
+machine but a picture in its first two minutes, printed for its first pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22699.
+   [INFO DRT-0267] cpu time = 05:12:23, elapsed time = 00:40:11, memory = 18404.59 (MB), peak = 20137.88 (MB)
+
+It was stopped in its second pass. Its progress lines tracked the step-by-step run's within a minute (40% at 9:21
+against 9:12, 80% at 27:58 against 27:54, where the release build read 8:22 and 24:19). So most of the longer
+passes is the machine's pace between 10:00 and 15:00 UTC, when these runs were made, against 04:51 to 08:05 UTC,
+when the release build routed, and the step-by-step mode itself costs at most the remaining 7% of the first pass.
+The stage took 35 minutes less than the router's own schedule in the release build (9,527 s against 11,639 s),
+with the same wire length and vias to 0.05%. Scaled by the control's pass 0 (40:11 against 34:45), the schedule
+would take about 137 minutes at the release build's pace; that is an estimate from these two runs, not a run.

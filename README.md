@@ -44,8 +44,10 @@ One item of the project's own is open, on the pending list:
   210); a layer-wise global-route capacity reduction took the route to 201 minutes (194 in the release build); and
   a pass schedule that routes only the nets at markers from the third pass on took it to 159 minutes on the release
   build's global route, with the same wire and vias to 0.05%. The first two passes, which route every net to repair
-  about 23,000 M2 end-of-line and spacing markers spread over the whole core, still take most of the time, and run
-  step by step they did a quarter to a third more work than in the router's own run (runs/detailed_route_time.rst).
+  about 23,000 M2 end-of-line and spacing markers spread over the whole core, still take most of the time. The new
+  route ran at a slower pace of the machine than the release build's: a control run of the router's own first pass
+  at the same time of day took 40 minutes against 35, and scaled by it the new route would take about 137 minutes
+  at the release build's pace, an estimate and not a run (runs/detailed_route_time.rst).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -108,10 +110,11 @@ Closure work since the previous outline, each judged where it acts:
 Open, or known weak:
 
 - Detailed route time (the build-time item above). The first pass leaves about 23,000 markers, mostly M2 end-of-line
-  keep-outs over the whole core, and the first two passes route every net (35 and 53 minutes in the router's own
-  run of the release build, 43 and 72 minutes run step by step in the current schedule, with the same marker
-  counts; the cause of the difference was not found). The current schedule routed the release build's global route
-  in 159 minutes at eight threads (22,699, 3,729, 102, 4, 2, 2 and 0 markers after its seven passes).
+  keep-outs over the whole core, and the first two passes route every net (35 and 53 minutes in the release build,
+  43 and 72 minutes step by step in the current schedule, with the same marker counts; a control run of the
+  router's own first pass at the same time took 40 minutes, so the machine's pace is most of the difference). The
+  current schedule routed the release build's global route in 159 minutes at eight threads (22,699, 3,729, 102, 4,
+  2, 2 and 0 markers after its seven passes).
 - Port hold at each corner's own reference register. The clock-tree and global-route hold repairs read the
   port budgets with the slow and the fast corner loaded, so their reference register differs from sign-off's,
   one corner at a time, by up to 15 ps at FF. Only the swap stage's hold session, on the routed database,
