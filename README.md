@@ -159,9 +159,9 @@ synthesis took 8 minutes, the placement stages 16 (global placement 12) and the 
 on the placed database the last 2; the other jobs (mutants 577 s, coverage, bench) finished inside that chain.
 Naming the chain first in `make ci` (commit e0a3933) therefore gained nothing measurable in that trial. CI's
 own run of commit a602e4a, on its own machine, passed in 19 minutes (1,150 s), inside the aim of 20 minutes.
-A clean clone of commit f69df7f with an empty HOME passed `.ci/run` here in 27 minutes (1,625 s) with the
-machine otherwise idle, so the aim is not met on every machine; shortening the chain further means a faster
-global placement, which would change the layout that CI checks.
+A clean clone of commit f69df7f with an empty HOME passed `.ci/run` here in 27 minutes (1,625 s) with the machine
+otherwise idle, and one of commit e13d335 in 24 minutes (1,425 s), so the aim is not met on every machine;
+shortening the chain further means a faster global placement, which would change the layout that CI checks.
 
 `make -j4 signoff` builds the layout from a clean checkout to the routed, threshold-voltage-swapped and filled database
 and its GDS, and then runs side by side: `signoff run signoff/pdec.toml --record`, the hand-off views (LEF,
