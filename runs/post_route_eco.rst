@@ -331,3 +331,50 @@ against its 10 ps hold margin, which clears 188 routed nets, so its detailed rou
      - -1.1
      - 43
      - none
+
+Routing only the changed nets, a probe on the signed-off layout
+-----------------------------------------------------------------
+
+The detailed route's own schedule (flow/droute.tcl) has passes that rip up only the nets at markers. A probe
+asked whether such passes, run from the start, would route an ECO round's cleared nets and leave every other
+wire alone. It ran at four threads on the swapped layout of commit 0d4bb91's run (15_swap.odb with its
+extraction 15_eco.spef), outside make, and is not part of the flow.
+
+The round's repair (flow/eco.tcl, ECO_ROUND=1) first ran as committed. It found nothing to do, as the layout
+passes sign-off:
+
+.. code-block:: text
+
+   eco: eco_round1_start setup 10.0 ps (TNS 0.0 ps), hold 2.5 ps, 0 slew or capacitance misses
+   eco: no wire changed and hold is met, no hold repair
+   eco: 0 nets changed, 0 routed ones cleared
+
+A copy with its hold-repair condition set true (one line changed, not committed) then repaired hold against the
+round's 10 ps margin, which gives the router a realistic set of changed nets:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 154 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 151 hold buffers.
+   eco: 151 new or resized cells to legalize
+   eco: 302 nets changed, 0 routed ones cleared
+
+The resizer had already dropped the changed nets' wires, so the round cleared none itself; the database held
+354 nets without a wire. scripts/eco_route_probe.tcl then set the router up step by step and ran the schedule's
+marker-only passes (ripup mode 0) from the start:
+
+.. code-block:: text
+
+   inc: 65106 nets, 354 without a wire
+   inc: set-up 74 s
+   inc: pass 0 (7 0 8 8 32 8 0.95 0 0): 0 markers, 0 s
+   inc: routed 0, total 78 s
+   inc: of nets with a wire before: 0 unchanged, 64752 changed; 354 routed anew
+
+A marker-only pass finds no marker (an open net is not one) and routes nothing: the 354 nets stayed unrouted
+(``routed 0``; the probe's last line counts them as routed anew only because they had no wire before). Its
+comparison of each net's wire length and entry count read every other net as changed although no pass routed
+anything, so the router writes every wire back in its own encoding at the end; whether any geometry moved was
+not read. A second run with ripup mode 3 in its first pass was stopped after 25 minutes in that pass, at 20.7
+GB, like a full first pass, to leave the machine to the clean build; its result was not read. The installed
+router has no pass mode here that routes only open nets, so the flow keeps the swap, which changes no wire.
