@@ -502,4 +502,92 @@ folder, then ran ``make -j4 THREADS=8 signoff`` again; the views' inputs were un
 
 From an empty folder the current flow would take, composed from these runs, 13,589 s to the GDS and 1,520 s
 of checks with the views built: 15,109 s, 4 hours 12 minutes, against about four hours. No single build from
-an empty folder has run the current flow yet.
+an empty folder had run the current flow at that point; the next section is one.
+
+Clean build of commit 4552d62
+-----------------------------
+
+``make THREADS=8 gds`` and then ``make -j4 THREADS=8 signoff`` ran in a fresh clone of commit 4552d62 with an
+empty build folder and an empty HOME, from 15:37 to 19:59 UTC. Every stage ran; none was copied. Probes of the
+post-route ECO ran beside it at four threads (runs/post_route_eco.rst, section Routing only the changed nets):
+15:39 to 15:45 during synthesis, 15:51 to 16:00 over the end of global placement, the scan stitch and the
+placement repair, and 16:03 to 16:32 over most of the clock tree stage and the first 14 minutes of global route
+(20.7 GB). Nothing else ran beside the detailed route and the later stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (s)
+     - Peak memory (MB)
+   * - synthesis (with make's own work between stages)
+     - 285
+     - n/a
+   * - 2_floorplan to 8_sites
+     - 93.9
+     - 867
+   * - 9_global_place
+     - 650.9
+     - 1,224
+   * - 10_scan_stitch
+     - 19.9
+     - 650
+   * - 11_repair
+     - 135.9
+     - 1,511
+   * - 12_cts
+     - 1,252.5
+     - 2,516
+   * - 13_groute
+     - 1,858.1
+     - 3,563
+   * - 14_droute (seven passes: 22,699, 3,729, 102, 4, 2, 2, 0 markers; 43.5, 59.2, 36.1, 5.5, 1.6, 0.3, 3.4 min)
+     - 9,045.7
+     - 23,568
+   * - 15_extract
+     - 82.4
+     - 997
+   * - 15_swap (list 270.5, apply 140.8, hold 169.2; 70 cells for setup, 1 for hold)
+     - 580.5
+     - 2,750
+   * - 17_final
+     - 121.1
+     - 1,902
+   * - 18_gds
+     - 25.4
+     - 887
+
+The databases up to the clock tree (placed.odb, 12_cts.odb) have the MD5 sums of the release 1.0 build's. The
+global-route database differs in its bytes, but the detailed route left the same marker counts after every pass
+as the build of commit 913adf6's flow on the release build's global route, the swap stage read the same figures,
+and the final DEF equals that build's, the layout of commit 0d4bb91's run, apart from its date line:
+
+.. code-block:: text
+
+   eco_swap: eco_round1_swap_start setup -21.0 ps (TNS -530.1 ps), hold 2.5 ps
+   eco_swap: eco_round1_swapped setup 10.0 ps (TNS 0.0 ps), hold 2.5 ps
+   eco_swap: eco_round1_hold_swapped setup 10.0 ps (TNS 0.0 ps), hold 1.9 ps
+
+The stages from the empty folder to the GDS took 14,151 s, 3 hours 56 minutes, 2 hours 31 of them in detailed
+route. The stages up to global route took 4,296 s against 3,265 s in the release 1.0 build: the clock tree stage
+(1,253 s against 894) and global route (1,858 s against 1,444) ran with the probes beside them, and the machine's
+pace was slower than in the early-morning release build (global placement 651 s against 552, mostly before
+the probes). How much of the difference each cause made was not measured.
+
+``make -j4 THREADS=8 signoff`` then took 1,507 s, 25 minutes: the views first, then the sign-off run with
+--record beside the own checks. The run rebuilt no stage, its views equal the committed ones (rebuilt, 4 of 4
+items), and runs/signoff.csv came out equal to the committed file. Every check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff-run 0
+   signoff-views 0
+   signoff-reset-x 0
+   signoff-scan-flush 0
+   measure-clocks 0
+   check-register-sites 0
+   measure-cells 0
+
+From the empty folder to the end of the whole run: 15,658 s, 4 hours 21 minutes, against about four hours (5
+hours 1 minute for release 1.0).

@@ -384,6 +384,11 @@ machine but six view sessions in its first five minutes, the stage printed:
      - 43, 72, 34, 5, 4
      - 9,527
      - 632,534, 801,515
+   * - Same schedule, clean build of commit 4552d62
+     - 22,699, 3,729, 102, 4
+     - 43, 59, 36, 6, 5
+     - 9,046
+     - 632,534, 801,515
 
 The first two passes left exactly the release build's counts, so the step-by-step passes do what the router's own
 do. They took longer than in the release build, though (43 against 35 minutes, 72 against 53), and the router's
@@ -404,3 +409,20 @@ when the release build routed, and the step-by-step mode itself costs at most th
 The stage took 35 minutes less than the router's own schedule in the release build (9,527 s against 11,639 s),
 with the same wire length and vias to 0.05%. Scaled by the control's pass 0 (40:11 against 34:45), the schedule
 would take about 137 minutes at the release build's pace; that is an estimate from these two runs, not a run.
+
+The clean build of commit 4552d62 (runs/clean_build.rst) then ran the stage from an empty folder with nothing
+beside it, from 16:49 to 19:20 UTC, and left the same markers after every pass and the same wire and vias:
+
+.. code-block:: text
+
+   droute: pass 0 (7  0  3  8  0  8 0.95 1 1): 22699 markers, 2609 s
+   droute: pass 1 (7 -2  3  8  8  8 0.95 1 1): 3729 markers, 3554 s
+   droute: pass 2 (7  0  8  8 32  8 0.95 0 0): 102 markers, 2166 s
+   droute: pass 3 (7 -1  8  8 32  8 0.95 0 0): 4 markers, 332 s
+   droute: pass 4 (7 -2  8  8 32  8 0.95 0 0): 2 markers, 94 s
+   droute: pass 5 (7 -3  8  8 32  8 0.95 0 0): 2 markers, 20 s
+   droute: pass 6 (7 -4  8  8 32  8 0.95 0 0): 0 markers, 202 s
+   14_droute: 9045.65 s, 23568020 kB
+
+The second pass took 59 minutes (7:37:44 of processor time) against 72 (9:10:08) in the earlier run of the
+schedule, the first 43.5 against 43.

@@ -376,5 +376,6 @@ A marker-only pass finds no marker (an open net is not one) and routes nothing: 
 comparison of each net's wire length and entry count read every other net as changed although no pass routed
 anything, so the router writes every wire back in its own encoding at the end; whether any geometry moved was
 not read. A second run with ripup mode 3 in its first pass was stopped after 25 minutes in that pass, at 20.7
-GB, like a full first pass, to leave the machine to the clean build; its result was not read. The installed
+GB (the first detailed route's first pass peaks at 20.7 GB too), to leave the machine to the clean build; its
+result was not read. The installed
 router has no pass mode here that routes only open nets, so the flow keeps the swap, which changes no wire.

@@ -334,6 +334,16 @@ standard cells and macros of the netlist or the database.
      - 0
      - 0
      - 11,017
+   * - Clean build of commit 4552d62 from an empty folder at eight threads, make gds and make -j4 signoff
+     - clean_build, detailed_route_time
+     - SIGNOFF PASS: 29 groups passed, every own check passed; the layout of commit 0d4bb91's run (same final
+       DEF), detailed route 151 min, 14,151 s to the GDS and 15,658 s (4 h 21 min) to the end of the checks
+     - +10.0
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 11,017
 
 The damaged databases that show the flow's stops, the register-site script's stops and check_floorplan failing
 are described in flow_checks. The four-state reset check, and its run on a damaged copy of the RTL, are in

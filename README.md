@@ -19,57 +19,56 @@ builds.
 
 ## Status
 
-The block is **signed off**: SIGNOFF PASS for pdec in `make -j4 THREADS=8 signoff` at commit 0d4bb91. Its flow
-differs from release 1.0 (commit 732db49) in the detailed route's pass schedule (commit 913adf6) and in building the
-three corners' views side by side (commit e7b35c2); the views and integration tables of commit 0d4bb91 come from its
-layout. That layout was not built from an empty folder: the databases up to the global route were copied from the
-clean build of release 1.0, whose stage inputs are the same; the detailed route ran the commands of flow/droute.tcl
-in a session of its own on that global route; and make ran the extraction, swap, final and GDS stages and the checks
-(runs/clean_build.rst). 29 groups passed, none failed, and frozen, antenna (the kit has none), levels (one flat
-level), faults and record (figures written) do not apply. The own checks of the same target all passed: four-state
-reset, scan flush of all 20 chains of the final netlist, clock measurement at every corner and mode, register sites
-(2,860 of 2,860 at 0.000 um) and cell count (64,476 logic cells, SLVT 5.0%). The whole run's figures are in
-runs/signoff.csv, and the run table in runs/runs.rst. Release 1.0 was signed off on a clean build from an empty
-folder (section Release 1.0).
+The block is **signed off**: SIGNOFF PASS for pdec in a clean build of commit 4552d62 from an empty folder at eight
+threads (`make THREADS=8 gds`, then `make -j4 THREADS=8 signoff`, 4 hours 21 minutes in all; runs/clean_build.rst).
+Its flow differs from release 1.0 (commit 732db49) in the detailed route's pass schedule (commit 913adf6) and in
+building the three corners' views side by side (commit e7b35c2). Its final DEF equals that of the earlier whole run
+at commit 0d4bb91, whose databases up to global route had been copied from the release 1.0 build, and its views
+equal the committed ones, which come from that layout. 29 groups passed, none failed, and frozen, antenna (the kit
+has none), levels (one flat level), faults and record (figures written) do not apply. The own checks of the same
+target all passed: four-state reset, scan flush of all 20 chains of the final netlist, clock measurement at every
+corner and mode, register sites (2,860 of 2,860 at 0.000 um) and cell count (64,476 logic cells, SLVT 5.0%). The
+whole run's figures are in runs/signoff.csv, and the run table in runs/runs.rst. Release 1.0 was signed off on a
+clean build from an empty folder (section Release 1.0).
 
 One item of the project's own is open, on the pending list:
 
-- Build time: about 4 hours 12 minutes, composed from the stages of the current flow at eight threads and not yet
-  shown by one clean build from an empty folder: 3 hours 46 minutes to the GDS (13,589 s: the release 1.0 build's
-  3,265 s of stages up to global route, 9,527 s of detailed route in the new schedule, 797 s of extraction, swap,
-  final and GDS) and 25 minutes for `make -j4 THREADS=8 signoff` with the views built (1,520 s), against about four
-  hours; the release 1.0 build took 5 hours 1 minute. Four attempts: the post-route ECO's full re-route was
-  replaced by a threshold-voltage swap that changes no wire (a clean `make signoff` from 7.8 hours to 5.1); one
-  free site beside every cell cut the first pass's markers by a sixth but not the route's time (221 minutes against
-  210); a layer-wise global-route capacity reduction took the route to 201 minutes (194 in the release build); and
-  a pass schedule that routes only the nets at markers from the third pass on took it to 159 minutes on the release
-  build's global route, with the same wire and vias to 0.05%. The first two passes, which route every net to repair
-  about 23,000 M2 end-of-line and spacing markers spread over the whole core, still take most of the time. The new
-  route ran at a slower pace of the machine than the release build's: a control run of the router's own first pass
-  at the same time of day took 40 minutes against 35, and scaled by it the new route would take about 137 minutes
-  at the release build's pace, an estimate and not a run (runs/detailed_route_time.rst).
+- Build time: 4 hours 21 minutes (15,658 s) in one clean build of commit 4552d62 from an empty folder at eight
+  threads, against about four hours: 3 hours 56 minutes to the GDS (14,151 s: 4,296 s of stages up to global route,
+  9,046 s of detailed route, 809 s of extraction, swap, final and GDS) and 25 minutes for `make -j4 THREADS=8
+  signoff` with the views built (1,507 s); the release 1.0 build took 5 hours 1 minute. The stages up to global
+  route took 1,031 s longer than in the release 1.0 build, with probes at four threads beside the clock tree and
+  global route and the machine at its slower afternoon pace; how much each cause made was not measured. Four
+  attempts: the post-route ECO's full re-route was replaced by a threshold-voltage swap that changes no wire (a
+  clean `make signoff` from 7.8 hours to 5.1); one free site beside every cell cut the first pass's markers by a
+  sixth but not the route's time (221 minutes against 210); a layer-wise global-route capacity reduction took the
+  route to 201 minutes (194 in the release build); and a pass schedule that routes only the nets at markers from the
+  third pass on took it to 159 minutes on the release build's global route, with the same wire and vias to 0.05%,
+  and in 151 minutes in the clean build of commit 4552d62. The first two passes, which route every net to repair
+  about 23,000 M2 end-of-line and spacing markers spread over the whole core, still take most of the time (103
+  minutes there; runs/detailed_route_time.rst).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | +10.0 ps worst setup slack (extracted, after 70 threshold-voltage swaps); -21.0 ps before the swap | signoff run --record | 0d4bb91 |
-| Hold, every corner and mode | met | +1.9 ps at FF, +8.7 ps at TT, +17.3 ps at SS, in func and shift (one port buffer moved to RVT by the swap stage's hold session) | signoff run --record | 0d4bb91 |
-| Liberty slew | at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.29 ns at SS) | signoff run --record | 0d4bb91 |
-| Port skew | at most 50 ps | clk 23.2 ps (0 of 492 port registers over), hclk 3.7 ps at SS in func; the own measurement reads 41.6 ps and 7.4 ps | signoff run --record; scripts/measure_clocks.tcl | 0d4bb91 |
-| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 56.0 ps worst at SS, 49.0 ps at TT, 46.8 ps at FF (own measurement, 0 pins over); sign-off's check: 33.2 ps at TT | scripts/measure_clocks.tcl on the swapped database; signoff run | 0d4bb91 |
-| Clock insertion and skew, clk at SS | no target | 400.0 / 421.9 / 485.3 ps (min, mean, max), skew 85.3 ps | scripts/measure_clocks.tcl on the swapped database | 0d4bb91 |
-| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals) | 0d4bb91 |
-| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals) | 0d4bb91 |
-| Cells | about 50,000 (estimate) | 57,079 at synthesis; 64,476 logic cells in the final layout (5,943 hold buffers, 1,224 clock buffers, 4,594 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb | 0d4bb91 |
-| SLVT share | at most 25% of cells | 5.0% of logic cells (3,243 cells, 4.1% of their area) | scripts/measure_cells.py on final.odb | 0d4bb91 |
-| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 | signoff run --record (goals) | 0d4bb91 |
-| Starting utilization | 50% | 49.9% (57.1% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, 0d4bb91 |
-| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb | 0d4bb91 |
+| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | +10.0 ps worst setup slack (extracted, after 70 threshold-voltage swaps); -21.0 ps before the swap | signoff run --record | 4552d62 |
+| Hold, every corner and mode | met | +1.9 ps at FF, +8.7 ps at TT, +17.3 ps at SS, in func and shift (one port buffer moved to RVT by the swap stage's hold session) | signoff run --record | 4552d62 |
+| Liberty slew | at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.29 ns at SS) | signoff run --record | 4552d62 |
+| Port skew | at most 50 ps | clk 23.2 ps (0 of 492 port registers over), hclk 3.7 ps at SS in func; the own measurement reads 41.6 ps and 7.4 ps | signoff run --record; scripts/measure_clocks.tcl | 4552d62 |
+| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 56.0 ps worst at SS, 49.0 ps at TT, 46.8 ps at FF (own measurement, 0 pins over); sign-off's check: 33.2 ps at TT | scripts/measure_clocks.tcl on the swapped database; signoff run | 4552d62 |
+| Clock insertion and skew, clk at SS | no target | 400.0 / 421.9 / 485.3 ps (min, mean, max), skew 85.3 ps | scripts/measure_clocks.tcl on the swapped database | 4552d62 |
+| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals) | 4552d62 |
+| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals) | 4552d62 |
+| Cells | about 50,000 (estimate) | 57,079 at synthesis; 64,476 logic cells in the final layout (5,943 hold buffers, 1,224 clock buffers, 4,594 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb | 4552d62 |
+| SLVT share | at most 25% of cells | 5.0% of logic cells (3,243 cells, 4.1% of their area) | scripts/measure_cells.py on final.odb | 4552d62 |
+| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 | signoff run --record (goals) | 4552d62 |
+| Starting utilization | 50% | 49.9% (57.1% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, 4552d62 |
+| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb | 4552d62 |
 | Register-site mapping of new netlists | every scripted register mapped, none unplaced | 2,860 of 2,860 found and placed, none left over, in each of three netlists (committed, ABC area script, flattened with opt -full) | make check-sites-map (runs/register_site_mapping.rst) | b3091c2 |
-| Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | 0d4bb91 |
-| Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | 0d4bb91 |
-| Power | no target | 75.4 mW (sign-off's workload activity) | signoff run --record | 0d4bb91 |
+| Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | 4552d62 |
+| Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | 4552d62 |
+| Power | no target | 75.4 mW (sign-off's workload activity) | signoff run --record | 4552d62 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught; 104, 99 and 91 proved equivalent at the ports | signoff --only mutants, make prove-drain, make prove-queue, make prove-clear (runs/mutant_survivors.rst) | 2538cab, e29c2f0, 0952c8c |
-| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | 0d4bb91 |
+| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | 4552d62 |
 
 Passed in that run: lock, rebuilt, size, placement, structure, design, grid, crossings, equiv, bench, macros,
 coverage, parasitics, electrical, corners, slack, lvs, exceptions, constrained, clocks, sdc, gatesim, drc, power,
@@ -77,9 +76,9 @@ rtl, mutants, routing, ir and goals. Setup +10.0 ps at SS after 70 threshold-vol
 in the flow's own extraction), hold +1.9 ps at FF, no slew or capacitance miss (worst 0.29 ns at SS against 0.32
 ns), clock slew 33.2 ps at TT in sign-off's check (56.0 ps at SS in the own measurement), port skew 23.2 ps for clk
 and 3.7 ps for hclk at SS in func, static IR drop 2.18%. The run compared the committed abstract and timing models
-with those that `make views` had built from this layout (rebuilt, 4 of 4 items); they were committed from this
-layout after `make check-lef` and the three corners of `make check-liberty` had passed on them (918 figures each).
-A first whole run on the same layout, with release 1.0's views still committed, failed only rebuilt (168 to 170
+with those that `make views` had built from this layout (rebuilt, 4 of 4 items); they were committed from the same
+layout, in the run at commit 0d4bb91, after `make check-lef` and the three corners of `make check-liberty` had passed on them (918 figures each).
+The first whole run on that layout, with release 1.0's views still committed, failed only rebuilt (168 to 170
 timing-model entries past 1%, up to 7.7 ps, since the routes differ).
 
 The whole run of release 1.0 (clean build of commit a602e4a, checks at commit 732db49) passed with setup +10.3 ps
@@ -112,15 +111,18 @@ Open, or known weak:
 - Detailed route time (the build-time item above). The first pass leaves about 23,000 markers, mostly M2 end-of-line
   keep-outs over the whole core, and the first two passes route every net (35 and 53 minutes in the release build,
   43 and 72 minutes step by step in the current schedule, with the same marker counts; a control run of the
-  router's own first pass at the same time took 40 minutes, so the machine's pace is most of the difference). The
-  current schedule routed the release build's global route in 159 minutes at eight threads (22,699, 3,729, 102, 4,
-  2, 2 and 0 markers after its seven passes).
+  router's own first pass at the same time took 40 minutes, so the machine's pace is most of the difference; 43
+  and 59 minutes in the clean build of commit 4552d62). The current schedule routed in 151 minutes at eight threads
+  in that build (22,699, 3,729, 102, 4, 2, 2 and 0 markers after its seven passes).
 - Port hold at each corner's own reference register. The clock-tree and global-route hold repairs read the
   port budgets with the slow and the fast corner loaded, so their reference register differs from sign-off's,
   one corner at a time, by up to 15 ps at FF. Only the swap stage's hold session, on the routed database,
   uses each corner's own reference (add_corner_port_hold_budgets in flow/corners.tcl); the margin at FF that
   it leaves is 1.9 ps (2.0 ps in release 1.0).
-- The post-route ECO's routing re-routes every net (runs/post_route_eco.rst), so only the swap is used.
+- The post-route ECO's routing re-routes every net (runs/post_route_eco.rst), so only the swap is used. A probe
+  on the signed-off layout ran the detailed route's marker-only passes on an ECO round's 354 cleared nets, and they
+  routed none of them, since an open net is no marker; a pass in ripup mode 3 was still running after 25 minutes
+  at 20.7 GB, and was stopped unread.
 - The mutant tool still counts 91, 99 and 104 as survivors, because its own prover gives up on them. The
   project's proofs of these three assume what the ingress ensures (n from 6 to 9, and for 99 at most K
   information leaves a pass), which the bench monitors check (runs/mutant_survivors.rst).
@@ -171,10 +173,9 @@ cell count. Each writes its exit status to build/flow/status, and the target fai
 failed. The build finishes from the ECO's threshold-voltage swap, which changes no wire (`ECO_ROUNDS=swap`, the
 default). `make ECO_ROUNDS=0 signoff` finishes from the detailed route, `make ECO_ROUNDS=1 signoff` runs the
 first ECO round in full, and `make ECO_ROUNDS=2 signoff` adds the second.
-With the current flow the stages to the swapped GDS take about 3 hours 46 minutes at eight threads, 2 hours 39 of
-them in detailed route, and `make -j4 THREADS=8 signoff` another 25 minutes (1,520 s) for the views, the whole run
-and the own checks side by side; these figures are composed from the release 1.0 build's stages up to global route
-and the current flow's later stages on that global route (runs/clean_build.rst). The clean build of release 1.0
+In the clean build of commit 4552d62 from an empty folder at eight threads, the stages to the swapped GDS took 3
+hours 56 minutes, 2 hours 31 of them in detailed route, and `make -j4 THREADS=8 signoff` another 25 minutes
+(1,507 s) for the views, the whole run and the own checks side by side (runs/clean_build.rst). The clean build of release 1.0
 took 4 hours 24 minutes to the GDS and 37 minutes (2,200 s) for the checks. Each ECO round that adds a cell routes
 every net again, about 2.7 hours more. `make picture` draws the final layout.
 
