@@ -591,3 +591,40 @@ items), and runs/signoff.csv came out equal to the committed file. Every check p
 
 From the empty folder to the end of the whole run: 15,658 s, 4 hours 21 minutes, against about four hours (5
 hours 1 minute for release 1.0).
+
+Where the global route stage spends its time
+--------------------------------------------
+
+scripts/stage_profile.tcl runs a stage's script with a timer on each of its long commands. It ran
+flow/groute.tcl at eight threads on the clock-tree database of the clean build of commit 4552d62, beside a CI
+run of four jobs, and wrote the same repair lines as the build's own stage (every RSZ line and the last slack
+lines equal). The stage took 1,493 s here (1,858 s in the build, with probes beside it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Wall time (s)
+   * - first global route (11 iterations to remove overflow; 0 overflow at the end)
+     - 351.1
+   * - repair_timing -hold (898 endpoints under the 10 ps margin, worst -29.8 ps at the start; 4 hold buffers
+       inserted, RSZ-0064: not all within the margin)
+     - 412.5
+   * - repair_timing -setup (worst -134.0 ps on the first global routes)
+     - 269.2
+   * - repair_design, three times (30% slew margin)
+     - 180.0
+   * - estimate_parasitics -global_routing, five times
+     - 71.3
+   * - incremental global routes and detailed placements after each repair
+     - 21.7
+   * - reports and check_placement
+     - 44.9
+   * - pin_access
+     - 13.3
+   * - the rest (reading the database and libraries, locking the clock cells, the clock-pin slew table, writing)
+     - 128.4
+
+The hold repair is the largest item and adds four buffers. The global route's hold margin (10 ps) comes from
+the measured estimate-to-extraction gap and stays; how the repair could reach the same result in less time was
+not tried.

@@ -46,7 +46,9 @@ One item of the project's own is open, on the pending list:
   third pass on took it to 159 minutes on the release build's global route, with the same wire and vias to 0.05%,
   and in 151 minutes in the clean build of commit 4552d62. The first two passes, which route every net to repair
   about 23,000 M2 end-of-line and spacing markers spread over the whole core, still take most of the time (103
-  minutes there; runs/detailed_route_time.rst).
+  minutes there; runs/detailed_route_time.rst). A profile of the global route stage (runs/clean_build.rst, section
+  Where the global route stage spends its time) puts 7 of its 25 minutes in a hold repair that inserts 4 buffers,
+  and 6 in the first global route; neither has been changed yet.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -162,7 +164,8 @@ on the placed database the last 2; the other jobs (mutants 577 s, coverage, benc
 Naming the chain first in `make ci` (commit e0a3933) therefore gained nothing measurable in that trial. CI's
 own run of commit a602e4a, on its own machine, passed in 19 minutes (1,150 s), inside the aim of 20 minutes.
 A clean clone of commit f69df7f with an empty HOME passed `.ci/run` here in 27 minutes (1,625 s) with the machine
-otherwise idle, and one of commit e13d335 in 24 minutes (1,425 s), so the aim is not met on every machine;
+otherwise idle, one of commit e13d335 in 24 minutes (1,425 s), and one of commit 76385be in 22 minutes (1,293
+s) beside a profile run of the global route stage at eight threads, so the aim is not met on every machine;
 shortening the chain further means a faster global placement, which would change the layout that CI checks.
 
 `make -j4 signoff` builds the layout from a clean checkout to the routed, threshold-voltage-swapped and filled database
