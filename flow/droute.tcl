@@ -8,14 +8,16 @@ set reports $::env(REPORTS)
 # Pass schedule
 # Each pass: worker size (global-route cells), offset, maze iterations, DRC cost, marker cost, fixed-shape
 # cost, marker decay, ripup mode (0: only the nets at markers, 1: every net) and whether to follow the guides.
-# The first two passes are the router's own first two (on the release 1.0 build they left 22,699 and 3,729
-# markers, and run step by step they leave exactly those counts). The router's third pass routes every net
-# again: there it took 57 minutes and left 2,585 markers. Here the third pass already routes only the nets at
-# markers, with the marker cost that the router's own later passes use: 102 markers in 34 minutes, then 0 after
-# four short passes (runs/detailed_route_time.rst). The later entries serve a layout that needs them.
+# The first pass is the router's own first pass, which routes every net (22,699 markers on the release 1.0
+# build's global route). The router's second and third passes route every net again; on that build they left
+# 3,729 and 2,585 markers in 53 and 57 minutes. Here every pass after the first routes only the nets at markers,
+# with the marker cost that the router's own later passes use: on the same global route the second pass left 361
+# markers in 52 minutes (3,729 in 59 when it routed every net), and the later passes took them to 0
+# (runs/detailed_route_time.rst, section Second pass on the nets at markers). The later entries serve a layout
+# that needs them.
 set droute_schedule {
   {7  0  3  8  0  8 0.95 1 1}
-  {7 -2  3  8  8  8 0.95 1 1}
+  {7 -2  8  8 32  8 0.95 0 0}
   {7  0  8  8 32  8 0.95 0 0}
   {7 -1  8  8 32  8 0.95 0 0}
   {7 -2  8  8 32  8 0.95 0 0}

@@ -607,7 +607,7 @@ lines equal). The stage took 1,493 s here (1,858 s in the build, with probes bes
      - Wall time (s)
    * - first global route (11 iterations to remove overflow; 0 overflow at the end)
      - 351.1
-   * - repair_timing -hold (898 endpoints under the 10 ps margin, worst -29.8 ps at the start; 4 hold buffers
+   * - repair_timing -hold (898 endpoints under the 10 ps margin, worst -29.8 ps at the start; 965 hold buffers
        inserted, RSZ-0064: not all within the margin)
      - 412.5
    * - repair_timing -setup (worst -134.0 ps on the first global routes)
@@ -625,6 +625,31 @@ lines equal). The stage took 1,493 s here (1,858 s in the build, with probes bes
    * - the rest (reading the database and libraries, locking the clock cells, the clock-pin slew table, writing)
      - 128.4
 
-The hold repair is the largest item and adds four buffers. The global route's hold margin (10 ps) comes from
-the measured estimate-to-extraction gap and stays; how the repair could reach the same result in less time was
-not tried.
+The hold repair is the largest item. Its last line, ``[INFO RSZ-0032] Inserted 4 hold buffers``, was first read
+here as the whole repair; it counts only the repair's last pass. A second probe (below) counted the buffers.
+
+The global route's hold repair, read in full
+--------------------------------------------
+
+The same stage ran again at four threads on the same clock-tree database (12_cts.odb of the clean build of commit
+4552d62), beside the detailed-route probe of runs/detailed_route_time.rst (section Second pass on the nets at
+markers), with the hold repair given ``-verbose`` and the database written just before it. Its repair lines and
+last slack lines equal the build's. The repair's own table, every hundredth iteration:
+
+.. code-block:: text
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -29.773 | -876.477 | u_core.u_path_ctrl.metric_reg[14]/SI
+         100 |       0 |     177 |            0 |    +0.1% | -10.019 | -127.518 | u_core.u_path_ctrl.metric_reg[14]/SI
+         200 |       0 |     328 |            0 |    +0.2% | -10.019 | -21.247 | u_core.u_path_ctrl.metric_reg[14]/SI
+         800 |       0 |     838 |            0 |    +0.6% | -10.019 | -21.247 | u_core.u_path_ctrl.metric_reg[14]/SI
+         900 |       0 |      61 |            0 |    +0.6% |  -3.587 | -11.228 | u_core.u_path_ctrl.metric_reg[16]/SI
+       final |       0 |       4 |            0 |    +0.6% |   9.580 |   0.000 | u_ingress.cand_tag[4]/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+
+The buffer column starts again with each pass. Counted on the databases (instances named hold*): 4,978 before
+the repair and 5,943 after it, so the repair inserts 965 buffers and takes the worst hold slack at FF from -29.8
+ps to +9.6 ps on the global routes. It is real work, not a search that ends with four buffers, and the time it
+takes (412.5 s at eight threads, 490.4 s at four) is the time of that work; it stays as it is. The final
+layout's 5,943 hold buffers (README, cells row) are the clock tree stage's 4,978 and these 965.

@@ -4,7 +4,8 @@
 # a stage's time can be split into its repairs and routes (runs/clean_build.rst).
 #   STAGE_SCRIPT, IN_DB, OUT_DB, REPORTS
 set profiled {pin_access global_route estimate_parasitics repair_design repair_timing detailed_placement
-  check_placement report_checks report_check_types report_clock_skew report_worst_slack}
+  check_placement report_checks report_check_types report_clock_skew report_worst_slack
+  clock_tree_synthesis repair_clock_nets repair_clock_inverters repair_tie_fanout read_db write_db}
 proc profile_enter {command op} {
   lappend ::profile_start [clock milliseconds]
 }
