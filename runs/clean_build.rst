@@ -653,3 +653,69 @@ the repair and 5,943 after it, so the repair inserts 965 buffers and takes the w
 ps to +9.6 ps on the global routes. It is real work, not a search that ends with four buffers, and the time it
 takes (412.5 s at eight threads, 490.4 s at four) is the time of that work; it stays as it is. The final
 layout's 5,943 hold buffers (README, cells row) are the clock tree stage's 4,978 and these 965.
+
+Where the clock tree stage spends its time
+------------------------------------------
+
+scripts/stage_profile.tcl, with the clock-tree commands added to its list, ran flow/cts.tcl at four threads on
+placed.odb of the clean build of commit 4552d62, beside the detailed-route probe (runs/detailed_route_time.rst,
+section Second pass on the nets at markers), from 23:05 to 23:27 UTC. It wrote a 12_cts.odb with the build's MD5
+sum (b4223028...). The stage took 1,324.8 s here (1,252.5 s in that build, 894 s in the release 1.0 build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Wall time (s)
+   * - repair_timing -hold (3,225 endpoints under the 10 ps margin; 4,978 hold buffers, worst +10.0 ps at the end)
+     - 647.7
+   * - repair_timing -setup (no setup violation)
+     - 21.5
+   * - estimate_parasitics -placement, nine times (four of them in the latency balancing)
+     - 104.4
+   * - report_clock_skew, three times
+     - 86.4
+   * - repair_design, twice
+     - 79.6
+   * - clock_tree_synthesis
+     - 64.1
+   * - detailed_placement (4), report_worst_slack (2), repair_clock_nets, check_placement, report_checks,
+       read_db, write_db
+     - 25.5
+   * - the rest (libraries of both corners, the clock-pin and macro-side scripts of the stage, locking cells)
+     - 295.6
+
+Half the stage is the hold repair, which inserts nearly all of the layout's hold buffers; the tree itself is 64 s.
+No change was made to the stage.
+
+A clean build stopped at global route
+-------------------------------------
+
+A clean build of commit 1b32c27 from an empty folder (make THREADS=8 gds, empty HOME, fresh clone) ran from
+21:21 UTC with nothing beside it, to measure the build time again with the machine alone. Its stages took:
+
+.. code-block:: text
+
+   synthesis (with make's own work) 286 s
+   2_floorplan to 8_sites           105.7 s
+   9_global_place                   712.7 s
+   10_scan_stitch                    22.1 s
+   11_repair                        123.4 s
+   12_cts                         1,305.3 s
+
+placed.odb and 12_cts.odb had the MD5 sums of the clean build of commit 4552d62, so global placement and the
+clock tree, 8% and 4% slower than in that build (650.9 s, 1,252.5 s with probes beside it), ran slower on the
+same work. A log of the machine's processor ticks once a minute (user, system, idle and steal; the arithmetic of
+scripts/cpu_time_log.sh, from a first uncommitted copy of it) was started at 21:53 UTC, after global placement. Over each half hour, the host's steal ticks against the busy ticks
+(user and steal):
+
+.. code-block:: text
+
+   21:53 to 22:22 UTC   7.0%   clock tree stage and global route of this build
+   22:23 to 22:52 UTC   1.3%   detailed-route probe and two stage profiles
+   22:53 to 23:22 UTC   0.7%
+   23:23 to 23:52 UTC   0.2%
+   23:53 to 00:22 UTC   0.1%
+
+The build was stopped at 22:23 UTC in its global route, when the stages so far showed that it would take longer
+than the build of commit 4552d62, and the machine went to the trial of the detailed route's second pass instead.

@@ -426,3 +426,56 @@ beside it, from 16:49 to 19:20 UTC, and left the same markers after every pass a
 
 The second pass took 59 minutes (7:37:44 of processor time) against 72 (9:10:08) in the earlier run of the
 schedule, the first 43.5 against 43.
+
+Second pass on the nets at markers
+----------------------------------
+
+In the third pass, routing only the nets at markers had removed 97% of them in a third of the time that routing
+every net again took. The second pass had not been tried that way, because the first pass leaves 22,699 markers
+spread over the whole core, so that nearly every worker holds some. But a worker in that mode routes only the
+nets at its markers, not all of its nets, and the first pass's markers are on a minority of the nets. The second
+pass now uses the later passes' settings (``{7 -2 8 8 32 8 0.95 0 0}``: offset -2 as before, eight maze
+iterations, marker cost 32, ripup mode 0, guides not followed). flow/droute.tcl of commit a8a1da9 ran on the
+global-route database of the clean build of commit 4552d62 (13_groute.odb, MD5 b38eff38...), at eight threads
+from 22:23 to 00:21 UTC, with two stage profiles at four threads beside it in its first hour (runs/clean_build.rst,
+sections The global route's hold repair, read in full and Where the clock tree stage spends its time). The file
+that ran differs from the committed one only in its comment lines:
+
+.. code-block:: text
+
+   droute: pass 0 (7  0  3  8  0  8 0.95 1 1): 22699 markers, 2597 s
+   droute: pass 1 (7 -2  8  8 32  8 0.95 0 0): 361 markers, 3103 s
+   droute: pass 2 (7  0  8  8 32  8 0.95 0 0): 16 markers, 526 s
+   droute: pass 3 (7 -1  8  8 32  8 0.95 0 0): 12 markers, 120 s
+   droute: pass 4 (7 -2  8  8 32  8 0.95 0 0): 12 markers, 64 s
+   droute: pass 5 (7 -3  8  8 32  8 0.95 0 0): 0 markers, 311 s
+   droute: 0 violations remain
+   Total wire length = 633854 um.
+   Total number of vias = 808180.
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 1:53:08
+   Maximum resident set size (kbytes): 23840700
+
+.. list-table::
+   :header-rows: 1
+
+   * - Schedule, same global route
+     - Markers after passes 0, 1, 2, 3
+     - Minutes of passes 0, 1, 2, 3 and after
+     - Stage (s)
+     - Wire (um), vias
+   * - From the third pass on, nets at markers only (clean build of commit 4552d62)
+     - 22,699, 3,729, 102, 4
+     - 43, 59, 36, 6, 5
+     - 9,045.7
+     - 632,534, 801,515
+   * - From the second pass on, nets at markers only (commit a8a1da9)
+     - 22,699, 361, 16, 12
+     - 43, 52, 9, 2, 6
+     - 6,788
+     - 633,854, 808,180
+
+The first pass took the same time as in the clean build (2,597 s against 2,609 s), so the machine's pace was the
+same. The second pass took 52 minutes (6:37:47 of processor time) against 59 (7:37:44) and left a tenth of the
+markers, and the third pass then had 16 left after 9 minutes where it had 102 after 36. The stage took 2,258 s,
+38 minutes, less than in the clean build, for 0.2% more wire and 0.8% more vias. Twelve markers stayed through
+passes 3 and 4; pass 5 cleared them. The first pass, 43 minutes, is now the largest part.
