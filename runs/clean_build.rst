@@ -719,3 +719,48 @@ scripts/cpu_time_log.sh, from a first uncommitted copy of it) was started at 21:
 
 The build was stopped at 22:23 UTC in its global route, when the stages so far showed that it would take longer
 than the build of commit 4552d62, and the machine went to the trial of the detailed route's second pass instead.
+
+The layout of the current detailed-route schedule
+-------------------------------------------------
+
+The detailed route of commit a8a1da9's schedule (runs/detailed_route_time.rst, section Second pass on the nets at
+markers) ran on the global route of the clean build of commit 4552d62. Its routed database went into a copy of
+that build's folder in a fresh clone of commit a8a1da9, with the stage's signature written for the new
+flow/droute.tcl, and ``make THREADS=8 gds`` then ran only the later stages, from 00:21 UTC, with nothing beside
+them (the layout picture later ran beside the first two minutes of the second run of the checks):
+
+.. code-block:: text
+
+   15_extract: 85.10 s, 996280 kB
+   15_swap_list: 218.84 s, 2760524 kB
+   15_swap_apply: 151.02 s, 2193388 kB
+   15_swap_hold: 153.25 s, 2195128 kB
+   17_final: 102.83 s, 1913192 kB
+   18_gds: 19.25 s, 889192 kB
+   to-gds: 731.60 s
+
+   eco_swap: eco_round1_swap_start setup -15.6 ps (TNS -589.4 ps), hold 3.2 ps
+   eco_swap: eco_round1_swapped setup 10.3 ps (TNS 0.0 ps), hold 3.2 ps
+   eco_swap: eco_round1_hold_swapped setup 10.3 ps (TNS 0.0 ps), hold 2.3 ps
+
+``make -j4 THREADS=8 signoff`` took 1,569 s and ended in SIGNOFF FAIL on rebuilt alone: the committed timing
+models, from the previous layout, differed from this layout's in 332 (SS), 342 (TT) and 343 (FF) entries. ``make
+THREADS=8 install-views`` ran ``make check-lef`` and the three corners of ``make check-liberty`` (918 figures
+each, all passed) and copied the views; the pin and timing tables of the integration notes were written again
+from them. With those views committed (commit 17f0060, which changes no stage input), ``make -j4 THREADS=8
+signoff`` in the same folder rebuilt no stage and took 1,503 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff-run 0
+   signoff-views 0
+   signoff-reset-x 0
+   signoff-scan-flush 0
+   measure-clocks 0
+   check-register-sites 0
+   measure-cells 0
+
+Added to the clean build of commit 4552d62's stages up to global route (4,296 s), these stages make 13,319 s, 3
+hours 42 minutes (4,296 + 6,788 + 732 + 1,503). That is a sum of stages measured in three runs, not one build from
+an empty folder; the build time stays pending until one is run.

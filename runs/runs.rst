@@ -344,6 +344,18 @@ standard cells and macros of the netlist or the database.
      - 0
      - 0
      - 11,017
+   * - Detailed route of commit a8a1da9 (passes from the second on the nets at markers) on the global route of the
+       clean build of commit 4552d62, then make gds and the whole sign-off run at commit 17f0060
+     - detailed_route_time, clean_build
+     - SIGNOFF PASS: 29 groups passed, every own check passed; detailed route 113 min (151 before), 361 markers
+       after the second pass (3,729 before); setup +10.3 ps after 56 swaps, hold +2.3 ps at FF after 1 swap;
+       a first run with the previous views failed only rebuilt
+     - +10.3
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 11,017
 
 The damaged databases that show the flow's stops, the register-site script's stops and check_floorplan failing
 are described in flow_checks. The four-state reset check, and its run on a damaged copy of the RTL, are in

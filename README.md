@@ -9,8 +9,8 @@ ASAP7 level (top module `pdec`) with ten SRAM macros, built for a 1.0 GHz decode
 
 ![Final layout of the locked outline](runs/final_layout.png)
 
-The picture shows the final layout of the 247.05 x 82.35 um strip (`make picture` on the build of commit 913adf6's
-flow, checked at commit 0d4bb91; drawn by scripts/layout_picture.py): the ten macros in one row (dark grey), the
+The picture shows the final layout of the 247.05 x 82.35 um strip (drawn by scripts/layout_picture.py, with the
+commands of `make picture`, from the layout of the whole run at commit 17f0060): the ten macros in one row (dark grey), the
 scripted register columns (black; the four partial-sum stacks and the operand and stage registers beside the bank
 pins), the lane groups' other registers (blue), path control (red), the scheduler (violet), ingress (orange),
 egress (brown) and the fabric interface (pink). Pale cells are logic gates and buffers, and the signal routing on
@@ -19,71 +19,77 @@ builds.
 
 ## Status
 
-The block is **signed off**: SIGNOFF PASS for pdec in a clean build of commit 4552d62 from an empty folder at eight
-threads (`make THREADS=8 gds`, then `make -j4 THREADS=8 signoff`, 4 hours 21 minutes in all; runs/clean_build.rst).
-Its flow differs from release 1.0 (commit 732db49) in the detailed route's pass schedule (commit 913adf6) and in
-building the three corners' views side by side (commit e7b35c2). Its final DEF equals that of the earlier whole run
-at commit 0d4bb91, whose databases up to global route had been copied from the release 1.0 build, and its views
-equal the committed ones, which come from that layout. 29 groups passed, none failed, and frozen, antenna (the kit
-has none), levels (one flat level), faults and record (figures written) do not apply. The own checks of the same
-target all passed: four-state reset, scan flush of all 20 chains of the final netlist, clock measurement at every
-corner and mode, register sites (2,860 of 2,860 at 0.000 um) and cell count (64,476 logic cells, SLVT 5.0%). The
-whole run's figures are in runs/signoff.csv, and the run table in runs/runs.rst. Release 1.0 was signed off on a
-clean build from an empty folder (section Release 1.0).
+The block is **signed off**: SIGNOFF PASS for pdec in `make -j4 THREADS=8 signoff` at commit 17f0060, on the layout
+of the current flow. Its flow differs from the clean build of commit 4552d62, which also gave SIGNOFF PASS from an
+empty folder (4 hours 21 minutes in all; runs/clean_build.rst), only in the detailed route's pass schedule: every
+pass after the first now routes only the nets at markers (commit a8a1da9). The layout was not built from an empty
+folder. Its databases up to global route are those of the clean build of commit 4552d62 (the stage inputs are the
+same; a later clean build of commit 1b32c27, stopped at global route, built placed.odb and 12_cts.odb again with
+the same MD5 sums); the detailed route ran
+flow/droute.tcl's commands on that global route in a session of its own, at eight threads, and make then ran the
+extraction, the swap, the final stage, the GDS and the checks from it (runs/detailed_route_time.rst, section
+Second pass on the nets at markers). A first whole run on this layout, with the previous layout's views
+committed, failed only rebuilt (332 to 343 timing-model entries past 1%); the views of this layout passed `make
+check-lef` and `make check-liberty` and are committed, and the second run passed. 29 groups passed, none failed,
+and frozen, antenna (the kit has none), levels (one flat level), faults and record (figures written) do not apply.
+The own checks of the same target all passed: four-state reset, scan flush of all 20 chains of the final netlist,
+clock measurement at every corner and mode, register sites (2,860 of 2,860 at 0.000 um) and cell count (64,476
+logic cells, SLVT 5.0%). The whole run's figures are in runs/signoff.csv, and the run table in runs/runs.rst.
+Release 1.0 was signed off on a clean build from an empty folder (section Release 1.0).
 
 One item of the project's own is open, on the pending list:
 
-- Build time: 4 hours 21 minutes (15,658 s) in one clean build of commit 4552d62 from an empty folder at eight
-  threads, against about four hours: 3 hours 56 minutes to the GDS (14,151 s: 4,296 s of stages up to global route,
-  9,046 s of detailed route, 809 s of extraction, swap, final and GDS) and 25 minutes for `make -j4 THREADS=8
-  signoff` with the views built (1,507 s); the release 1.0 build took 5 hours 1 minute. The stages up to global
-  route took 1,031 s longer than in the release 1.0 build, with probes at four threads beside the clock tree and
-  global route and the machine at its slower afternoon pace; how much each cause made was not measured. Four
-  attempts: the post-route ECO's full re-route was replaced by a threshold-voltage swap that changes no wire (a
-  clean `make signoff` from 7.8 hours to 5.1); one free site beside every cell cut the first pass's markers by a
-  sixth but not the route's time (221 minutes against 210); a layer-wise global-route capacity reduction took the
-  route to 201 minutes (194 in the release build); and a pass schedule that routes only the nets at markers from the
-  third pass on took it to 159 minutes on the release build's global route, with the same wire and vias to 0.05%,
-  and in 151 minutes in the clean build of commit 4552d62. The first two passes, which route every net to repair
-  about 23,000 M2 end-of-line and spacing markers spread over the whole core, still take most of the time (103
-  minutes there; runs/detailed_route_time.rst). A profile of the global route stage (runs/clean_build.rst, section
-  Where the global route stage spends its time) puts 7 of its 25 minutes in a hold repair that inserts 4 buffers,
-  and 6 in the first global route; neither has been changed yet.
+- Build time: not yet measured for the current flow in one clean build from an empty folder. The last clean build
+  (commit 4552d62, the previous pass schedule) took 4 hours 21 minutes (15,658 s) at eight threads, against about
+  four hours: 4,296 s of stages up to global route (with probes beside the clock tree and global route), 9,046 s of
+  detailed route, 809 s of extraction, swap, final and GDS, and 1,507 s for `make -j4 THREADS=8 signoff`. On that
+  build's global route the current schedule's detailed route took 6,788 s, and the later stages of the run at
+  commit 17f0060 took 732 s to the GDS and 1,503 s for the checks, so the same stages would add up to 13,319 s, 3
+  hours 42 minutes; that sum is an estimate from measured stages, not a run. A clean build started at 21:21 UTC to
+  measure it again was stopped in its global route (the host took 7% of the busy time as steal while it ran; global
+  placement 713 s and the clock tree 1,305 s against 651 s and 1,253 s on the same work). Five attempts: the
+  post-route ECO's full re-route was replaced by a threshold-voltage swap that changes no wire (a clean `make
+  signoff` from 7.8 hours to 5.1); one free site beside every cell cut the first pass's markers by a sixth but not
+  the route's time; a layer-wise global-route capacity reduction took the route to 201 minutes; routing only the
+  nets at markers from the third pass on took it to 151 minutes; and from the second pass on (this schedule), to
+  113 minutes, with 361 markers after the second pass where routing every net again left 3,729
+  (runs/detailed_route_time.rst). The first pass, 43 minutes, is now the largest part of the route. Profiles of the
+  clock tree and global route stages (runs/clean_build.rst) put half of each in its hold repair, which inserts
+  4,978 and 965 buffers: real work, left as it is.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | +10.0 ps worst setup slack (extracted, after 70 threshold-voltage swaps); -21.0 ps before the swap | signoff run --record | 4552d62 |
-| Hold, every corner and mode | met | +1.9 ps at FF, +8.7 ps at TT, +17.3 ps at SS, in func and shift (one port buffer moved to RVT by the swap stage's hold session) | signoff run --record | 4552d62 |
-| Liberty slew | at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.29 ns at SS) | signoff run --record | 4552d62 |
-| Port skew | at most 50 ps | clk 23.2 ps (0 of 492 port registers over), hclk 3.7 ps at SS in func; the own measurement reads 41.6 ps and 7.4 ps | signoff run --record; scripts/measure_clocks.tcl | 4552d62 |
-| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 56.0 ps worst at SS, 49.0 ps at TT, 46.8 ps at FF (own measurement, 0 pins over); sign-off's check: 33.2 ps at TT | scripts/measure_clocks.tcl on the swapped database; signoff run | 4552d62 |
-| Clock insertion and skew, clk at SS | no target | 400.0 / 421.9 / 485.3 ps (min, mean, max), skew 85.3 ps | scripts/measure_clocks.tcl on the swapped database | 4552d62 |
-| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals) | 4552d62 |
-| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals) | 4552d62 |
-| Cells | about 50,000 (estimate) | 57,079 at synthesis; 64,476 logic cells in the final layout (5,943 hold buffers, 1,224 clock buffers, 4,594 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb | 4552d62 |
-| SLVT share | at most 25% of cells | 5.0% of logic cells (3,243 cells, 4.1% of their area) | scripts/measure_cells.py on final.odb | 4552d62 |
-| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 | signoff run --record (goals) | 4552d62 |
-| Starting utilization | 50% | 49.9% (57.1% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, 4552d62 |
-| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb | 4552d62 |
+| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | +10.3 ps worst setup slack (extracted, after 56 threshold-voltage swaps); -15.6 ps before the swap | signoff run --record | 17f0060 |
+| Hold, every corner and mode | met | +2.3 ps at FF, +10.0 ps at TT, +18.5 ps at SS, in func and shift (one port buffer moved to RVT by the swap stage's hold session) | signoff run --record | 17f0060 |
+| Liberty slew | at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.29 ns at FF and SS) | signoff run --record | 17f0060 |
+| Port skew | at most 50 ps | clk 23.4 ps (0 of 492 port registers over), hclk 3.7 ps at SS in func; the own measurement reads 42.5 ps and 6.7 ps | signoff run --record; scripts/measure_clocks.tcl | 17f0060 |
+| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 55.9 ps worst at SS, 49.3 ps at TT, 47.1 ps at FF (own measurement, 0 pins over); sign-off's check: 35.3 ps at TT | scripts/measure_clocks.tcl on the final database; signoff run | 17f0060 |
+| Clock insertion and skew, clk at SS | no target | 399.7 / 423.0 / 486.6 ps (min, mean, max), skew 86.9 ps | scripts/measure_clocks.tcl on the final database | 17f0060 |
+| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals) | 17f0060 |
+| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals) | 17f0060 |
+| Cells | about 50,000 (estimate) | 57,079 at synthesis; 64,476 logic cells in the final layout (5,943 hold buffers, 1,224 clock buffers, 4,594 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb | 17f0060 |
+| SLVT share | at most 25% of cells | 5.0% of logic cells (3,229 cells, 4.1% of their area) | scripts/measure_cells.py on final.odb | 17f0060 |
+| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 | signoff run --record (goals) | 17f0060 |
+| Starting utilization | 50% | 49.9% (57.1% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, 17f0060 |
+| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb | 17f0060 |
 | Register-site mapping of new netlists | every scripted register mapped, none unplaced | 2,860 of 2,860 found and placed, none left over, in each of three netlists (committed, ABC area script, flattened with opt -full) | make check-sites-map (runs/register_site_mapping.rst) | b3091c2 |
-| Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | 4552d62 |
-| Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | 4552d62 |
-| Power | no target | 75.4 mW (sign-off's workload activity) | signoff run --record | 4552d62 |
+| Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | 17f0060 |
+| Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | 17f0060 |
+| Power | no target | 75.5 mW (sign-off's workload activity) | signoff run --record | 17f0060 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught; 104, 99 and 91 proved equivalent at the ports | signoff --only mutants, make prove-drain, make prove-queue, make prove-clear (runs/mutant_survivors.rst) | 2538cab, e29c2f0, 0952c8c |
-| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | 4552d62 |
+| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | 17f0060 |
 
 Passed in that run: lock, rebuilt, size, placement, structure, design, grid, crossings, equiv, bench, macros,
 coverage, parasitics, electrical, corners, slack, lvs, exceptions, constrained, clocks, sdc, gatesim, drc, power,
-rtl, mutants, routing, ir and goals. Setup +10.0 ps at SS after 70 threshold-voltage swaps (-21.0 ps before them,
-in the flow's own extraction), hold +1.9 ps at FF, no slew or capacitance miss (worst 0.29 ns at SS against 0.32
-ns), clock slew 33.2 ps at TT in sign-off's check (56.0 ps at SS in the own measurement), port skew 23.2 ps for clk
-and 3.7 ps for hclk at SS in func, static IR drop 2.18%. The run compared the committed abstract and timing models
-with those that `make views` had built from this layout (rebuilt, 4 of 4 items); they were committed from the same
-layout, in the run at commit 0d4bb91, after `make check-lef` and the three corners of `make check-liberty` had passed on them (918 figures each).
-The first whole run on that layout, with release 1.0's views still committed, failed only rebuilt (168 to 170
-timing-model entries past 1%, up to 7.7 ps, since the routes differ).
+rtl, mutants, routing, ir and goals. Setup +10.3 ps at SS after 56 threshold-voltage swaps (-15.6 ps before them,
+in the flow's own extraction), hold +2.3 ps at FF, no slew or capacitance miss (worst 0.29 ns against 0.32 ns),
+clock slew 35.3 ps at TT in sign-off's check (55.9 ps at SS in the own measurement), port skew 23.4 ps for clk and
+3.7 ps for hclk at SS in func, static IR drop 2.18%. The run compared the committed abstract and timing models with
+those that `make views` had built from this layout (rebuilt, 4 of 4 items). The abstract is release 1.0's byte for
+byte; the timing models are within 14.5 ps of release 1.0's in any entry (scripts/liberty_diff.py).
 
-The whole run of release 1.0 (clean build of commit a602e4a, checks at commit 732db49) passed with setup +10.3 ps
+The clean build of commit 4552d62 from an empty folder, on the previous schedule, passed with setup +10.0 ps and
+hold +1.9 ps, and its final DEF equalled that of the run at commit 0d4bb91. The whole run of release 1.0 (clean build of commit a602e4a, checks at commit 732db49) passed with setup +10.3 ps
 and hold +2.0 ps (section Release 1.0). The one before it (clean build of commit 2bf5bc8, checks at commit 6c2a9f1)
 ended in SIGNOFF FAIL on one hold endpoint, -0.6 ps at FF on scan_in[15]: the port budgets' reference register
 differs by 15 ps at FF between the flow's two-corner sessions and sign-off's one-corner timing. flow/corners.tcl
@@ -107,20 +113,19 @@ Closure work since the previous outline, each judged where it acts:
 | Port hold budgets also against each corner's own reference register; a hold session in the swap stage moves a buffer on a failing path to a slower threshold voltage | post-route swap | on the clean build of commit 2bf5bc8: 1 cell (port_buffer_219, LVT to RVT), hold at FF -0.6 to +2.0 ps, every timing item passing in `signoff run --only slack`, setup unchanged (runs/pre_route_closure.rst); the clean build of commit a602e4a moved the same cell and its whole run passed | bead292 |
 | Hand-off views of the three corners side by side | checks | views 11 min 47 s to 4 min 32 s on the release layout, same abstract and models byte for byte | e7b35c2 |
 | Detailed-route passes from the third on route only the nets at markers (flow/droute.tcl) | detailed route | on the release build's global route: 194 to 159 minutes, 0 markers (102 after the third pass against 2,585), wire 632,534 um against 632,230, setup before the swap -21.0 ps against -18.9, +10.0 ps after 70 swaps (runs/detailed_route_time.rst) | 913adf6 |
+| Detailed-route passes from the second on route only the nets at markers | detailed route | on the global route of the clean build of commit 4552d62: 151 to 113 minutes (9,046 to 6,788 s), 361 markers after the second pass against 3,729, 0 at the end, wire 633,854 um against 632,534; setup before the swap -15.6 ps against -21.0, +10.3 ps after 56 swaps, hold +2.3 ps at FF (runs/detailed_route_time.rst) | a8a1da9 |
 
 Open, or known weak:
 
 - Detailed route time (the build-time item above). The first pass leaves about 23,000 markers, mostly M2 end-of-line
-  keep-outs over the whole core, and the first two passes route every net (35 and 53 minutes in the release build,
-  43 and 72 minutes step by step in the current schedule, with the same marker counts; a control run of the
-  router's own first pass at the same time took 40 minutes, so the machine's pace is most of the difference; 43
-  and 59 minutes in the clean build of commit 4552d62). The current schedule routed in 151 minutes at eight threads
-  in that build (22,699, 3,729, 102, 4, 2, 2 and 0 markers after its seven passes).
+  keep-outs over the whole core, and routes every net (35 minutes in the release build, 43 in the later runs). The
+  current schedule routes only the nets at markers after it: 22,699, 361, 16, 12, 12 and 0 markers after its six
+  passes, in 113 minutes at eight threads on the global route of the clean build of commit 4552d62.
 - Port hold at each corner's own reference register. The clock-tree and global-route hold repairs read the
   port budgets with the slow and the fast corner loaded, so their reference register differs from sign-off's,
   one corner at a time, by up to 15 ps at FF. Only the swap stage's hold session, on the routed database,
   uses each corner's own reference (add_corner_port_hold_budgets in flow/corners.tcl); the margin at FF that
-  it leaves is 1.9 ps (2.0 ps in release 1.0).
+  it leaves is 2.3 ps (1.9 ps in the clean build of commit 4552d62, 2.0 ps in release 1.0).
 - The post-route ECO's routing re-routes every net (runs/post_route_eco.rst), so only the swap is used. A probe
   on the signed-off layout ran the detailed route's marker-only passes on an ECO round's 354 cleared nets, and they
   routed none of them, since an open net is no marker; a pass in ripup mode 3 was still running after 25 minutes
@@ -178,7 +183,9 @@ default). `make ECO_ROUNDS=0 signoff` finishes from the detailed route, `make EC
 first ECO round in full, and `make ECO_ROUNDS=2 signoff` adds the second.
 In the clean build of commit 4552d62 from an empty folder at eight threads, the stages to the swapped GDS took 3
 hours 56 minutes, 2 hours 31 of them in detailed route, and `make -j4 THREADS=8 signoff` another 25 minutes
-(1,507 s) for the views, the whole run and the own checks side by side (runs/clean_build.rst). The clean build of release 1.0
+(1,507 s) for the views, the whole run and the own checks side by side (runs/clean_build.rst). The current schedule's
+detailed route took 113 minutes on that build's global route, and the checks of its layout 1,503 s at commit
+17f0060. The clean build of release 1.0
 took 4 hours 24 minutes to the GDS and 37 minutes (2,200 s) for the checks. Each ECO round that adds a cell routes
 every net again, about 2.7 hours more. `make picture` draws the final layout.
 
@@ -189,8 +196,9 @@ clock-to-output against the extracted layout, with the resolved SDC of both mode
 clock insertion and clock-to-output tables into doc/integration.rst, and `LAYOUT="..."` names the layout in the
 text. `make install-views` copies the checked abstract and timing models into views/, which the sign-off run
 compares with each new build ([[rebuilt]]). The committed copies come from the final layout of the build of commit
-913adf6's flow (runs/clean_build.rst), on which `make check-lef` and the three corners of `make check-liberty`
-passed (918 figures each), and the whole run at commit 0d4bb91 found them equal to the views of its own build.
+a8a1da9's flow (global route of the clean build of commit 4552d62, runs/detailed_route_time.rst), on which `make
+check-lef` and the three corners of `make check-liberty` passed (918 figures each), and the whole run at commit
+17f0060 found them equal to the views of its own build.
 Release 1.0's copies are those of commit 732db49, from the clean build of commit 2bf5bc8 after the swap stage's
 hold session.
 
