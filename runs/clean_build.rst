@@ -692,7 +692,7 @@ A clean build stopped at global route
 -------------------------------------
 
 A clean build of commit 1b32c27 from an empty folder (make THREADS=8 gds, empty HOME, fresh clone) ran from
-21:21 UTC with nothing beside it, to measure the build time again with the machine alone. Its stages took:
+21:21 UTC on 26 December with nothing beside it, to measure the build time again with the machine alone. Its stages took:
 
 .. code-block:: text
 

@@ -25,8 +25,7 @@ empty folder (4 hours 21 minutes in all; runs/clean_build.rst), only in the deta
 pass after the first now routes only the nets at markers (commit a8a1da9). The layout was not built from an empty
 folder. Its databases up to global route are those of the clean build of commit 4552d62 (the stage inputs are the
 same; a later clean build of commit 1b32c27, stopped at global route, built placed.odb and 12_cts.odb again with
-the same MD5 sums); the detailed route ran
-flow/droute.tcl's commands on that global route in a session of its own, at eight threads, and make then ran the
+the same MD5 sums); the detailed route ran flow/droute.tcl's commands on that global route in a session of its own, at eight threads, and make then ran the
 extraction, the swap, the final stage, the GDS and the checks from it (runs/detailed_route_time.rst, section
 Second pass on the nets at markers). A first whole run on this layout, with the previous layout's views
 committed, failed only rebuilt (332 to 343 timing-model entries past 1%); the views of this layout passed `make
@@ -45,17 +44,17 @@ One item of the project's own is open, on the pending list:
   detailed route, 809 s of extraction, swap, final and GDS, and 1,507 s for `make -j4 THREADS=8 signoff`. On that
   build's global route the current schedule's detailed route took 6,788 s, and the later stages of the run at
   commit 17f0060 took 732 s to the GDS and 1,503 s for the checks, so the same stages would add up to 13,319 s, 3
-  hours 42 minutes; that sum is an estimate from measured stages, not a run. A clean build started at 21:21 UTC to
-  measure it again was stopped in its global route (the host took 7% of the busy time as steal while it ran; global
-  placement 713 s and the clock tree 1,305 s against 651 s and 1,253 s on the same work). Five attempts: the
+  hours 42 minutes; that sum is an estimate from measured stages, not a run. A clean build started on 26 December at 21:21
+  UTC to measure it again was stopped in its global route (the host took 7% of the busy time as steal from 21:53 UTC,
+  when the log began; global placement 713 s and the clock tree 1,305 s against 651 s and 1,253 s on the same work). Five attempts: the
   post-route ECO's full re-route was replaced by a threshold-voltage swap that changes no wire (a clean `make
   signoff` from 7.8 hours to 5.1); one free site beside every cell cut the first pass's markers by a sixth but not
   the route's time; a layer-wise global-route capacity reduction took the route to 201 minutes; routing only the
   nets at markers from the third pass on took it to 151 minutes; and from the second pass on (this schedule), to
   113 minutes, with 361 markers after the second pass where routing every net again left 3,729
   (runs/detailed_route_time.rst). The first pass, 43 minutes, is now the largest part of the route. Profiles of the
-  clock tree and global route stages (runs/clean_build.rst) put half of each in its hold repair, which inserts
-  4,978 and 965 buffers: real work, left as it is.
+  clock tree and global route stages (runs/clean_build.rst) put half of the first and a quarter of the second in
+  their hold repairs, which insert 4,978 and 965 buffers: real work, left as it is.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
