@@ -169,7 +169,9 @@ Naming the chain first in `make ci` (commit e0a3933) therefore gained nothing me
 own run of commit a602e4a, on its own machine, passed in 19 minutes (1,150 s), inside the aim of 20 minutes.
 A clean clone of commit f69df7f with an empty HOME passed `.ci/run` here in 27 minutes (1,625 s) with the machine
 otherwise idle, one of commit e13d335 in 24 minutes (1,425 s), and one of commit 76385be in 22 minutes (1,293
-s) beside a profile run of the global route stage at eight threads, so the aim is not met on every machine;
+s) beside a profile run of the global route stage at eight threads, and one of commit 0f1f7a7 in 28 minutes
+(1,677 s) with an environment holding only PATH, HOME, PYTHON_EXE, FLOW_HOME and LANG and the machine otherwise
+idle, so the aim is not met on every machine;
 shortening the chain further means a faster global placement, which would change the layout that CI checks.
 
 `make -j4 signoff` builds the layout from a clean checkout to the routed, threshold-voltage-swapped and filled database
