@@ -764,3 +764,103 @@ signoff`` in the same folder rebuilt no stage and took 1,503 s:
 Added to the clean build of commit 4552d62's stages up to global route (4,296 s), these stages make 13,319 s, 3
 hours 42 minutes (4,296 + 6,788 + 732 + 1,503). That is a sum of stages measured in three runs, not one build from
 an empty folder; the build time stays pending until one is run.
+
+Clean build of commit 9f8f19f
+-----------------------------
+
+``make THREADS=8 gds`` and then ``make -j4 THREADS=8 signoff`` ran in a fresh clone of commit 9f8f19f with an
+empty build folder and an empty HOME (the commands of the section Clean build of commit 4552d62), from 03:01:29
+to 06:46:15 UTC on 27 December. Every stage ran; none was copied, and nothing else ran on the machine until the
+whole run had ended. scripts/cpu_time_log.sh logged the processor ticks for the whole build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (s)
+     - Peak memory (MB)
+   * - synthesis (with make's own work between stages)
+     - 289
+     - 528
+   * - 2_floorplan to 8_sites
+     - 89.3
+     - 867
+   * - 9_global_place
+     - 793.0
+     - 1,220
+   * - 10_scan_stitch
+     - 22.4
+     - 650
+   * - 11_repair
+     - 136.6
+     - 1,511
+   * - 12_cts
+     - 1,178.6
+     - 2,504
+   * - 13_groute
+     - 1,783.7
+     - 3,556
+   * - 14_droute (six passes: 22,699, 361, 16, 12, 12, 0 markers; 2,765, 3,112, 484, 84, 58, 261 s)
+     - 6,831.3
+     - 23,512
+   * - 15_extract
+     - 88.3
+     - 996
+   * - 15_swap (list 228.6, apply 153.1, hold 177.3; 56 cells for setup, 1 for hold)
+     - 559.0
+     - 2,763
+   * - 17_final
+     - 117.8
+     - 1,912
+   * - 18_gds
+     - 19.8
+     - 889
+
+``/usr/bin/time`` read 11,910.47 s for ``make THREADS=8 gds``, 3 hours 18 minutes to the GDS, 1 hour 54 minutes
+of it in detailed route. placed.odb and 12_cts.odb have the MD5 sums of the two builds before
+(1a91c2c3..., b4223028...). The detailed route left the same marker counts after every pass as the route of
+record on the global route of the clean build of commit 4552d62, the swap stage read the same figures, and the
+extracted parasitics (15_eco.spef), the final DEF and the final netlist equal those of the run at commit 17f0060
+apart from their date lines:
+
+.. code-block:: text
+
+   eco_swap: 56 cells swapped to another threshold voltage
+   eco_swap: eco_round1_swapped setup 10.3 ps (TNS 0.0 ps), hold 3.2 ps
+   eco_swap: 1 cells swapped to a slower threshold voltage for hold (list in build/flow/reports/eco_round1_hold_swaps.txt)
+   eco_swap: eco_round1_hold_swapped setup 10.3 ps (TNS 0.0 ps), hold 2.3 ps
+
+Global placement took 793 s against 651 s in the build of commit 4552d62 on byte-identical work; the host took
+15.4% of the busy ticks as steal from 03:08 to 03:21 UTC, while it ran. Over each half hour, steal ticks against
+busy ticks (user and steal):
+
+.. code-block:: text
+
+   03:00 to 03:29 UTC   9.0%   synthesis, floorplan, global placement, placement repair
+   03:30 to 03:59 UTC   3.1%   clock tree stage
+   04:00 to 04:29 UTC   1.7%   global route, start of detailed route
+   04:30 to 06:46 UTC   0.2% to 0.5%
+
+``make -j4 THREADS=8 signoff`` then took 1,575.29 s, 26 minutes: the views first, then the sign-off run with
+--record beside the own checks. It rebuilt no stage; the views it built equal the committed ones apart from
+date lines (rebuilt, 4 of 4 items), the report's 94 figures equal those of the run at commit 17f0060 except the
+RTL simulation's time (34.2 s against 30.4 s), runs/signoff.csv came out equal to the committed file, and
+``make picture`` drew runs/final_layout.png byte for byte. Every check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff-run 0
+   signoff-views 0
+   signoff-reset-x 0
+   signoff-scan-flush 0
+   measure-clocks 0
+   check-register-sites 0
+   measure-cells 0
+
+From the empty folder to the end of the whole run: 13,485.76 s, 3 hours 45 minutes, inside the four hours
+aimed at (4 hours 21 minutes for the clean build of commit 4552d62, 5 hours 1 minute for release 1.0). The
+estimate of the section above, 13,319 s, was 167 s short: global placement ran 142 s longer under steal, the
+detailed route 43 s, the post-route stages 53 s and the checks 72 s longer, the clock tree stage and global route
+74 s shorter each (they had run with probes beside them in the build of commit 4552d62), and the other stages
+within 5 s each.

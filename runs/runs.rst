@@ -356,6 +356,17 @@ standard cells and macros of the netlist or the database.
      - 0
      - 0
      - 11,017
+   * - Clean build of commit 9f8f19f from an empty folder at eight threads, make gds and make -j4 signoff
+     - clean_build
+     - SIGNOFF PASS: 29 groups passed, every own check passed; the layout of commit 17f0060's run (same final
+       DEF, parasitics and netlist), detailed route 114 min, 11,910 s to the GDS and 13,486 s (3 h 45 min) to
+       the end of the checks
+     - +10.3
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 11,017
 
 The damaged databases that show the flow's stops, the register-site script's stops and check_floorplan failing
 are described in flow_checks. The four-state reset check, and its run on a damaged copy of the RTL, are in

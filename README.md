@@ -10,7 +10,8 @@ ASAP7 level (top module `pdec`) with ten SRAM macros, built for a 1.0 GHz decode
 ![Final layout of the locked outline](runs/final_layout.png)
 
 The picture shows the final layout of the 247.05 x 82.35 um strip (drawn by scripts/layout_picture.py, with the
-commands of `make picture`, from the layout of the whole run at commit 17f0060): the ten macros in one row (dark grey), the
+commands of `make picture`, from the layout of the whole run at commit 17f0060; the clean build of commit 9f8f19f drew it again byte for
+byte): the ten macros in one row (dark grey), the
 scripted register columns (black; the four partial-sum stacks and the operand and stage registers beside the bank
 pins), the lane groups' other registers (blue), path control (red), the scheduler (violet), ingress (orange),
 egress (brown) and the fabric interface (pink). Pale cells are logic gates and buffers, and the signal routing on
@@ -19,64 +20,46 @@ builds.
 
 ## Status
 
-The block is **signed off**: SIGNOFF PASS for pdec in `make -j4 THREADS=8 signoff` at commit 17f0060, on the layout
-of the current flow. Its flow differs from the clean build of commit 4552d62, which also gave SIGNOFF PASS from an
-empty folder (4 hours 21 minutes in all; runs/clean_build.rst), only in the detailed route's pass schedule: every
-pass after the first now routes only the nets at markers (commit a8a1da9). The layout was not built from an empty
-folder. Its databases up to global route are those of the clean build of commit 4552d62 (the stage inputs are the
-same; a later clean build of commit 1b32c27, stopped at global route, built placed.odb and 12_cts.odb again with
-the same MD5 sums); the detailed route ran flow/droute.tcl's commands on that global route in a session of its own, at eight threads, and make then ran the
-extraction, the swap, the final stage, the GDS and the checks from it (runs/detailed_route_time.rst, section
-Second pass on the nets at markers). A first whole run on this layout, with the previous layout's views
-committed, failed only rebuilt (332 to 343 timing-model entries past 1%); the views of this layout passed `make
-check-lef` and `make check-liberty` and are committed, and the second run passed. 29 groups passed, none failed,
-and frozen, antenna (the kit has none), levels (one flat level), faults and record (figures written) do not apply.
-The own checks of the same target all passed: four-state reset, scan flush of all 20 chains of the final netlist,
-clock measurement at every corner and mode, register sites (2,860 of 2,860 at 0.000 um) and cell count (64,476
-logic cells, SLVT 5.0%). The whole run's figures are in runs/signoff.csv, and the run table in runs/runs.rst.
-Release 1.0 was signed off on a clean build from an empty folder (section Release 1.0).
+The block is **signed off**, and nothing is pending: SIGNOFF PASS for pdec in a clean build of commit 9f8f19f
+from an empty build folder at eight threads, `make THREADS=8 gds` and then `make -j4 THREADS=8 signoff`, which
+took 3 hours 45 minutes (13,486 s) from the empty folder to the end of the checks, inside the four hours aimed at
+(runs/clean_build.rst, section Clean build of commit 9f8f19f). Every stage ran in that build, with no other
+build or probe beside it. 29 groups passed, none failed, and frozen, antenna (the kit has none), levels (one flat
+level), faults and record (figures written) do not apply. The own checks of the same target all passed: four-state
+reset, scan flush of all 20 chains of the final netlist, clock measurement at every corner and mode, register
+sites (2,860 of 2,860 at 0.000 um) and cell count (64,476 logic cells, SLVT 5.0%). The whole run's figures are in
+runs/signoff.csv, and the run table in runs/runs.rst.
 
-One item of the project's own is open, on the pending list:
-
-- Build time: not yet measured for the current flow in one clean build from an empty folder. The last clean build
-  (commit 4552d62, the previous pass schedule) took 4 hours 21 minutes (15,658 s) at eight threads, against about
-  four hours: 4,296 s of stages up to global route (with probes beside the clock tree and global route), 9,046 s of
-  detailed route, 809 s of extraction, swap, final and GDS, and 1,507 s for `make -j4 THREADS=8 signoff`. On that
-  build's global route the current schedule's detailed route took 6,788 s, and the later stages of the run at
-  commit 17f0060 took 732 s to the GDS and 1,503 s for the checks, so the same stages would add up to 13,319 s, 3
-  hours 42 minutes; that sum is an estimate from measured stages, not a run. A clean build started on 26 December at 21:21
-  UTC to measure it again was stopped in its global route (the host took 7% of the busy time as steal from 21:53 UTC,
-  when the log began; global placement 713 s and the clock tree 1,305 s against 651 s and 1,253 s on the same work). Five attempts: the
-  post-route ECO's full re-route was replaced by a threshold-voltage swap that changes no wire (a clean `make
-  signoff` from 7.8 hours to 5.1); one free site beside every cell cut the first pass's markers by a sixth but not
-  the route's time; a layer-wise global-route capacity reduction took the route to 201 minutes; routing only the
-  nets at markers from the third pass on took it to 151 minutes; and from the second pass on (this schedule), to
-  113 minutes, with 361 markers after the second pass where routing every net again left 3,729
-  (runs/detailed_route_time.rst). The first pass, 43 minutes, is now the largest part of the route. Profiles of the
-  clock tree and global route stages (runs/clean_build.rst) put half of the first and a quarter of the second in
-  their hold repairs, which insert 4,978 and 965 buffers: real work, left as it is.
+The build's layout is the one first signed off at commit 17f0060, whose databases up to global route had been
+copied from an earlier build: the extracted parasitics, the final DEF and the final netlist of the two equal each
+other apart from their date lines, the views equal the committed ones, and the sign-off report's figures are the
+same but for the RTL simulation's time. Its stages took 289 s of synthesis, 4,004 s from the floorplan to global
+route, 6,831 s of detailed route (22,699, 361, 16, 12, 12 and 0 markers after its six passes), 785 s of
+extraction, swap, final stage and GDS, and 1,575 s of checks. Global placement ran 793 s where the earlier build
+took 651 s on the same work, while the host took 15% of the busy time as steal.
+Release 1.0 was signed off on a clean build from an empty folder as well (section Release 1.0).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | +10.3 ps worst setup slack (extracted, after 56 threshold-voltage swaps); -15.6 ps before the swap | signoff run --record | 17f0060 |
-| Hold, every corner and mode | met | +2.3 ps at FF, +10.0 ps at TT, +18.5 ps at SS, in func and shift (one port buffer moved to RVT by the swap stage's hold session) | signoff run --record | 17f0060 |
-| Liberty slew | at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.29 ns at FF and SS) | signoff run --record | 17f0060 |
-| Port skew | at most 50 ps | clk 23.4 ps (0 of 492 port registers over), hclk 3.7 ps at SS in func; the own measurement reads 42.5 ps and 6.7 ps | signoff run --record; scripts/measure_clocks.tcl | 17f0060 |
-| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 55.9 ps worst at SS, 49.3 ps at TT, 47.1 ps at FF (own measurement, 0 pins over); sign-off's check: 35.3 ps at TT | scripts/measure_clocks.tcl on the final database; signoff run | 17f0060 |
-| Clock insertion and skew, clk at SS | no target | 399.7 / 423.0 / 486.6 ps (min, mean, max), skew 86.9 ps | scripts/measure_clocks.tcl on the final database | 17f0060 |
-| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals) | 17f0060 |
-| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals) | 17f0060 |
-| Cells | about 50,000 (estimate) | 57,079 at synthesis; 64,476 logic cells in the final layout (5,943 hold buffers, 1,224 clock buffers, 4,594 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb | 17f0060 |
-| SLVT share | at most 25% of cells | 5.0% of logic cells (3,229 cells, 4.1% of their area) | scripts/measure_cells.py on final.odb | 17f0060 |
-| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 | signoff run --record (goals) | 17f0060 |
-| Starting utilization | 50% | 49.9% (57.1% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, 17f0060 |
-| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb | 17f0060 |
+| Decoder clock at SS, 0.63 V, 100 C | 1.0 GHz | +10.3 ps worst setup slack (extracted, after 56 threshold-voltage swaps); -15.6 ps before the swap | signoff run --record | 9f8f19f |
+| Hold, every corner and mode | met | +2.3 ps at FF, +10.0 ps at TT, +18.5 ps at SS, in func and shift (one port buffer moved to RVT by the swap stage's hold session) | signoff run --record | 9f8f19f |
+| Liberty slew | at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.29 ns at FF and SS) | signoff run --record | 9f8f19f |
+| Port skew | at most 50 ps | clk 23.4 ps (0 of 492 port registers over), hclk 3.7 ps at SS in func; the own measurement reads 42.5 ps and 6.7 ps | signoff run --record; scripts/measure_clocks.tcl | 9f8f19f |
+| Clock slew (SDC, every clock-tree pin) | at most 60 ps | 55.9 ps worst at SS, 49.3 ps at TT, 47.1 ps at FF (own measurement, 0 pins over); sign-off's check: 35.3 ps at TT | scripts/measure_clocks.tcl on the final database; signoff run | 9f8f19f |
+| Clock insertion and skew, clk at SS | no target | 399.7 / 423.0 / 486.6 ps (min, mean, max), skew 86.9 ps | scripts/measure_clocks.tcl on the final database | 9f8f19f |
+| First-pass latency, N = 512, 32 lanes | at most 1,300 cycles | 1,052 cycles | signoff run --record (bench, goals) | 9f8f19f |
+| Sustained mix | at most 2,000 cycles per candidate | 1,371.2 cycles | signoff run --record (bench, goals) | 9f8f19f |
+| Cells | about 50,000 (estimate) | 57,079 at synthesis; 64,476 logic cells in the final layout (5,943 hold buffers, 1,224 clock buffers, 4,594 other repair buffers) | signoff size; scripts/measure_cells.py on final.odb | 9f8f19f |
+| SLVT share | at most 25% of cells | 5.0% of logic cells (3,229 cells, 4.1% of their area) | scripts/measure_cells.py on final.odb | 9f8f19f |
+| Die outline | 247.04 to 247.06 x 82.34 to 82.36 um, at most 20,345 um2 | 247.050 x 82.350 um, 20,344.6 um2 | signoff run --record (goals) | 9f8f19f |
+| Starting utilization | 50% | 49.9% (57.1% of the core for logic cells and macros in the final layout) | make floorplan; scripts/measure_cells.py | 3ff1c7f, 9f8f19f |
+| Register sites | within 2 um and in slice order, all mapped | 2,860 of 2,860 on their sites, worst 0.000 um, none out of order, none unplaced | scripts/check_register_sites.py on final.odb | 9f8f19f |
 | Register-site mapping of new netlists | every scripted register mapped, none unplaced | 2,860 of 2,860 found and placed, none left over, in each of three netlists (committed, ABC area script, flattened with opt -full) | make check-sites-map (runs/register_site_mapping.rst) | b3091c2 |
-| Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | 17f0060 |
-| Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | 17f0060 |
-| Power | no target | 75.5 mW (sign-off's workload activity) | signoff run --record | 17f0060 |
+| Scan chains | at most about 400 flops, all flushed | 20 chains, flush PASS on the final netlist | scripts/check_scan_flush.sh on final.v | 9f8f19f |
+| Static IR drop | at most 3% per rail | 2.18% (15.3 mV) on VSS, 2.14% on VDD | signoff run --record | 9f8f19f |
+| Power | no target | 75.5 mW (sign-off's workload activity) | signoff run --record | 9f8f19f |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 17 of 20 caught; 104, 99 and 91 proved equivalent at the ports | signoff --only mutants, make prove-drain, make prove-queue, make prove-clear (runs/mutant_survivors.rst) | 2538cab, e29c2f0, 0952c8c |
-| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | 17f0060 |
+| Coverage | 90% of lines and branches | 100% of lines and 100% of branches | signoff run --record | 9f8f19f |
 
 Passed in that run: lock, rebuilt, size, placement, structure, design, grid, crossings, equiv, bench, macros,
 coverage, parasitics, electrical, corners, slack, lvs, exceptions, constrained, clocks, sdc, gatesim, drc, power,
@@ -116,10 +99,15 @@ Closure work since the previous outline, each judged where it acts:
 
 Open, or known weak:
 
-- Detailed route time (the build-time item above). The first pass leaves about 23,000 markers, mostly M2 end-of-line
-  keep-outs over the whole core, and routes every net (35 minutes in the release build, 43 in the later runs). The
-  current schedule routes only the nets at markers after it: 22,699, 361, 16, 12, 12 and 0 markers after its six
-  passes, in 113 minutes at eight threads on the global route of the clean build of commit 4552d62.
+- Detailed route time. The build time is met (Status), but the detailed route is still half of it: 114 minutes
+  at eight threads in the clean build of commit 9f8f19f. Its first pass leaves about 23,000 markers, mostly M2
+  end-of-line keep-outs over the whole core, and routes every net (46 minutes in that build); the passes after it
+  route only the nets at markers (22,699, 361, 16, 12, 12 and 0 markers after the six passes). The margin to four
+  hours is 15 minutes, and global placement alone varied by 142 s with the host's steal, so a slower machine may
+  miss it.
+- Hold buffers. The clock-tree and global-route hold repairs insert 4,978 and 965 buffers (half of the clock tree
+  stage's time and a quarter of the global route's, runs/clean_build.rst); they are real work and were left as
+  they are.
 - Port hold at each corner's own reference register. The clock-tree and global-route hold repairs read the
   port budgets with the slow and the fast corner loaded, so their reference register differs from sign-off's,
   one corner at a time, by up to 15 ps at FF. Only the swap stage's hold session, on the routed database,
@@ -182,11 +170,11 @@ cell count. Each writes its exit status to build/flow/status, and the target fai
 failed. The build finishes from the ECO's threshold-voltage swap, which changes no wire (`ECO_ROUNDS=swap`, the
 default). `make ECO_ROUNDS=0 signoff` finishes from the detailed route, `make ECO_ROUNDS=1 signoff` runs the
 first ECO round in full, and `make ECO_ROUNDS=2 signoff` adds the second.
-In the clean build of commit 4552d62 from an empty folder at eight threads, the stages to the swapped GDS took 3
-hours 56 minutes, 2 hours 31 of them in detailed route, and `make -j4 THREADS=8 signoff` another 25 minutes
-(1,507 s) for the views, the whole run and the own checks side by side (runs/clean_build.rst). The current schedule's
-detailed route took 113 minutes on that build's global route, and the checks of its layout 1,503 s at commit
-17f0060. The clean build of release 1.0
+In the clean build of commit 9f8f19f from an empty folder at eight threads, the stages to the swapped GDS took 3
+hours 18 minutes (11,910 s), 1 hour 54 of them in detailed route, and `make -j4 THREADS=8 signoff` another 26
+minutes (1,575 s) for the views, the whole run and the own checks side by side: 3 hours 45 minutes in all
+(runs/clean_build.rst). The clean build of commit 4552d62, on the previous detailed-route schedule, took 4 hours
+21 minutes, and the clean build of release 1.0
 took 4 hours 24 minutes to the GDS and 37 minutes (2,200 s) for the checks. Each ECO round that adds a cell routes
 every net again, about 2.7 hours more. `make picture` draws the final layout.
 
@@ -198,16 +186,40 @@ clock insertion and clock-to-output tables into doc/integration.rst, and `LAYOUT
 text. `make install-views` copies the checked abstract and timing models into views/, which the sign-off run
 compares with each new build ([[rebuilt]]). The committed copies come from the final layout of the build of commit
 a8a1da9's flow (global route of the clean build of commit 4552d62, runs/detailed_route_time.rst), on which `make
-check-lef` and the three corners of `make check-liberty` passed (918 figures each), and the whole run at commit
-17f0060 found them equal to the views of its own build.
+check-lef` and the three corners of `make check-liberty` passed (918 figures each), and the whole runs at commit
+17f0060 and of the clean build of commit 9f8f19f found them equal to the views of their own builds.
 Release 1.0's copies are those of commit 732db49, from the clean build of commit 2bf5bc8 after the swap stage's
 hold session.
 
+## Release 1.1
+
+Release 1.1 is the tag v1.1, on the commit that adds this section. Its flow, RTL, constraints, scripts and views
+are those of commit 9f8f19f, whose clean build from an empty folder gave SIGNOFF PASS with every own check
+passing in 3 hours 45 minutes at eight threads (Status; runs/clean_build.rst, section Clean build of commit
+9f8f19f); the commit of the tag changes only this README, the run records and the pending list, which it
+empties. The hand-off items are those of the table in section Release 1.0, where `make` puts them in the same
+places.
+
+Changes since release 1.0: the hand-off views of the three corners are built side by side (commit e7b35c2); the
+detailed route routes only the nets at markers in every pass after the first (commits 913adf6 and a8a1da9),
+which took it from 194 to 114 minutes and the whole build from 5 hours 1 minute to 3 hours 45 minutes; the
+committed views come from the layout of that route (commit 17f0060; the abstract is release 1.0's byte for
+byte, the timing models within 14.5 ps of release 1.0's in any entry).
+
+Signed-off figures (SS 0.63 V 100 C for setup, every corner and mode for the rest): setup +10.3 ps at 1.0 GHz
+after 56 threshold-voltage swaps, hold +2.3 ps (FF), worst slew 0.29 ns against 0.32 ns, clock slew 35.3 ps at
+TT in sign-off's check and 55.9 ps at SS in the own measurement against 60 ps, port skew 23.4 ps (clk) and 3.7
+ps (hclk) against 50 ps, static IR drop 2.18% against 3%, 75.5 mW at the workload, die 247.050 x 82.350 um, DRC
+and LVS clean, 1,052 cycles of first-pass latency and 1,371.2 cycles per candidate, 64,476 logic cells with 5.0%
+SLVT. The estimates of section Release 1.0 (the SRAM macros' typical-only views) hold unchanged.
+
+Pending rows at release: none.
+
 ## Release 1.0
 
-Release 1.0 is commit 732db49: its layout is signed off (SIGNOFF PASS in `make -j4 THREADS=8 signoff` on a
-clean build, runs/clean_build.rst), and the figures of this section come from that run. The hand-off items and
-where `make` puts them:
+Release 1.0 is commit 732db49 (tag v1.0): its layout is signed off (SIGNOFF PASS in `make -j4 THREADS=8
+signoff` on a clean build, runs/clean_build.rst), and the figures of this section come from that run. The
+hand-off items and where `make` puts them:
 
 | Item | Target | Where |
 |---|---|---|
@@ -235,8 +247,8 @@ the timing models passes through a macro (`make check-liberty`), so the models' 
 the SRAM views.
 
 Pending rows at release: build_time, 4 hours 24 minutes to the GDS and 5 hours 1 minute to the end of the
-whole run at eight threads, against about four hours; the cause is the detailed route's first passes (Status
-above).
+whole run at eight threads, against about four hours; the cause was the detailed route's first passes
+(closed in release 1.1).
 
 ## Layout of the repository
 
