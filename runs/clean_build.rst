@@ -864,3 +864,22 @@ estimate of the section above, 13,319 s, was 167 s short: global placement ran 1
 detailed route 43 s, the post-route stages 53 s and the checks 72 s longer, the clock tree stage and global route
 74 s shorter each (they had run with probes beside them in the build of commit 4552d62), and the other stages
 within 5 s each.
+
+The checkout was then moved to commit 67e43b7 (release 1.1, tag v1.1), which changes only the README, the run
+records and the pending list, and ``make -j4 THREADS=8 signoff`` ran again in the same build folder, beside a CI
+trial of the same commit in a clean clone (four jobs). It rebuilt no stage (no signature reported changed inputs)
+and took 1,741.52 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff-run 0
+   signoff-views 0
+   signoff-reset-x 0
+   signoff-scan-flush 0
+   measure-clocks 0
+   check-register-sites 0
+   measure-cells 0
+
+Its report's figures equal the previous run's but for the RTL simulation's time. The CI trial, ``.ci/run`` with
+an empty HOME and an environment of PATH, HOME, PYTHON_EXE, FLOW_HOME and LANG only, passed in 1,826 s.

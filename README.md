@@ -159,7 +159,8 @@ A clean clone of commit f69df7f with an empty HOME passed `.ci/run` here in 27 m
 otherwise idle, one of commit e13d335 in 24 minutes (1,425 s), and one of commit 76385be in 22 minutes (1,293
 s) beside a profile run of the global route stage at eight threads, and one of commit 0f1f7a7 in 28 minutes
 (1,677 s) with an environment holding only PATH, HOME, PYTHON_EXE, FLOW_HOME and LANG and the machine otherwise
-idle, so the aim is not met on every machine;
+idle, and one of commit 67e43b7 in the same way in 30 minutes (1,826 s) beside a whole sign-off run, so the aim is
+not met on every machine;
 shortening the chain further means a faster global placement, which would change the layout that CI checks.
 
 `make -j4 signoff` builds the layout from a clean checkout to the routed, threshold-voltage-swapped and filled database
@@ -197,8 +198,9 @@ Release 1.1 is the tag v1.1, on the commit that adds this section. Its flow, RTL
 are those of commit 9f8f19f, whose clean build from an empty folder gave SIGNOFF PASS with every own check
 passing in 3 hours 45 minutes at eight threads (Status; runs/clean_build.rst, section Clean build of commit
 9f8f19f); the commit of the tag changes only this README, the run records and the pending list, which it
-empties. The hand-off items are those of the table in section Release 1.0, where `make` puts them in the same
-places.
+empties. In the same build folder, moved to the tag's commit, `make -j4 THREADS=8 signoff` rebuilt no stage and gave
+SIGNOFF PASS again with every own check passing (1,742 s, beside a CI trial; runs/clean_build.rst). The hand-off
+items are those of the table in section Release 1.0, where `make` puts them in the same places.
 
 Changes since release 1.0: the hand-off views of the three corners are built side by side (commit e7b35c2); the
 detailed route routes only the nets at markers in every pass after the first (commits 913adf6 and a8a1da9),
