@@ -173,9 +173,9 @@ and bits 8i+7..8i+6 are ignored.
 are fixed:
 
 - ``s_axis_tready`` is low on every beat that carries ``s_axis_tlast``, good or malformed, until the decoder can
-  start that candidate, which is when it has finished the candidate before. The candidate's decoding then
-  starts within a few cycles of its last beat, so its latency does not depend on how early its other beats
-  arrived.
+  start that candidate, which is when the result of the candidate before has been handed to the egress. The
+  candidate's decoding then starts within a few cycles of its last beat, so its latency does not depend on how
+  early its other beats arrived.
 - ``s_axis_tready`` is low from the first ``clk`` edge at which the synchronized decoder reset is asserted
   until that reset is released.
 
@@ -186,7 +186,8 @@ has finished. You cannot see which half a candidate uses.
 Malformed candidates
 ~~~~~~~~~~~~~~~~~~~~
 
-A malformed candidate is consumed up to and including the next beat with ``s_axis_tlast``. It produces a
+A malformed candidate is consumed up to and including the next beat with ``s_axis_tlast``. A candidate always
+ends at its first beat with ``s_axis_tlast``, which can be its descriptor, whatever faults it has. It produces a
 result that consists of the header beat alone, with the error flag set, pass flag 0, list code 0, A = 0 and
 the tag of its first beat. The first beat of a candidate is always taken as its descriptor, whatever its
 fields hold. Only the first fault of a candidate matters, because every fault gives the same result.
@@ -305,7 +306,8 @@ and ``ahb_hready`` high. Every access must be a word access (``ahb_hsize`` = 3'b
      - STATUS
      - RO
      - 0
-     - Bit 0 a candidate is being decoded, bit 1 a candidate waits in the ingress (complete, or with its
+     - Bit 0 a candidate is being decoded, or its result waits for room in the egress, bit 1 a candidate
+       waits in the ingress (complete, or with its
        ``tlast`` beat held), bit 2 the egress holds a result
    * - 0x0C
      - CANDIDATES
@@ -391,9 +393,11 @@ Resets
 ------
 
 ``rst_n`` resets the decoder domain and ``hresetn`` the fabric domain. Each must be held low for at least 32 ns
-with its clock running, and the two may overlap in any way. Each reset input is synchronized in its own domain
-for assertion and release, so its effect starts two or three cycles of its clock after the input falls and
-ends two or three cycles after it rises.
+with its clock running, and the two may overlap in any way. Either clock may run below its rated frequency, at
+any ratio to the other. Each reset then lasts at least 32 ``clk`` periods and 12.8 ``hclk`` periods, and the
+times in ns given here scale with the periods. Each reset input is synchronized in its own domain for assertion
+and release, so its effect starts two or three cycles of its clock after the input falls and ends two or three
+cycles after it rises.
 
 .. list-table:: Effect of each reset
    :header-rows: 1
